@@ -1,0 +1,27 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# synthesis of one level, settings in the environment of the command (see synth.tcl)
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+# OpenROAD-flow-scripts runs every layout step in the router
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+
+# a plain OpenROAD script in the router: $(call pnr_script,SCRIPT)
+pnr_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(1)
+
+# one run of a testbench: $(call simulate,TOP,FILE_LIST,TEST,SEED)
+simulate = $(SIM_EXE) sim -f $(2) --top $(1) --seed $(4) --threads $(NUM_CORES) +test=$(3)
+
+# an equivalence job: $(call prove,JOB)
+prove = $(EQUIV_EXE) --config $(1)
+
+tool-versions:
+	@$(SYNTH_EXE) --version
+	@$(PNR_EXE) --version
+	@$(SIM_EXE) --version
+	@$(EQUIV_EXE) --version
+
+.PHONY: tool-versions
