@@ -1,0 +1,46 @@
+# clocks
+create_clock -name clk -period 6.666 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode: the test controls are held low in the top
+set_case_analysis 0 [get_ports test_mode]
+# scan enable low, so only the functional data pins of the scan flops are timed
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the tile registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# feeder band: top registers at E2 and the configuration copy
+set feeder [get_ports {rst_n cfg_load cfg_mode cfg_coef[*] in_valid in_row[*] in_group[*] in_taps[*]}]
+set_input_delay {*}$outside -max 3.0 $feeder
+set_input_delay {*}$outside -min 0.0 $feeder
+
+# lane number, tied by cells in the top beside the tile's pins
+set_input_delay {*}$outside -max 0.0 [get_ports {lane_id[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {lane_id[*]}]
+
+# inputs that cross the top: x-tap exchange, companion ring, scan chains
+set across [get_ports {y_lanes[*] cmp_pixel[*] scan_in[*]}]
+set_input_delay {*}$outside -max 4.0 $across
+set_input_delay {*}$outside -min 0.0 $across
+
+# register outputs to the other tiles and to the transport register
+set results [get_ports {y_out[*] out_pixel[*] out_valid}]
+set_output_delay {*}$outside -max 4.966 $results
+set_output_delay {*}$outside -min 0.0 $results
+
+# scan outputs, whose last flop is placed by the chain order and not at the pin
+set_output_delay {*}$outside -max 3.466 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,48 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = rld_tile
+export DESIGN_NICKNAME = rld_tile
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+
+# synthesis is done beforehand: the netlist and the layout's constraints come from build/
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export SYNTH_HIERARCHICAL = 0
+
+# corners: slow for setup, fast for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# floorplan: 600 um wide, height from the area at 68% utilization
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan: flops swapped after the floorplan, chains stitched after the first global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# placement
+export PLACE_DENSITY = 0.74
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree, for the stages after placement
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# filler cells only, since decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export NUM_CORES = 4

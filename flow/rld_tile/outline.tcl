@@ -1,0 +1,33 @@
+# The tile row is 2.6 mm wide and holds four tiles and three channels of 40 um inside the top's
+# own edge margins, so each tile is 600 um wide and takes its height from its area.
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set site [$db findMaster sg13g2_fill_1]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set die_width 600.0
+set margin_x 4.8
+set margin_y [expr {2 * $row_height}]
+set utilization 0.68
+
+# cell area once every flop is a scan flop
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+        set master [$db findMaster [dict get $scan_twins $name]]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set core_width [expr {$die_width - 2 * $margin_x}]
+set rows [expr {int(ceil($area / $utilization / $core_width / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "tile outline: %.0f um2 of cells with scan flops, %d rows, die %.2f x %.2f um" $area $rows $die_width $die_height]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$margin_y + $core_height}]]

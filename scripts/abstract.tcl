@@ -1,0 +1,12 @@
+# one corner a session, so that each view gets its own corner's delays
+read_liberty $::env(CORNER_LIB)
+read_db $::env(ODB_FILE)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name $::env(LIB_FILE)
+if {[info exists ::env(LEF_FILE)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+}
