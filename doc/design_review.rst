@@ -1,0 +1,199 @@
+Chuncheon-RLD design review
+===========================
+
+The architecture plan was reviewed before any design work, against the
+requirements, by working concrete cases through it. Every fault below was
+shown with its failing case, and the plan was fixed before the specification
+was written. A second review of the plan's control corner cases found three
+more faults (S1 to S3), and the design takes up their fixes from the start.
+
+Testbench runs are named by the plusarg that selects them. The top-level
+testbench is being written, so none of its runs has been made yet. Flow
+checks marked "not yet run" do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The companion ring was timed as a fixed delay in cycles while the
+       pipeline runs in slots, so one cycle of ``win_tvalid`` low, or a
+       credit stop after ``out_tready`` falls, paired 537 results with the
+       next word's raw pixel.
+     - serious
+     - The ring is addressed in words. Its read address is the output beat
+       number carried with the slot's valid bit, 538 to about 553 words behind
+       the write.
+     - testbench runs gaps and sweeps
+   * - R2
+     - Latency was defined per pixel. Lane 0 reads its last tap one slot
+       before the other lanes, and each beat queued in the FIFO after
+       back-pressure added a cycle, with the FIFO missing from the stage
+       table.
+     - serious
+     - Latency is defined per beat, from the read in slot n + 1049 to the
+       output port register, with the FIFO empty and ``out_tready`` high.
+       The FIFO falls through when empty, and lane 0's per-pixel figure is
+       reported too.
+     - lane latency check (not yet run), testbench run gaps for loss and
+       recovery after back-pressure
+   * - R3
+     - The lane rule picks two lanes for a tile above about 36,000 cells, and
+       the goal of 256 cycles a plane then fails although the requirements
+       accept two lanes.
+     - serious
+     - The throughput goal is per lane, plane cycles times lanes at most 1024,
+       and the lane rule is stated with its threshold.
+     - testbench run workload (``FIGURE plane_cycles``, ``FIGURE lanes``),
+       cell table at first synthesis (not yet run)
+   * - R4
+     - An early ``tlast`` followed by a stopped source left the engine busy
+       with the root clock open. An early or late ``tlast`` with a continuing
+       source shifted all later bricks by a plane.
+     - serious
+     - The engine realigns on ``tlast``. An early one ends that stream with
+       zero words and an error flag, beats past the depth are dropped up to
+       the stray ``tlast``, and the ABORT bit ends a brick.
+     - testbench runs tlast and abort, each followed by a clean brick
+   * - R5
+     - A core reset between the core's acknowledge and its sampling on the
+       APB side left the request high, and the core started a second brick
+       after its release. A START written just before the core-in-reset state
+       had crossed got no error.
+     - serious
+     - The core-in-reset flag holds the ``pclk`` half of both handshakes idle
+       and refuses START. The core accepts only a request it has seen low
+       since its reset.
+     - testbench run core_reset (every cycle of the start handshake, START in
+       the first cycle after the reset)
+   * - R6
+     - An APB reset during the start handshake reset the configuration inside
+       the core's copy window, so a brick ran with mixed settings. An APB
+       reset in the done handshake posted DONE twice.
+     - serious
+     - Configuration and start request take the APB reset synchronously,
+       after a pending handshake completes. After a reset of its domain each side
+       treats the other's present request as seen.
+     - testbench runs apb_reset and min_resets
+   * - R7
+     - The south band of 100 um held about 233,000 um2 of cells, 91% of its
+       area, with the output FIFO alone at 132,000 um2.
+     - serious
+     - Bands are sized from synthesized area at no more than 60%. The south
+       band is about 160 um, the FIFO may move beside the SRAM band, and the
+       die estimate is 2.6 x 1.86 mm.
+     - floorplan check on the first placement (not yet run)
+   * - R8
+     - Seven divider cycles could not form 16 quotient bits and the rounding
+       with radix-2 steps of about 2.1 ns at the slow corner, which would
+       take the latency to 27 cycles.
+     - serious
+     - The divider forms 2.67 bits a cycle (radix 4 on three parallel
+       subtractors), 16 bits in six cycles and the rounding in one. Failing
+       that, the arrays drop to three cycles.
+     - placed timing of the tile, sign-off slack and lane latency check
+       (not yet run)
+   * - R9
+     - With the SRAM clocks balanced to their registers, ``A_DIN`` and
+       ``A_ADDR`` missed hold at the slow corner by 0.60 to 0.74 ns on 864
+       pins, about 1,000 delay cells.
+     - serious
+     - The SRAM clock pins are clocked about 0.8 ns ahead of their registers,
+       which covers the hold and adds to the read path's margin.
+     - sign-off hold at the slow and fast corners, flat timing script with
+       the SRAM clock arrivals (not yet run)
+   * - M1
+     - If all slots took an output credit, slots 0 to 1048 would never
+       return theirs and issue would stop at slot 32.
+     - minor
+     - Only output slots take a credit.
+     - testbench runs workload and gaps
+   * - M2
+     - The tiles had no row or beat position, so rows 29 to 31 of the
+       previous plane and x taps of neighbouring rows leaked into edge
+       pixels.
+     - minor
+     - Each slot carries its position, and the y and x arrays zero the taps
+       outside the brick by it.
+     - testbench runs vectors and sweeps, with nonzero brick edges
+   * - M3
+     - A source that alternates window and companion planes, or keeps them in
+       step, deadlocks against a companion taken two planes behind.
+     - minor
+     - The interface specifies independent slaves and the lead of 514 beats.
+       The testbench's source offers the companion from the first cycle.
+     - testbench runs workload and gaps
+   * - M4
+     - ``LANES`` = 3 is rejected although the requirements accept 2 to 4.
+     - minor
+     - Kept, because a 32-pixel row does not divide into three lanes. Listed
+       as a deviation in the specification.
+     - testbench run sweeps at ``LANES`` = 4 and 2
+   * - M5
+     - At two lanes the line buffer needs 1,536 bits, not 768.
+     - minor
+     - Corrected.
+     - testbench run sweeps at ``LANES`` = 2
+   * - M6
+     - The SRAM read path's margin is about 0.64 ns after uncertainty,
+       derating and the scan flop's setup, not 1.2 ns.
+     - minor
+     - Corrected. The clock advance of R9 adds to it.
+     - sign-off slack (not yet run)
+   * - M7
+     - The drafted limits held a shift-mode port budget that the
+       requirements do not state.
+     - minor
+     - Removed. The shift-mode port budgets are set in the project's
+       constraints.
+     - sign-off timing in mode shift (not yet run)
+   * - M8
+     - Scan ports on the north edge had no row for their port buffers, which
+       would sit over the tile row.
+     - minor
+     - Scan ports are on the west edge, north of the APB pins, with a strip
+       for their buffers.
+     - floorplan check of pin sides (not yet run)
+   * - M9
+     - A core reset after the last beat has left, but before DONE has
+       crossed, reports a complete brick as aborted.
+     - minor
+     - Accepted and stated in the specification.
+     - testbench run core_reset
+   * - N1
+     - The cell ceilings of 54,000 and 44,000 are twice the estimates, and
+       the size check allows 1.5 times that.
+     - not taken
+     - The requirements' counts are estimates and synthesis settings alone
+       move a count by half, so the ceiling stays. The planned 27,000 and
+       22,000 cells are tracked against 130,000, and ``LANES`` follows R3.
+     - cell table at first synthesis (not yet run)
+   * - S1
+     - An abort while ``out_tvalid`` was high and ``out_tready`` low broke the
+       output protocol, and later bricks were shifted by one beat without an
+       error.
+     - serious
+     - The offered beat is held until taken, the packet is closed with
+       ``out_tlast``, and each input is drained through the aborted brick's
+       ``tlast`` before BUSY falls.
+     - testbench run abort
+   * - S2
+     - After an APB reset alone in mid-brick, BUSY read 0, so software could
+       start the next brick and take the old brick's DONE as the new brick's.
+     - serious
+     - The core's busy level is synchronized into ``pclk``, and BUSY with the
+       write lock holds after an APB reset until that level is sampled low.
+     - testbench run apb_reset
+   * - S3
+     - The core-in-reset flag, set asynchronously in ``pclk`` logic, could
+       drop a START that had already been answered with OKAY.
+     - serious
+     - The flag passes two ``pclk`` flops before any use, one registered
+       accept-or-reject decision drives PSLVERR and START, and an accepted
+       start cancelled by a core reset is reported as ABORTED.
+     - testbench runs core_reset and registers

@@ -1,0 +1,714 @@
+Chuncheon-RLD interface
+=======================
+
+The engine has three AXI4-Stream ports on the core clock, an APB3 slave and an
+interrupt on the APB clock, and the test ports. Software programs a depth,
+a sweep mode and twelve coefficients over APB and writes START. The engine
+then takes one brick on the window and companion streams and returns the
+result brick on the result stream. Beat layout, brick order and arithmetic
+are given in Chuncheon-RLD specification, sections Data format and arithmetic
+and Streams and brick order.
+
+Top-level ports
+---------------
+
+All ports of ``rld_top``. Port timing is given in Chuncheon-RLD
+specification, section Timing targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, centre
+     - core clock, 150 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south, centre
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - APB reset, active low
+   * - ``win_tdata``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - window stream data
+   * - ``win_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - window stream valid
+   * - ``win_tready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - window stream ready, from a register
+   * - ``win_tlast``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - last beat of the window brick
+   * - ``cmp_tdata``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - companion stream data
+   * - ``cmp_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - companion stream valid
+   * - ``cmp_tready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - companion stream ready, from a register
+   * - ``cmp_tlast``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - last beat of the companion brick
+   * - ``out_tdata``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - result stream data
+   * - ``out_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - result stream valid
+   * - ``out_tready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - result stream ready
+   * - ``out_tlast``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - last beat of the result brick
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - west
+     - APB address
+   * - ``psel``
+     - in
+     - 1
+     - ``pclk``
+     - west
+     - APB select
+   * - ``penable``
+     - in
+     - 1
+     - ``pclk``
+     - west
+     - APB enable
+   * - ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - west
+     - APB write
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - west
+     - APB write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - west
+     - APB read data
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - tied to 1
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - APB error response
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - west
+     - interrupt, level, from a ``pclk`` register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west, north of APB
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - west, north of APB
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 22
+     - shift
+     - west, north of APB
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 22
+     - shift
+     - west, north of APB
+     - scan chain outputs
+
+In the RTL, scan chains 0 to 15 are connected to chain i mod 4 of tile i / 4,
+and chains 16 to 21 belong to the top logic. Their ``scan_out`` bits are
+tied to 0 in the RTL and connected when the chains are stitched.
+
+Streams
+-------
+
+The three streams are AXI4-Stream with ``tdata``, ``tvalid``, ``tready``
+and ``tlast`` only. The window and companion ports are slaves with a
+registered ``tready`` and a two-entry skid buffer. Both ``tready`` outputs are
+low while no brick is in flight and while the core is in reset.
+
+Each stream carries exactly DEPTH planes of 256 beats, and ``tlast`` is set
+on the last beat only. The sweep mode selects what the streams carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODE
+     - window
+     - companion
+     - result
+   * - 0 (forward)
+     - estimate
+     - raw image
+     - ratio
+   * - 1 (back)
+     - ratio
+     - estimate
+     - new estimate
+
+Ordering between the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slaves are independent, and the engine takes the companion about two
+planes behind the window. A source must be able to deliver the window at
+least 514 beats ahead of the companion, and must never hold the window back
+to wait for the companion. A source that alternates window and companion
+planes, or keeps the two streams in step, deadlocks the engine. The
+companion may be offered from the first cycle of the brick. Gaps on
+``win_tvalid``, ``cmp_tvalid`` and ``out_tready`` are allowed in any cycle
+and do not change the results.
+
+``tlast`` on the inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An input brick whose ``tlast`` comes early ends at that beat. The engine
+treats the missing beats as zero and sets WIN_ERR or CMP_ERR. An input brick
+without ``tlast`` on its last beat continues to be accepted, and its extra
+beats are dropped up to and including the next beat with ``tlast``, with the
+same error flag. A brick ends only after both inputs have delivered a beat
+with ``tlast``. A source that stops before ``tlast`` keeps the engine busy
+until a core reset. The result stream always carries DEPTH planes, except
+after an abort.
+
+Result stream on abort
+~~~~~~~~~~~~~~~~~~~~~~
+
+After an ABORT the result stream stays legal:
+
+* a beat already offered (``out_tvalid`` high) is held until it is taken,
+* the beats still in the FIFO and the pipeline are discarded,
+* if the result packet is open, one more beat with zero data and
+  ``out_tlast`` closes it,
+* a brick aborted before its first result beat sends nothing.
+
+A core reset drops ``out_tvalid`` at once and leaves the packet open. The
+sink and both sources must start the next brick from its first beat after a
+core reset.
+
+APB registers
+-------------
+
+The slave is APB3 with ``pready`` tied to 1, so an access takes one setup
+and one access cycle. The accept-or-reject decision of an access is
+registered at the end of its setup phase (``psel`` high, ``penable`` low) and
+drives both ``pslverr`` and the effect in the access phase. Registers are 32
+bits wide and are decoded on the full ``paddr``, so an address with
+``paddr[1:0]`` not zero is unmapped. Reserved bits read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - description
+   * - 0x000
+     - CTRL
+     - 0
+     - ENABLE
+     - rw
+     - 0
+     - allows START
+   * -
+     -
+     - 1
+     - MODE
+     - rw
+     - 0
+     - sweep, 0 forward, 1 back
+   * -
+     -
+     - 2
+     - IRQ_EN
+     - rw
+     - 0
+     - interrupt enable
+   * -
+     -
+     - 8
+     - START
+     - w1, reads 0
+     - 0
+     - start a brick
+   * -
+     -
+     - 9
+     - ABORT
+     - w1, reads 0
+     - 0
+     - abort the brick in flight
+   * - 0x004
+     - STATUS
+     - 0
+     - BUSY
+     - ro
+     - 1
+     - a brick is started or in flight
+   * -
+     -
+     - 1
+     - DONE
+     - w1c
+     - 0
+     - a brick has ended
+   * -
+     -
+     - 2
+     - WIN_ERR
+     - w1c
+     - 0
+     - window ``tlast`` early or late
+   * -
+     -
+     - 3
+     - CMP_ERR
+     - w1c
+     - 0
+     - companion ``tlast`` early or late
+   * -
+     -
+     - 4
+     - ABORTED
+     - w1c
+     - 0
+     - a brick was aborted
+   * -
+     -
+     - 5
+     - LOCK_ERR
+     - w1c
+     - 0
+     - configuration write refused while busy
+   * -
+     -
+     - 6
+     - CORE_RESET
+     - ro
+     - see text
+     - the core is in reset
+   * - 0x008
+     - DEPTH
+     - 10:0
+     - DEPTH
+     - rw
+     - 1
+     - planes in a brick, 1 to 1024
+   * - 0x010 + 4k
+     - COEF0 to COEF11
+     - 11:0
+     - COEF
+     - rw
+     - 0
+     - k = 0 to 3 z c0 to c3, 4 to 7 y c0 to c3, 8 to 11 x c0 to c3
+
+BUSY is set by an accepted START and cleared in the cycle DONE is set, or
+when the APB side sees a core reset. After an APB reset it also reads the
+core's busy level through a synchronizer that resets to 1, until that level
+has been sampled low. It therefore reads 1 after an APB reset, for two
+``pclk`` edges after the APB logic leaves reset if the core is idle, and
+until the brick ends if one is in flight. CORE_RESET reads the core-in-reset
+flag through its two ``pclk`` flops, which the APB reset does not clear.
+
+At the end of a brick DONE is set together with the error flags and ABORTED
+that the core reports for it. A core reset sets ABORTED alone, and only if a
+START accepted since the last APB reset is still outstanding when the APB
+side sees the core in reset. The status flags stay set until they are
+cleared by a write of 1.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+An access that is refused completes with ``pslverr`` high and has no effect
+at all, so a refused CTRL write changes no field and performs no action.
+Reads of mapped addresses and writes to STATUS are always accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - other effect
+   * - read or write of an unmapped address (0x00C, 0x040 to 0xFFF, and any
+       address with ``paddr[1:0]`` not zero)
+     - read data 0
+   * - DEPTH write with bits 10:0 equal to 0 or above 1024
+     -
+   * - START while BUSY reads 1
+     -
+   * - START with ENABLE written as 0 in the same CTRL write
+     -
+   * - START while an abort is pending
+     -
+   * - START while CORE_RESET reads 1
+     -
+   * - CTRL write while BUSY that would change MODE
+     - sets LOCK_ERR
+   * - DEPTH or COEF write while BUSY
+     - sets LOCK_ERR
+   * - any access whose setup phase ends while the APB logic is in reset
+       (``presetn`` low, or the first two ``pclk`` edges after it rises)
+     - read data 0
+
+START is judged on the ENABLE bit written with it, because both are in
+CTRL. Writes to ENABLE and IRQ_EN are accepted while BUSY. ENABLE only
+qualifies START, so clearing it does not stop a brick in flight.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is a ``pclk`` register loaded with IRQ_EN and (DONE or WIN_ERR or
+CMP_ERR or ABORTED). It follows a change of these bits one ``pclk`` edge
+later. LOCK_ERR does not raise ``irq``. The APB reset holds ``irq`` low.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START while a start is pending or a brick is in flight
+     - Refused (BUSY reads 1). LOCK_ERR is not set.
+   * - Configuration write while BUSY
+     - Refused with LOCK_ERR. The brick uses the configuration copied when
+       it started.
+   * - START together with a new MODE in one CTRL write, while idle
+     - Accepted, and the brick runs in the new mode.
+   * - START together with ENABLE in one write, while ENABLE is 0
+     - Accepted, and ENABLE is set.
+   * - ABORT while idle (BUSY reads 0)
+     - Ignored, completes with OKAY, no flag is set.
+   * - START and ABORT in one write
+     - While idle, the ABORT is ignored and the START is accepted. While
+       BUSY, the whole write is refused.
+   * - ABORT during a start handshake
+     - The ABORT is accepted (BUSY reads 1). The core accepts the start and
+       aborts the brick at once. It drains each input through its ``tlast``,
+       sends no result beat, and ends with DONE and ABORTED.
+   * - ABORT after the last result beat, before DONE is set
+     - Accepted with no effect on the ended brick, which reports DONE without
+       ABORTED. The abort level is cleared when BUSY falls and does not reach
+       the next brick.
+   * - START in the cycle that DONE is set
+     - An access whose setup phase ends at or before the edge that sets DONE
+       sees BUSY and is refused. One whose setup phase ends after it is
+       accepted.
+   * - Write of 1 to DONE, WIN_ERR, CMP_ERR or ABORTED in the cycle the same
+       flag is set again
+     - The new event wins and the bit stays set.
+   * - START accepted just before a core reset is seen on the APB side
+     - The start completes with OKAY. It is then cancelled, or its brick is
+       aborted, and BUSY falls with ABORTED set.
+   * - Done request crossing while a core reset arrives
+     - Exactly one of DONE and ABORTED is set, depending on which level the
+       APB side samples first. The order is free.
+
+Resets during handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start handshake runs through four phases: S1 request raised and not yet
+seen by the core, S2 request accepted by the core and the acknowledge not yet
+seen on the APB side, S3 request lowered and the acknowledge still high, S4
+acknowledge lowered and not yet seen on the APB side. The done handshake runs
+through the same phases in the other direction (D1 to D4), with DONE set on
+the APB side at the start of D2. The abort level runs through A1 (set, not
+yet sampled by the core), A2 (the core drains the inputs) and A3 (the
+aborted brick's done is crossing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - phase
+     - outcome
+   * - ``rst_n``
+     - S1 to S4, or a brick in flight
+     - The brick is aborted, or never starts. BUSY falls and ABORTED is set.
+       No brick starts after the release, because the core needs to see the
+       request low first.
+   * - ``rst_n``
+     - D1
+     - Exactly one of DONE and ABORTED is set. The order is free.
+   * - ``rst_n``
+     - D2 to D4
+     - DONE stays set and is not posted again.
+   * - ``rst_n``
+     - A1, A2
+     - The brick ends at once without the drain. BUSY falls and ABORTED is
+       set, and the sources restart from a new brick.
+   * - ``rst_n``
+     - A3
+     - ABORTED is set, with DONE if the APB side had sampled the request.
+   * - ``presetn``
+     - S1 to S4
+     - The handshake completes and the brick runs with the configuration it
+       was started with. The configuration registers and the request reset
+       once the handshake has completed. BUSY reads 1 until the core's busy
+       level is seen low, and DONE is posted if it arrives after the
+       release.
+   * - ``presetn``
+     - brick in flight
+     - The brick runs to its end. BUSY reads 1 until the core's busy level is
+       seen low.
+   * - ``presetn``
+     - D1
+     - The request is treated as seen after the release, so this DONE is not
+       posted. BUSY falls when the core's busy level is seen low.
+   * - ``presetn``
+     - D2 to D4
+     - DONE is cleared by the reset and not posted again.
+   * - ``presetn``
+     - A1
+     - The abort takes effect only if the core sampled it first. The order is
+       free, and the brick ends either aborted or complete.
+   * - ``presetn``
+     - A2, A3
+     - The abort completes. DONE and ABORTED are posted if the done arrives
+       after the release.
+   * - both
+     - any
+     - The brick is aborted and the registers return to their reset values.
+       Neither DONE nor ABORTED is set.
+
+After ``rst_n`` rises, START is refused while CORE_RESET reads 1. The flag
+clears two ``clk`` cycles after the core leaves reset and then passes two
+``pclk`` flops. Software should poll CORE_RESET before the first START.
+The minimum length of each reset is given in Chuncheon-RLD specification,
+section Minimum reset lengths.
+
+Lane tile integration
+---------------------
+
+The lane tile ``rld_tile`` is placed ``LANES`` times (four in the planned
+build) in a row, west to east in lane order. All its signal ports are on its south side, facing the feeder
+band, and its supply pins are Metal5 straps. Every port is synchronous to
+``clk``. The tile has no separate testbench. It is tested where it stands,
+through the top, by the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - gated core clock from the root clock gate
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset from the top's synchronizer, asserted asynchronously
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 4
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     -
+     - scan chain outputs, tied to 0 in the RTL
+   * - ``lane_id``
+     - in
+     - 2
+     -
+     - lane number, tied in the top
+   * - ``cfg_load``
+     - in
+     - 1
+     - start
+     - one-cycle pulse that copies ``cfg_coef`` and ``cfg_mode`` into the
+       tile
+   * - ``cfg_coef``
+     - in
+     - 144
+     - start
+     - twelve 12-bit coefficients, coefficient k at bits 12k + 11 to 12k
+       (k as in COEF)
+   * - ``cfg_mode``
+     - in
+     - 1
+     - start
+     - 0 forward, 1 back
+   * - ``in_valid``
+     - in
+     - 1
+     - E3
+     - slot valid
+   * - ``in_row``
+     - in
+     - 5
+     - E3
+     - row of the slot's window word
+   * - ``in_group``
+     - in
+     - 3
+     - E3
+     - group of the slot within its row (``GROUP_W`` bits, 4 at two lanes)
+   * - ``in_taps``
+     - in
+     - 112
+     - E3
+     - seven 16-bit taps, tap t at bits 16t + 15 to 16t is plane P - 7 + t,
+       zero outside the brick
+   * - ``y_out``
+     - out
+     - 16
+     - E11
+     - this lane's y result, from a register
+   * - ``y_lanes``
+     - in
+     - 64
+     - E12
+     - y results of all lanes, lane j at bits 16j + 15 to 16j
+       (``16 * LANES`` bits)
+   * - ``cmp_pixel``
+     - in
+     - 16
+     - E16
+     - companion pixel of the completing slot
+   * - ``out_pixel``
+     - out
+     - 16
+     - E23
+     - result pixel
+   * - ``out_valid``
+     - out
+     - 1
+     - E23
+     - ``in_valid`` of the slot, delayed
+
+The edge column gives the stage at which the tile registers an input or
+drives an output, as numbered in Chuncheon-RLD specification, section Lane
+latency. Each input is driven from a register one edge earlier (the tap
+feeder at E2, the ``y_out`` registers of the tiles at E11, the ring's read
+register at E15), and each output is taken by a top register one edge later
+(the transport register at E24), so each tile port has a full cycle of
+wire.
+
+The top connects the tile ports as follows:
+
+* ``lane_id`` of the tile for lane i is tied to i, and lane 0 is the
+  west-most tile.
+* ``y_lanes`` is the same bus at each tile, built from the ``y_out`` ports
+  of all tiles. A tile uses this bus for its lane too, so that all lanes
+  see the same delay.
+* ``cfg_load`` is pulsed by the sequencer when the core accepts a start.
+  ``cfg_coef`` and ``cfg_mode`` come from the core's shadow registers, which
+  hold from that pulse to the end of the brick.
+* ``cmp_pixel`` carries the companion pixel at the lane's x position. At
+  four lanes this is pixel i of the beat for lane i, and at two lanes the
+  lane select picks it from the beat by the slot's group.
+* ``scan_in`` and ``scan_out`` of tile k connect to top chains 4k to
+  4k + 3.
+
+The result on ``out_pixel`` belongs to output group m = s - OFFSET of the
+slot s that the tile received at E3. ``out_valid`` is high for each valid
+slot, and the top uses only the output slots (s >= OFFSET) and ignores the
+others.

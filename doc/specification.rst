@@ -1,0 +1,782 @@
+Chuncheon-RLD specification
+===========================
+
+Design
+------
+
+Chuncheon-RLD is the 3D Richardson-Lucy deconvolution engine of the
+light-sheet acquisition ASIC. It takes a brick of 32 x 32 pixels and 1 to
+1,024 planes, streamed plane by plane in z, and runs half of one iteration
+over it in one sweep. The forward sweep convolves the estimate with a
+symmetric, separable point spread function and divides the raw image by the
+result. The back sweep convolves that ratio and multiplies the estimate by the
+result. Four identical lane tiles (``rld_tile``) each compute one pixel of
+each beat per cycle. The top (``rld_top``) holds the tiles, a window of
+eight SRAMs that keeps the last eight planes of the window stream, a ring of
+four SRAMs that delays the companion stream to the output, the tap feeders,
+the sweep sequencer, the output FIFO and the APB registers. The engine is
+built in IHP SG13G2 at 150 MHz and takes and delivers one beat of four pixels
+per cycle, which is one plane every 256 cycles.
+
+Data format and arithmetic
+--------------------------
+
+Pixels are 16-bit unsigned. A coefficient is 12-bit unsigned and stands for
+its value divided by 4096. The ratio and the correction are unsigned Q4.12.
+Each axis has four coefficients, c0 at the centre and c1 to c3 on either
+side, so a kernel is symmetric with up to seven taps, and zero coefficients
+give shorter kernels. The same twelve coefficients serve both sweeps because
+a symmetric kernel is its own transpose. The results below are bit-exact
+against the reference model.
+
+Axis result
+~~~~~~~~~~~
+
+The result at centre position p is formed from the taps t(p-3) to t(p+3):
+
+::
+
+   acc = c0*t(p) + c1*(t(p-1) + t(p+1)) + c2*(t(p-2) + t(p+2)) + c3*(t(p-3) + t(p+3))
+   out = min(rhe(acc), 0xFFFF)
+
+The sum ``acc`` is exact and needs at most 31 bits. The function ``rhe``
+drops 12 bits with round half to even:
+
+::
+
+   q = a >> 12
+   f = a & 0xFFF
+   rhe(a) = q + 1         if f > 0x800
+            q + (q & 1)   if f == 0x800
+            q             otherwise
+
+Taps outside the brick read as zero (x or y outside 0 to 31, z outside 0 to
+depth - 1). The axes are applied in the order z, y, x. The y axis works on
+the rounded and saturated z results, and the x axis on the y results.
+
+Forward sweep
+~~~~~~~~~~~~~
+
+The window carries the estimate, the companion carries the raw image and the
+result is the ratio. With ``blur`` the x result of the pixel:
+
+::
+
+   if blur == 0:            ratio = 0xFFFF
+   elif raw >= 16*blur:     ratio = 0xFFFF
+   else:
+       q   = floor(raw*4096 / blur)
+       rem = raw*4096 - q*blur
+       if 2*rem > blur:     q = q + 1
+       elif 2*rem == blur:  q = q + (q & 1)
+       ratio = min(q, 0xFFFF)
+
+Because saturation is decided before the division, the quotient before
+rounding is below 65,536 and only 16 quotient bits are formed.
+
+Back sweep
+~~~~~~~~~~
+
+The window carries the ratio, the companion carries the estimate and the
+result is the new estimate. With ``corr`` the x result of the pixel in
+Q4.12:
+
+::
+
+   p        = estimate * corr          (32 bits)
+   estimate = min(rhe(p), 0xFFFF)
+
+Streams and brick order
+-----------------------
+
+A beat holds four pixels of one row. Beat b of row y carries x = 4b + k in
+bits 16k + 15 to 16k. A plane is 32 rows of 8 beats, 256 beats in all, with
+rows in increasing y. Within a brick the word number of a beat is
+w = plane * 256 + row * 8 + beat. Each of the three streams carries exactly
+depth planes (D x 256 beats), and ``tlast`` is set on word D x 256 - 1 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep (MODE)
+     - window stream
+     - companion stream
+     - result stream
+   * - forward (0)
+     - estimate
+     - raw image
+     - ratio
+   * - back (1)
+     - ratio
+     - estimate
+     - new estimate
+
+Slots
+~~~~~
+
+The pipeline advances in slots. A slot is one cycle that carries one group of
+``LANES`` pixels, and lane i of group g handles x = LANES * g + i. At four
+lanes a slot is one beat. At two lanes a beat takes two slots (groups 2b and
+2b + 1), and its window word is written in the first slot and read in both.
+With GPB = 4 / LANES slots per beat, the slots of a brick are numbered in
+stream order::
+
+   s = 0 .. (D + 4) * 256 * GPB + 25 * GPB - 1
+
+Slot s carries window word s / GPB (integer division), which lies in plane P.
+Slots with P >= D are flush slots, in which no window beat is taken and
+nothing is written. At four lanes a brick of depth D takes 256 D + 1049 slots.
+
+Groups are numbered in stream order like slots. Output group m is completed
+by slot m + OFFSET::
+
+   OFFSET = 4 * 32 * GPR + 3 * GPR + X_REACH
+
+Here GPR is the number of groups in a row (8 at four lanes, 16 at two) and
+X_REACH is the x reach of the kernel in groups (1 at four lanes, 2 at two).
+The three terms are the z reach (the z centre is four planes behind the
+written plane), the y reach of three rows and the x reach. OFFSET is 1049 at
+four lanes and 2098 at two. Output beat n is complete when its last group is,
+in the slot that carries window word n + 1049 at either lane count. Slots from
+OFFSET on are output slots, and at two lanes the first slot of each output
+beat takes that beat's FIFO credit.
+
+Companion lead
+~~~~~~~~~~~~~~
+
+Companion word j is taken in the slot of window word j + 511 (at two lanes
+the first slot of that word). The companion stream therefore runs 511 beats,
+just under two planes, behind the window stream. The ring distance that
+follows from this lead is derived under Companion ring.
+
+Lane latency
+------------
+
+Latency is defined per beat. Edge E0 is the clock edge at which the window
+SRAMs sample the read of a slot. The latency of output beat n is the number
+of cycles from E0 of the slot that completes beat n to the edge that loads
+beat n into the output port register, with the output FIFO empty and
+``out_tready`` high. The specification's limit is 26 cycles, the same in
+every lane and in both sweeps. The design value is 25 cycles
+(``LANE_LATENCY``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - registered at the edge
+   * - E-1
+     - top
+     - SRAM address, write data and enables (slot issued)
+   * - E0
+     - SRAM
+     - window read sampled (write of plane P to W(P mod 8), read of the other seven)
+   * - E1
+     - top
+     - SRAM read data, at the macro pins with no logic between
+   * - E2
+     - top
+     - tap feeder output (taps in order, planes outside the brick zeroed)
+   * - E3
+     - tile
+     - tile input register (``in_valid``, ``in_row``, ``in_group``, ``in_taps``)
+   * - E7
+     - tile
+     - z result (pre-add, two multiply stages, round and saturate)
+   * - E11
+     - tile
+     - y result, tile output ``y_out``
+   * - E12
+     - tile
+     - ``y_lanes`` input register (x-tap exchange)
+   * - E16
+     - tile
+     - x result, and the ``cmp_pixel`` input register
+   * - E23
+     - tile
+     - ``out_pixel`` and ``out_valid`` (six quotient cycles and one rounding cycle)
+   * - E24
+     - top
+     - transport register, lanes assembled into a beat
+   * - E25
+     - top
+     - output port register (``out_tdata``, ``out_tlast``, ``out_tvalid``)
+
+The companion ring is read in the same slot. Its SRAM samples the read at
+E14, the data are registered at the macro pins at E15, and the tile registers
+the pixel at E16 together with the x result. At two lanes a lane select sits
+between E15 and E16.
+
+At four lanes the read at E0 of the completing slot holds the last tap of
+lanes 1 to 3. The last tap of lane 0 (x + 3) lies in the same beat and is
+read one slot earlier, so lane 0 waits 26 cycles from its last tap. The
+lane latency check reports this per-pixel figure beside the per-beat figure.
+Every beat queued in the FIFO after back-pressure adds one cycle, which is
+why the limit is stated with the FIFO empty.
+
+The ring's read stage and the x-tap exchange are placed from this table, so a
+stage added anywhere moves both. The divider must form its 16 quotient bits
+in six cycles, 2.67 bits a cycle. A radix-2 step on a 17-bit remainder takes
+about 2.1 ns at the slow corner in this kit, which has no full-adder cell, so
+radix-4 steps with three parallel subtractors are needed. If the divider
+cannot meet this, the three arrays drop to three cycles each by merging the
+pre-add with the partial products, and the multiplier path is padded to match.
+
+Memories
+--------
+
+All twelve memories are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x
+118.78 um, single port, one-cycle access) behind the wrapper ``rld_sram``,
+which ties the BIST inputs off, the byte mask to ones and ``A_DLY`` to 1. One
+plane of 256 words fills one SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - contents
+     - address
+   * - plane window
+     - W0 to W7
+     - window plane p in W(p mod 8)
+     - word within the plane (row * 8 + beat)
+   * - companion ring
+     - C0 to C3
+     - companion plane q in C(q mod 4)
+     - companion word number mod 256
+
+Plane window
+~~~~~~~~~~~~
+
+In a slot of window word w in plane P, the incoming word is written to
+W(P mod 8) at address w mod 256, and the same address is read from the other
+seven SRAMs, which hold planes P - 1 to P - 7. Flush slots read and do not
+write. The tap feeder rotates the seven words into tap order, so that tap t
+is plane P - 7 + t and the z centre (t = 3) is plane P - 4. It then zeroes
+the taps whose plane is outside 0 to D - 1. This also hides the planes left
+by the previous brick, so the window is not cleared between bricks.
+
+Companion ring
+~~~~~~~~~~~~~~
+
+The ring is addressed in words, not in cycles. The write address is the
+number of the companion word being accepted. The read address is the number
+of the output beat whose slot reaches the ring's read stage, and it travels
+with the slot's valid bit. Gaps on either input and stops for FIFO credits
+therefore move the write and the read together, and the ring stays aligned.
+
+The slot that completes beat n carries window word n + 1049 and takes
+companion word n + 1049 - 511 = n + 538 when it is issued. The ring is read
+at that slot's E14, 15 edges after the issue, and at most about 15 more
+companion words can have been taken in between (about 8 at two lanes). The
+read therefore trails the write by 538 to about 553 words. For a read at
+position r (0 to 255) within its plane, the write lies floor((r + d) / 256)
+planes ahead at distance d. The write stays out of the SRAM being read, and
+off the planes that still have to be read, if that figure is 1, 2 or 3 for
+all r, that is for 256 <= d <= 768. The actual distance of two planes plus
+26 to 41 words is more than 200 words inside both bounds, so one ring SRAM is
+never read and written in the same cycle.
+
+Read path and SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM read data are registered at the macro pins with no logic between. With
+the SRAM clock balanced to its registers, the read path leaves the following
+margin at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - clock period
+     - 6.666
+   * - SRAM access (``A_CLK`` to ``A_DOUT``)
+     - -5.22
+   * - setup uncertainty
+     - -0.20
+   * - 5% derating of the access
+     - -0.26
+   * - setup of the scan flop at the pins (``sg13g2_sdfrbp_1``)
+     - -0.35
+   * - left for wire and clock skew
+     - 0.64
+
+The SRAM inputs need up to 1.05 ns of hold at the slow corner (``A_DIN``, and
+0.85 ns on ``A_ADDR``). With balanced clocks the 864 data and address pins of
+the twelve macros miss hold by 0.60 to 0.74 ns, which would take about 1,000
+delay cells. The SRAM clock pins are therefore clocked about 0.8 ns ahead of
+the registers around them. This useful skew has three effects:
+
+* the input hold shortfall of up to 0.74 ns is covered,
+* the read path gains 0.8 ns, for a margin of about 1.44 ns,
+* the input setup loses 0.8 ns of its slack of about 4 ns.
+
+The byte mask and BIST inputs are constants. The memory enables are low and
+the SRAM clocks are gated while no brick is in flight.
+
+Flow control
+------------
+
+The pipeline never stalls. Once issued, a slot moves one stage per cycle to
+the output, and the sequencer decides in each cycle whether to issue the next
+slot. It issues a slot only when all of these hold:
+
+* a window beat is held in the window slave, unless the slot is a flush slot
+  or the window stream has ended early,
+* a companion beat is held in the companion slave, if the slot takes one and
+  the companion stream has not ended early,
+* an output FIFO credit is free, if the slot is an output slot.
+
+A slot that is not issued leaves a bubble. A valid bit and the slot's
+position (row and group) travel with each slot, and the line buffer, the
+x-tap registers and the ring's read address advance only on valid slots.
+
+Only output slots take a credit, because slots 0 to OFFSET - 1 produce no
+beat and could not return one. A credit is taken when the slot is issued
+(E-1) and returned when its beat leaves the FIFO. The beat reaches the output
+stage at E25, 26 cycles after its credit was taken, so at most 26 credited
+beats are in the pipeline when ``out_tready`` falls. The FIFO holds 32 beats,
+so ``out_tready`` can fall in any cycle without loss. With ``out_tready``
+high, the credit loop is those 26 cycles plus the return of the credit, and
+the six spare entries keep the sequencer from waiting for credits in steady
+state. The FIFO falls through into the output port register when it is
+empty, so it adds no latency then.
+
+Both slaves have a registered ``tready`` and a two-entry skid buffer.
+``tready`` is low while no brick is in flight and while the core is in reset.
+
+Stream ends and abort
+---------------------
+
+The engine realigns on ``tlast`` on each slave separately.
+
+Early ``tlast``
+   A ``tlast`` before word D x 256 - 1 ends that stream's brick. Its missing
+   words read as zero, so zero words are written to the window SRAMs or to
+   the ring in their place, and WIN_ERR or CMP_ERR is set when the brick
+   ends. The result stream still carries D planes.
+
+Late ``tlast``
+   If word D x 256 - 1 comes without ``tlast``, the following beats are
+   accepted and dropped up to and including the next beat with ``tlast``,
+   and the stream's error flag is set. The brick ends only when each slave has
+   seen its ``tlast``.
+
+Brick end
+   A brick ends when its last result beat has been taken (or its abort has
+   finished) and both slaves have seen their ``tlast``. The core then raises
+   its done request. The root clock gate closes when the brick has ended and
+   the output port register is empty.
+
+Abort
+   The ABORT bit clears the datapath as a core reset does, but keeps all
+   three streams legal. A result beat already offered on the port is held
+   until it is taken. If a result packet is open (at least one beat sent
+   without ``out_tlast``), it is closed with one beat of zero data carrying
+   ``out_tlast``. A brick aborted before its first result beat sends no
+   result beat. Each slave that has not yet seen its ``tlast`` accepts and
+   drops beats through it. The brick then ends with DONE and ABORTED, and
+   BUSY falls only after this drain.
+
+Note that a source that stops without sending ``tlast`` keeps the engine busy
+in both the normal and the aborted case, because the brick cannot end. Only
+a core reset clears it.
+
+Configuration and control
+-------------------------
+
+The APB registers live in the ``pclk`` domain. Their map, reset values and
+access rules are given in Chuncheon-RLD interface, section APB registers.
+When the core accepts a start, it copies DEPTH, MODE and the twelve
+coefficients into shadow registers and pulses ``cfg_load`` to the
+tiles, which keep a copy each. The ``pclk`` registers are stable during
+the copy because configuration writes are refused while BUSY is set.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing passes a level through ``rld_sync`` (two flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - kind
+     - rule
+   * - start
+     - ``pclk`` to ``clk``
+     - four-phase request and acknowledge
+     - The core accepts only a request that it has seen low since its
+       reset ended, and copies the configuration when it accepts.
+   * - done
+     - ``clk`` to ``pclk``
+     - four-phase request and acknowledge
+     - The core holds its flags (win_err, cmp_err, aborted) steady while the
+       request is high, and the ``pclk`` side copies them when it sees the
+       request.
+   * - abort
+     - ``pclk`` to ``clk``
+     - level
+     - Set by an ABORT write while BUSY, cleared when BUSY falls. A brick in
+       flight, or one whose start is accepted while the level is high, is
+       aborted. Once the core has sampled it, the abort runs to its end.
+   * - core busy
+     - ``clk`` to ``pclk``
+     - level
+     - The synchronizer resets to 1.
+   * - core in reset
+     - ``clk`` to ``pclk``
+     - level
+     - A ``clk`` register set asynchronously by the core reset and cleared two
+       cycles after the core's release. It passes two ``pclk`` flops before
+       any use.
+
+BUSY is a ``pclk`` flag that is set by an accepted START and cleared in the
+cycle DONE is set, or by a core reset. After an APB reset, BUSY also reads
+the synchronized core busy level until that level has been sampled low.
+
+Reset rules
+~~~~~~~~~~~
+
+Each reset asserts asynchronously and is released through ``rld_reset_sync``
+(two flops) in its own domain. These rules keep a reset of one domain from
+disturbing the other:
+
+1. The core reset sets the core-in-reset flag. While its synchronized value
+   is 1, START is refused with PSLVERR, a start request that has not been
+   acknowledged is dropped, and the ``pclk`` half of both handshakes is idle.
+2. The core accepts only a start request that it has seen low since its
+   reset ended, so a request left high across a core reset never starts a
+   second brick.
+3. The configuration registers and the start request take the APB reset
+   synchronously, and only once a pending start handshake has completed. The
+   status, interrupt and handshake acknowledge logic take it asynchronously.
+4. After a reset of its domain, each side treats the present request level
+   of the other side as already seen, so a done is never posted twice.
+5. The core busy level is synchronized into ``pclk``. After an APB reset,
+   BUSY and the configuration write lock hold until that level has been
+   sampled low, so software cannot start a brick while an earlier one is
+   still running and take its DONE for the new brick.
+6. The core-in-reset flag is used only after its two ``pclk`` flops, and
+   each APB access has one accept-or-reject decision, registered in the
+   setup phase, which drives both PSLVERR and the effect. A START answered
+   with OKAY is therefore never dropped without a report.
+7. An accepted start that a core reset cancels before the core has
+   acknowledged it is reported as ABORTED.
+
+A reset of one domain alone has these effects:
+
+Core reset alone
+   Any brick is aborted. The pipeline, the FIFO, the sequencer and both
+   slaves are cleared, and ``win_tready``, ``cmp_tready`` and ``out_tvalid``
+   are low until the release (and the slaves stay closed until the next
+   start). The configuration registers keep their values. On the APB side
+   BUSY falls, and ABORTED is set for an outstanding START, also for one that
+   was accepted but not yet acknowledged. A brick whose last beat has left but whose done has not
+   yet crossed is reported as aborted. The sources must begin the next brick
+   from its first beat, because the engine does not drain the rest of the
+   aborted one.
+
+APB reset alone
+   The registers return to their reset values and ``irq`` falls. A brick in
+   flight runs to its end with the configuration it was started with. Its
+   DONE is posted only if it arrives after the release. BUSY reads 1 until
+   the core's busy level has been seen low.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run during either reset. Each length is given in cycles of
+both clocks, and the two figures stand for the same time at the nominal
+rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``pclk`` cycles
+     - ``clk`` cycles
+     - time
+   * - ``rst_n``
+     - 4
+     - 12
+     - 80 ns
+   * - ``presetn``
+     - 10
+     - 30
+     - 200 ns
+
+The core reset clears the ``clk`` logic as it asserts, so its length is set
+by the ``pclk`` side, which must act on the core-in-reset flag before the
+core leaves reset. One ``pclk`` cycle is needed for the flag to be sampled at
+all, two for its synchronizer, and one for the registered decision that
+drops a pending start, clears BUSY and sets ABORTED. That is 4 ``pclk``
+cycles, 80 ns, or 12 ``clk`` cycles.
+
+The APB reset must wait for a start handshake that is still running. In the
+worst case a start is accepted just before the reset, and the handshake
+still has four transfers to make, each through a two-flop synchronizer and
+one register, so each takes at most three cycles of the receiving clock. The
+synchronous reset of the configuration and the request then takes one more
+``pclk`` edge:
+
+::
+
+   3 clk + 3 pclk + 3 clk + 3 pclk + 1 pclk = 6 clk + 7 pclk = 40 + 140 = 180 ns
+
+This is rounded up to 10 ``pclk`` cycles, 200 ns, or 30 ``clk`` cycles.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - port
+   * - ``clk``
+     - 150 MHz
+     - 6.666 ns
+     - south edge, centre
+   * - ``pclk``
+     - 50 MHz, asynchronous to ``clk``
+     - 20 ns
+     - west edge
+
+The core clock passes a root clock gate (``rld_clock_gate``, an
+``sg13g2_slgcp_1``) placed next to the ``clk`` port. The gate opens when the
+core accepts a start and closes when the brick has ended and the output port
+register is empty. Synthesis adds register-level clock gates below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - contents
+   * - gated
+     - the four tiles, the twelve SRAMs, and the top's datapath (window
+       control, tap feeders, companion ring, output FIFO and output port
+       register)
+   * - free-running
+     - the sequencer, the stream handshakes and skid buffers, the
+       synchronizers, the reset logic and the root gate's enable
+
+The clock tree is balanced against the tiles' insertion delay, so the
+top's registers at the tile ports see the clock of the tile registers. The
+SRAM clock pins are the exception described under Read path and SRAM clocks.
+``test_mode`` opens all clock gates through their test enable.
+
+Idle power
+~~~~~~~~~~
+
+The engine is idle when it is enabled (ENABLE set), both clocks run and no
+brick is in flight. Only the free-running branch toggles then, and the SRAM
+enables are low. The specification's limit is idle power at most 15% of the
+full-load standard-cell power, both taken at the slow corner. Idle power
+counts the standard cells and the SRAMs. Full load is the sustained workload
+of the testbench.
+
+Test
+----
+
+Full scan covers both levels and both clock domains. Every chain holds flops
+of one clock domain, and no chain is longer than 1,000 flops. Each tile has
+four chains on its scan ports, stitched by location inside the tile. The
+top logic has six more chains, which gives 22 chains at the top's scan
+ports (``TOP_SCAN_CHAINS``). Top chains 0 to 15 run through tile i / 4, chain
+i mod 4, and chains 16 to 21 belong to the top logic.
+
+When ``test_mode`` is high, the reset synchronizers pass the port resets
+straight through, all clock gates are open, and the SRAM enables are held
+low. No chain ends on the first stage of a synchronizer. Scan shift runs both
+clocks at 25 MHz (mode ``shift``). The scan ports are on the west edge, north
+of the APB pins, with their port buffers in a strip along that edge, and the
+tile chains reach them through the feeder band.
+
+Lane count
+----------
+
+The lane count is the parameter ``LANES`` in ``rld_pkg``, read by both
+levels. The planned value is 4. The value 2 is also supported, at two slots
+a beat and half the throughput, with a y line buffer of 6 rows x 16 groups x
+16 bits = 1,536 bits per tile instead of 768. A second build sets it with
+the define ``RLD_LANES``.
+
+``LANES`` stays 4 unless the first synthesis puts the two-lane total nearer
+the requirements' 130,000 cells than the four-lane total. With T cells a tile
+and 22,000 in the top, and a two-lane tile of about the same size, that
+happens when 108,000 - 2T < 4T - 108,000, which is a tile above 36,000
+cells. The throughput goal is stated per lane, as
+plane cycles times lanes at most 1024 (``FIGURE plane_cycles`` times
+``FIGURE lanes`` from the sustained workload). Four lanes give 256 x 4 and
+two lanes 512 x 2.
+
+Deviation
+~~~~~~~~~
+
+The requirements accept 2 to 4 lanes. ``LANES`` = 3 is rejected at
+elaboration, because a 32-pixel row does not divide into groups of three
+pixels. Values 2 and 4 are supported and tested.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle, fixed at RTL freeze from the synthesized area.
+The first estimate is 2.6 x 1.86 mm (4.8 mm2). From south to north it holds
+four bands, and each band of top logic is sized from the synthesized area
+of its contents at no more than 60% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (estimate)
+     - contents
+   * - south band
+     - 160 um
+     - stream pins, skid buffers, sequencer, SRAM address registers, output FIFO
+   * - SRAM band
+     - 535 um
+     - twelve SRAMs in three columns and four rows, with their read registers
+   * - feeder band
+     - 80 um
+     - tap feeders, x-tap exchange between the tiles
+   * - tile row
+     - 1,035 um
+     - four tiles, lanes 0 to 3 from west to east
+   * - core margins
+     - 50 um
+     - north and south edges together
+   * - die
+     - 1,860 um
+     -
+
+The heights are derived as follows:
+
+* The south band holds about 230,000 um2 of cells, of which the listed units
+  take about 180,000. At 60% that needs 383,000 um2, which is 152 um over
+  the core width of 2,520 um, rounded up to 160 um. The output FIFO may
+  move into a strip beside the SRAM band if that shortens the die.
+* The SRAM band is four macro rows of 118.78 um and one logic channel of
+  60 um, 4 x 118.78 + 60 = 535 um. Three columns of 784.48 um take 2,353 um
+  of the width.
+* A tile of 27,000 cells at an estimated 15.6 um2 a cell has 0.42 mm2 of
+  cells, which is 0.62 mm2 at 68% utilization. Four tiles and three
+  channels of 40 um fit in 2,520 um, so a tile is about 600 um wide and
+  0.62 mm2 / 0.6 mm = 1,035 um high.
+* The die height is then 1,860 um, and 1.4 x 1.86 mm gives the width of
+  2.6 mm.
+
+SRAM band
+~~~~~~~~~
+
+The SRAM band has three columns of four rows. Row 1 faces south into the
+south band, rows 2 and 3 face each other across the logic channel of at least
+60 um, and row 4 faces north into the feeder band. The companion ring is
+placed nearest the stream inputs and the window nearest the feeder band. The
+read registers of each SRAM sit along its pins.
+
+Tile row
+~~~~~~~~
+
+The four tiles are placed west to east in lane order, separated by plain
+channels of at most 40 um that contain no cells. Tiles start at 68%
+utilization, and their ports face the feeder band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``clk`` and ``rst_n`` at the centre, the window, companion and result
+       streams
+   * - west
+     - ``pclk``, ``presetn``, APB, ``irq`` (APB registers and synchronizers in
+       the south-west corner), then ``test_mode``, ``scan_en``, ``scan_in``
+       and ``scan_out`` north of them
+   * - north, east
+     - none
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Tiles route on Metal1 to Metal5, and their supply pins are Metal5 straps. The
+top routes up to TopMetal2. Its grid has TopMetal2 straps as the supply pins,
+TopMetal1 straps over the whole die, and Metal5 straps over the SRAMs,
+crossing their Metal4 supply pins. TopMetal2 lines wider than 5 um are kept
+5 um apart where they run side by side for more than 50 um, in straps and
+rings too.
+
+The static IR drop must not exceed 3% of the supply on any rail. A tile cell
+sees the drop of the top's grid plus that of the tile's grid, so the limit is
+divided as 1.5% for the top and 1.5% for each tile.
+
+Timing targets
+--------------
+
+Every target holds at the slow corner (1.08 V, 125 C), and hold is also met
+at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - ``clk``
+     - 150 MHz (6.666 ns)
+   * - ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 25 MHz
+   * - uncertainty
+     - 200 ps setup, 50 ps hold
+   * - on-chip variation
+     - 5% derating
+   * - stream inputs, against ``clk``
+     - 2.7 ns input delay
+   * - stream outputs, against ``clk``
+     - 3.0 ns output delay
+   * - APB and ``irq``, against ``pclk``
+     - 9 ns in and out
+   * - shift-mode port budgets
+     - set in the project's constraints for mode ``shift``
+
+Budgets
+-------
+
+These are planned figures. Synthesis will correct them, and ``LANES`` is then
+set by the rule under Lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+   * - tile
+     - 27,000 cells, 0.62 mm2 at 68% utilization
+   * - top logic
+     - 22,000 cells, of which the output FIFO is about 5,000
+   * - SRAMs
+     - 12 x 0.0932 mm2 = 1.118 mm2
+   * - total cells
+     - 4 x 27,000 + 22,000 = 130,000
+   * - die
+     - about 4.8 mm2 (2.6 x 1.86 mm)
+
+Tile port budgets
+-----------------
+
+The input and output delays of the tile's ports follow from the clock period,
+the stage table under Lane latency and the wire from the feeder band to each
+tile port. They are derived in the tile's SDC and will be listed here once
+that derivation is complete.
