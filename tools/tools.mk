@@ -18,6 +18,10 @@ simulate = $(SIM_EXE) sim -f $(2) --top $(1) --seed $(4) --threads $(NUM_CORES) 
 # an equivalence job: $(call prove,JOB)
 prove = $(EQUIV_EXE) --config $(1)
 
+# a final netlist against the RTL, in FOLDER (see equiv.sh):
+# $(call equivalence,FOLDER,TOP,NETLIST,LIBERTY,STAGES,CLOCKS,CONSTANTS,REMOVED_PORTS,RTL)
+equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" $(9)
+
 tool-versions:
 	@$(SYNTH_EXE) --version
 	@$(PNR_EXE) --version
