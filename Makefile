@@ -23,7 +23,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 RTL = rtl/rld_pkg.sv $(filter-out rtl/rld_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth-tile floorplan-tile place-tile abstract-tile synth-top place-top pictures \
+.PHONY: all synth-tile floorplan-tile place-tile abstract-tile equiv-tile synth-top place-top pictures \
         model-test sim bench clean FORCE
 
 all: place-tile synth-top
@@ -33,13 +33,18 @@ all: place-tile synth-top
 # step reruns on new content, never on a new date alone.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); $(3) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
 endef
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+flow_logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+flow_reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 
 # synthesis settings of each level
+# The tile reads its own units only, so that work on the top's RTL never restarts its layout.
+rld_tile_RTL := rtl/rld_pkg.sv rtl/rld_filter.sv rtl/rld_line_buffer.sv rtl/rld_x_taps.sv rtl/rld_divmul.sv \
+    rtl/rld_tile.sv
 rld_tile_RESETS := rst_n
 rld_tile_LIBS := $(STDCELL_SLOW)
 rld_tile_BLACKBOXES :=
@@ -47,6 +52,7 @@ rld_tile_MACROS :=
 
 TILE_VIEWS := $(BUILD)/rld_tile/abstract
 TILE_SLOW := $(wildcard $(TILE_VIEWS)/rld_tile_slow.lib)
+rld_top_RTL = $(RTL)
 rld_top_RESETS := rst_n presetn
 rld_top_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(TILE_SLOW)
 rld_top_BLACKBOXES := $(if $(TILE_SLOW),,rld_tile)
@@ -54,13 +60,13 @@ rld_top_MACROS := rld_tile $(SRAM)
 
 # synthesis
 $(BUILD)/%/stamps/synth: FORCE
-	$(call stamp,$(RTL) constraints/$*.func.sdc tools/synth.tcl $($*_LIBS),$($*_RESETS) $($*_BLACKBOXES) $($*_MACROS))
+	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $($*_LIBS),$($*_RESETS) $($*_BLACKBOXES) $($*_MACROS))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth
 	@mkdir -p $(dir $@)
 	env DESIGN_NAME=$* SYNTH_DIR=$(abspath $(dir $@)) NUM_CORES=$(NUM_CORES) \
 	    SYNTH_LIBS="$($*_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) \
-	    SYNTH_SOURCES="$(RTL)" SDC_FILE=constraints/$*.func.sdc SYNTH_RESETS="$($*_RESETS)" \
+	    SYNTH_SOURCES="$($*_RTL)" SDC_FILE=constraints/$*.func.sdc SYNTH_RESETS="$($*_RESETS)" \
 	    SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_MACROS="$($*_MACROS)" \
 	    $(SYNTH) 2>&1 | tee $(dir $@)synth.log
 	@cat $(dir $@)synth_count.txt
@@ -81,6 +87,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
     FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) \
     SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/synth.v) SDC_FILE=$(abspath $(BUILD)/$(1)/flow.sdc) \
+    LAYOUT_SDC=$(abspath $(BUILD)/$(1)/flow.sdc) \
     -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 STAGES := floorplan place_gp_skip_io place_iop place_gp place_resized place_dp
@@ -102,23 +109,57 @@ place_dp_STEPS := do-3_5_place_dp do-3_place do-3_place.sdc
 place_dp_ODB := 3_place
 place_dp_HOOKS := PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 
-LATER_HOOKS := $(foreach stage,$(STAGES),$($(stage)_HOOKS))
+# stages after placement, each with the settings of config.mk that it reads
+BACKEND_STAGES := cts grt route fill eco final
+cts_STEPS := do-4_1_cts do-4_cts
+cts_ODB := 4_cts
+cts_HOOKS := PRE_CTS_TCL POST_CTS_TCL
+cts_SETTINGS := CTS_% SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN CLONE_%
+grt_STEPS := do-5_1_grt
+grt_ODB := 5_1_grt
+grt_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+grt_SETTINGS := GLOBAL_ROUTE_ARGS GRT_% SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN %ANTENNA%
+route_STEPS := do-5_2_route
+route_ODB := 5_2_route
+route_HOOKS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
+route_SETTINGS := DETAILED_ROUTE_% OR_SEED %ANTENNA%
+fill_STEPS := do-5_3_fillcell do-5_route do-5_route.sdc
+fill_ODB := 5_route
+fill_HOOKS := PRE_FILLCELL_TCL POST_FILLCELL_TCL
+fill_SETTINGS := FILL_CELLS
+eco_STEPS := do-6_1_fill do-6_1_fill.sdc
+eco_ODB := 6_1_fill
+eco_HOOKS := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL
+eco_SETTINGS := ECO_%
+final_STEPS := do-6_final.sdc do-6_report do-gds
+final_ODB := 6_final
+final_HOOKS := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+final_SETTINGS := GDS_%
+# the final DEF comes from the flow, with the routing obstructions taken out
+final_FLOW_DEF := 1
+
+LATER_HOOKS := $(foreach stage,$(STAGES) $(BACKEND_STAGES),$($(stage)_HOOKS))
+BACKEND_SETTINGS := $(sort $(foreach stage,$(BACKEND_STAGES),$($(stage)_SETTINGS) $($(stage)_HOOKS)))
 hooks = $(shell python3 scripts/stage_files.py flow/$(1) $(2))
 level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/*)))
+settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 
 # $(1) level, $(2) stage, $(3) the stage before it
+# Placement stages take every setting but those read only after placement, so that a change of a
+# later setting restarts the layout at the stage that reads it.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
-	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) flow/$(1)/config.mk \
-	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES))
+	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) \
+	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
+	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(call results,$(1))
 	$(if $(3),,cp $(BUILD)/$(1)/synth/synth.v $(call results,$(1))/1_2_yosys.v)
 	$(if $(3),,cp $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc)
 	$$(call ORFS,$(1)) $($(2)_STEPS)
-	ODB_FILE=$(call results,$(1))/$($(2)_ODB).odb DEF_FILE=$(call results,$(1))/$($(2)_ODB).def \
-	    $$(call pnr_script,scripts/write_def.tcl) > $(BUILD)/$(1)/stamps/$(2).def.log
+	$(if $($(2)_FLOW_DEF),,ODB_FILE=$(call results,$(1))/$($(2)_ODB).odb DEF_FILE=$(call results,$(1))/$($(2)_ODB).def \
+	    $$(call pnr_script,scripts/write_def.tcl) > $(BUILD)/$(1)/stamps/$(2).def.log)
 	@touch $$@
 endef
 
@@ -128,14 +169,22 @@ $(foreach level,rld_tile rld_top,\
     $(eval $(call layout_stage,$(level),place_iop,place_gp_skip_io))\
     $(eval $(call layout_stage,$(level),place_gp,place_iop))\
     $(eval $(call layout_stage,$(level),place_resized,place_gp))\
-    $(eval $(call layout_stage,$(level),place_dp,place_resized)))
+    $(eval $(call layout_stage,$(level),place_dp,place_resized))\
+    $(eval $(call layout_stage,$(level),cts,place_dp))\
+    $(eval $(call layout_stage,$(level),grt,cts))\
+    $(eval $(call layout_stage,$(level),route,grt))\
+    $(eval $(call layout_stage,$(level),fill,route))\
+    $(eval $(call layout_stage,$(level),eco,fill))\
+    $(eval $(call layout_stage,$(level),final,eco)))
 
-$(foreach stage,$(STAGES),$(eval $(stage)-tile: $(BUILD)/rld_tile/stamps/$(stage).done))
+$(foreach stage,$(STAGES) $(BACKEND_STAGES),$(eval $(stage)-tile: $(BUILD)/rld_tile/stamps/$(stage).done))
 place-tile: $(BUILD)/rld_tile/stamps/place_dp.done
 	@$(MAKE) --no-print-directory tile-report
 place-top: $(BUILD)/rld_top/stamps/place_dp.done
+layout-tile: $(BUILD)/rld_tile/stamps/final.done
+	@$(MAKE) --no-print-directory tile-final-report
 
-.PHONY: $(foreach stage,$(STAGES),$(stage)-tile) tile-report
+.PHONY: $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile) layout-tile tile-report tile-final-report
 
 # placed timing, paths and congestion of the tile
 tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
@@ -143,6 +192,19 @@ tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
 	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/rld_tile/placed \
 	    $(call pnr_script,flow/rld_tile/report_placed.tcl) > $(BUILD)/rld_tile/placed.log
 	@cat $(BUILD)/rld_tile/placed/summary.txt
+
+# timing at the slow and fast corners, area and routing of the finished tile
+TILE_FINAL_REPORT := $(BUILD)/rld_tile/final
+tile-final-report: $(BUILD)/rld_tile/stamps/final.done
+	@mkdir -p $(TILE_FINAL_REPORT)
+	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) \
+	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
+	    ODB_FILE=$(call results,rld_tile)/6_final.odb SPEF_FILE=$(call results,rld_tile)/6_final.spef \
+	    SDC_FILE=constraints/rld_tile.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(TILE_FINAL_REPORT) \
+	    $(call pnr_script,scripts/report_routed.tcl) > $(TILE_FINAL_REPORT)/$(corner).log;)
+	@cat $(TILE_FINAL_REPORT)/summary_slow.txt $(TILE_FINAL_REPORT)/summary_fast.txt
+	@grep -A9 GRT-0096 $(call flow_logs,rld_tile)/5_1_grt.log | grep '^Total'
+	@echo "router violations $$(grep -c 'violation type' $(call flow_reports,rld_tile)/5_route_drc.rpt)"
 
 # tile views for the top: LEF once, Liberty at each corner in a session of its own
 # The clock port's driving cell would be counted into every arc of the model, so the views are
@@ -152,23 +214,46 @@ $(TILE_VIEWS)/abstract.sdc: constraints/rld_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
 slow_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+slow_CORNER_VOLTS := 1.08
 typ_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 fast_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-$(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/place_dp.done $(TILE_VIEWS)/abstract.sdc
-	CORNER=$* CORNER_LIB=$($*_CORNER_LIB) ODB_FILE=$(call results,rld_tile)/3_place.odb \
+# The views come from the final layout and its extracted wires once it exists, else from placement.
+TILE_FINAL := $(wildcard $(BUILD)/rld_tile/stamps/final.done)
+TILE_VIEW_STAGE := $(if $(TILE_FINAL),final,place_dp)
+TILE_VIEW_SOURCE := $(if $(TILE_FINAL),ODB_FILE=$(call results,rld_tile)/6_final.odb \
+    SPEF_FILE=$(call results,rld_tile)/6_final.spef,ODB_FILE=$(call results,rld_tile)/3_place.odb)
+
+$(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc
+	CORNER=$* CORNER_LIB=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
 	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TILE_VIEWS)/rld_tile.lef) \
 	    $(call pnr_script,scripts/abstract.tcl) > $(TILE_VIEWS)/$*.log
 
 abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib
 
-# pictures of the placed layouts
+# equivalence of the final netlist with the RTL
+# The scan enable and test mode are held low, and the scan outputs, which the layout rewires to the
+# chains, are compared on neither side.
+rld_tile_EQUIV_HELD := scan_en=0 test_mode=0
+rld_tile_EQUIV_REWIRED := scan_out
+
+equiv-tile: $(BUILD)/rld_tile/stamps/final.done
+	$(call equivalence,$(BUILD)/rld_tile/equiv,rld_tile,$(call results,rld_tile)/6_final.v,$(STDCELL_SLOW),\
+	    $(BUILD)/rld_tile/synth/stages,clk,$(rld_tile_EQUIV_HELD),$(rld_tile_EQUIV_REWIRED),$(rld_tile_RTL))
+
+# pictures of the layouts, the tile routed once its final layout exists
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-$(BUILD)/pictures/rld_tile.png: $(BUILD)/rld_tile/stamps/place_dp.done
+$(BUILD)/pictures/rld_tile.png: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" DEF_FILE=$(call results,rld_tile)/3_place.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" \
+	    DEF_FILE=$(call results,rld_tile)/$(if $(TILE_FINAL),6_final.def,3_place.def) \
 	    PNG_FILE=$@ openroad -no_init -exit scripts/picture.tcl > $(BUILD)/pictures/rld_tile.log
+
+# the copy in the documents, small enough to keep in the repository
+doc/images/rld_tile.png: $(BUILD)/pictures/rld_tile.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 600x -colors 64 -strip $@
 
 $(BUILD)/pictures/rld_top.png: $(BUILD)/rld_top/stamps/place_dp.done
 	@mkdir -p $(dir $@)

@@ -34,7 +34,7 @@ set_input_delay {*}$outside -max 3.0 $feeder
 set_input_delay {*}$outside -min 0.0 $feeder
 
 # lane number, tied by cells in the top beside the tile's pins
-set_input_delay {*}$outside -max 0.0 [get_ports {lane_id[*]}]
+set_input_delay {*}$outside -max 0.1 [get_ports {lane_id[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {lane_id[*]}]
 set across [get_ports {y_lanes[*] cmp_pixel[*]}]
 set_input_delay {*}$outside -max 4.0 $across

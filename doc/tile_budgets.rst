@@ -30,9 +30,9 @@ Functional mode
      - input 3.0
    * - ``lane_id``
      - Tie cells in the top beside the tile pins
-     - 0.0
-     - 6.466
-     - input 0.0
+     - 0.1
+     - 6.366
+     - input 0.1
    * - ``y_out``
      - Y result register (E11) of this tile to the exchange register (E12) of every tile
      - 4.966

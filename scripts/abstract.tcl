@@ -1,9 +1,18 @@
 # one corner a session, so that each view gets its own corner's delays
 read_liberty $::env(CORNER_LIB)
 read_db $::env(ODB_FILE)
-read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed layout is timed from its extracted wires and its built tree
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+    set ::clock_tree_built 1
+    read_sdc $::env(ABSTRACT_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(ABSTRACT_SDC)
+    estimate_parasitics -placement
+}
 
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name $::env(LIB_FILE)

@@ -27,3 +27,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin, stitches four chains by location to the scan ports, and ties the test enable of every clock gate to test_mode"
+
+# port budgets, derived from the top's in the tile budget table
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 3.466]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+against = "mean"
+
+[[timing.port]]
+name = ["in_*", "cfg_*", "rst_n"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["y_lanes*", "cmp_pixel*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["y_out*", "out_*"]
+output_ns = [0.0, 4.966]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 0.1]

@@ -37,12 +37,31 @@ export PLACE_DENSITY = 0.74
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, for the stages after placement
+# configuration registers copied near their loads where placed timing needs it
+export PRE_CTS_TCL = $(FLOW_DIR)/clone.tcl
+export CLONE_REGISTERS = coef mode
+export CLONE_SLACK = 0.15
+
+# clock tree
+# The library limits every net to a fanout of 8, clock nets too, so leaf clusters hold at most
+# eight sinks. Timing is repaired after the tree, once the port budgets follow it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # filler cells only, since decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# repair of the routed tile where extracted timing still fails
+# The flow clears the repair settings before this stage, so they are passed under names of its own.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_ROUTE_ITERATIONS = 64
 
 export NUM_CORES = 4

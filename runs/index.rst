@@ -1,0 +1,38 @@
+Runs
+====
+
+Layout runs of the lane tile from placement to GDS, newest last. Slack is the sign-off figure,
+from extracted parasitics in the functional mode, setup at the slow corner and hold at the worst
+corner (the fast one in both runs). Overflow is that of the global route, DRC counts the router's
+markers and the kit's deck, and area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - GDS, sign-off
+     - +0.529
+     - 0
+     - +0.033
+     - 0
+     - 0 / 0
+     - 364,194 (72.9%)
+     - :doc:`tile_01_route`
+   * - 2
+     - GDS, sign-off
+     - +0.612
+     - 0
+     - +0.053
+     - 0
+     - 0 / 0
+     - 363,259 (72.7%)
+     - :doc:`tile_02_grid`
