@@ -1,0 +1,67 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+RLD_ROOT := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = rld_top
+export DESIGN_NICKNAME = rld_top
+export PLATFORM = ihp-sg13g2
+
+# synthesis is done beforehand: the netlist and the layout's constraints come from build/
+export SYNTH_NETLIST_FILES ?= $(RLD_ROOT)/build/rld_top/synth/synth.v
+export SDC_FILE ?= $(RLD_ROOT)/build/rld_top/flow.sdc
+
+# macros: the twelve SRAMs and the four lane tiles
+export RLD_SRAM_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
+export RLD_TILE_MASTER = rld_tile
+RLD_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RLD_TILE_DIR ?= $(RLD_ROOT)/build/rld_tile/abstract
+export RLD_TILE_LEF ?= $(RLD_TILE_DIR)/rld_tile.lef
+export RLD_TILE_SLOW_LIB ?= $(RLD_TILE_DIR)/rld_tile_slow.lib
+export RLD_TILE_FAST_LIB ?= $(RLD_TILE_DIR)/rld_tile_fast.lib
+export RLD_TILE_TYP_LIB ?= $(RLD_TILE_DIR)/rld_tile_typ.lib
+
+export ADDITIONAL_LEFS = $(RLD_SRAM_VIEWS)/lef/$(RLD_SRAM_MASTER).lef $(RLD_TILE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_slow_1p08V_125C.lib $(RLD_TILE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_fast_1p32V_m55C.lib $(RLD_TILE_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_typ_1p20V_25C.lib $(RLD_TILE_TYP_LIB)
+export CORNERS = slow fast
+
+# floorplan: bands from south to north, sizes in um (doc/floorplan.rst)
+export RLD_ASPECT = 1.4
+export RLD_CORE_MARGIN = 10
+export RLD_SOUTH_BAND = 160
+export RLD_SRAM_CHANNEL = 80
+export RLD_SRAM_COLUMN_GAP = 40
+export RLD_FEEDER_BAND = 140
+export RLD_TILE_CHANNEL = 30
+export RLD_SIDE_STRIP = 20
+export RLD_RING_PATTERN = *ring*
+export RLD_KEEPOUT = 10
+# The macro placer turns halos into soft blockages that fill the channels
+# between macros, so the rows are cut by the keep-out instead.
+export MACRO_PLACE_HALO = 0 0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export RLD_READ_ROWS = 3
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/registers.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# hold into the SRAM inputs needs this margin on this kit
+export HOLD_SLACK_MARGIN = 0.1
+
+export NUM_CORES = 4
