@@ -282,3 +282,6 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/rld_tile $(BUILD)/rld_top $(BUILD)/sim $(BUILD)/pictures
+
+# own checks
+-include checks/*.mk

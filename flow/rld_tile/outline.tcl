@@ -23,11 +23,27 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
+# one tie cell for every tied pin, as the floorplan step splits them
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    set tie_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$term isOutputSignal]} {
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            set area [expr {$area + ($loads - 1) * $tie_area}]
+        }
+    }
+}
+
 set core_width [expr {$die_width - 2 * $margin_x}]
 set rows [expr {int(ceil($area / $utilization / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "tile outline: %.0f um2 of cells with scan flops, %d rows, die %.2f x %.2f um" $area $rows $die_width $die_height]
+puts [format "tile outline: %.0f um2 of cells with scan flops and split ties, %d rows, die %.2f x %.2f um" $area $rows $die_width $die_height]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$margin_y + $core_height}]]
