@@ -17,7 +17,10 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # Paths between registers are built 5% (about 0.3 ns) short of the clock. The scan flops that replace
 # the plain flops after the floorplan need about 0.13 ns more setup, and placed wires come out longer
 # than the estimate.
-set_layout_estimate -figures {derate 0.05}
+# Nets that reach 16 or more data pins of registers are buffered here rather than left to layout. Behind
+# inferred clock gates such nets drive the registers directly, and unbuffered they came out as chains of
+# inverters at the fanout limit.
+set_layout_estimate -figures {derate 0.05 pin_trees 16}
 
 # sources
 set options {}
