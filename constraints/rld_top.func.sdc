@@ -54,7 +54,13 @@ set_output_delay {*}$apb -min 0.0 -add_delay [get_ports {scan_out[*]}]
 # asynchronous resets
 # rst_n and presetn assert asynchronously and are released through two-flop synchronizers, so only
 # a bound on their spread is needed; one core clock period keeps the assertion well inside the minimum reset length
-set_max_delay -ignore_clock_latency 6.666 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports presetn]
+# rst_n gets that period as an input delay of zero instead of a limit, and test_mode gets the same delay
+# beside its case analysis, because both reach every clear of the core through the test bypass of the
+# synchronizer. Synthesis infers no clock gate for an enable read from registers whose clear has an
+# untimed or excepted input.
+set_input_delay {*}$core -max 0.0 [get_ports {rst_n test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {rst_n test_mode}]
 # the synchronizers take the release, so the hold check from the reset ports has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
