@@ -491,8 +491,11 @@ follows.
      - The start completes with OKAY. It is then cancelled, or its brick is
        aborted, and BUSY falls with ABORTED set.
    * - Done request crossing while a core reset arrives
-     - Exactly one of DONE and ABORTED is set, depending on which level the
-       APB side samples first. The order is free.
+     - The brick is reported either as complete (DONE alone) or as aborted
+       (ABORTED, with or without DONE), depending on which level the APB side
+       samples first. The order is free. The core's aborted flag reads 1 while
+       the core is in reset, so a done that crosses during the reset never
+       reports a complete brick with cleared flags.
 
 Resets during handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +522,7 @@ aborted brick's done is crossing).
        request low first.
    * - ``rst_n``
      - D1
-     - Exactly one of DONE and ABORTED is set. The order is free.
+     - DONE alone, or ABORTED with or without DONE. The order is free.
    * - ``rst_n``
      - D2 to D4
      - DONE stays set and is not posted again.

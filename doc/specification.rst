@@ -477,7 +477,10 @@ Core reset alone
    start). The configuration registers keep their values. On the APB side
    BUSY falls, and ABORTED is set for an outstanding START, also for one that
    was accepted but not yet acknowledged. A brick whose last beat has left but whose done has not
-   yet crossed is reported as aborted. The sources must begin the next brick
+   yet crossed is reported as aborted (ABORTED, with DONE if the request was
+   already seen), or as complete if the APB side copied its flags before the
+   reset reached them. The core's aborted flag reads 1 while the core is in
+   reset for this reason. The sources must begin the next brick
    from its first beat, because the engine does not drain the rest of the
    aborted one.
 

@@ -113,7 +113,8 @@ module rld_control
     if (!rst_n) begin
       result_done <= 1'b0;
       aborting <= 1'b0;
-      aborted <= 1'b0;
+      // reads as aborted while in reset, because the APB side may still copy the flags of a done in flight
+      aborted <= 1'b1;
     end else begin
       result_done <= !brick_start && (result_done || (brick_active && result_last_taken));
       aborting <= !brick_end && (aborting || (abort_sync && (brick_active || brick_start)));

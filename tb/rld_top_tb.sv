@@ -149,6 +149,12 @@ module rld_top_tb;
   longint plane_first_cycle[int];
   realtime last_beat_time;
   event output_closed;
+  longint take_cycle = 0;
+  int take_run = 0;
+  event companion_closed;
+  event core_release;
+  realtime pclk_edge_time = 0.0;
+  bit scan_noise = 1'b0;
 
   // current brick
   bit cfg_mode;
@@ -208,6 +214,8 @@ module rld_top_tb;
       expect_t entry;
 
       beats_taken++;
+      take_run = (cycle == take_cycle + 1) ? take_run + 1 : 1;
+      take_cycle = cycle;
       if (expected.size() == 0) begin
         $display("%0.3f ns: output beat %h last %0b with no brick expecting it", $realtime, data, last);
         mismatches = 1000;
@@ -364,6 +372,57 @@ module rld_top_tb;
       check_register(DEPTH, 1, {what, ", DEPTH after the refused access"});
       if (irq !== 1'b0)
         fail($sformatf("%s: irq high after the APB reset", what));
+    endtask
+
+    static function automatic realtime next_pclk_edge(realtime after);
+      realtime moment;
+
+      moment = pclk_edge_time;
+      while (moment <= after)
+        moment += pclk_period;
+      return moment;
+    endfunction
+
+    // the core-in-reset flag falls at clk edge flag_edge after rst_n rises (4, or 2 in test mode) and
+    // reaches CORE_RESET through two pclk flops. rst_n is released so that a pclk edge falls in the
+    // cycle before the flag falls (or the cycle after), and the access judged two pclk edges later
+    // must see CORE_RESET at 1 (or 0).
+    static task automatic core_reset_release(int flag_edge, bit after_flag, bit start, string what);
+      realtime clock_edge;
+      realtime sample;
+      int cycles;
+      logic [31:0] status;
+
+      rst_n = 1'b0;
+      flush_streams();
+      #(core_reset_ns);
+      cycles = flag_edge - 1 + after_flag;
+      forever begin
+        @(posedge clk);
+        clock_edge = $realtime;
+        sample = next_pclk_edge(clock_edge + cycles * clk_period + 0.05);
+        if (sample < clock_edge + (cycles + 1) * clk_period - 0.05)
+          break;
+      end
+      #(clk_period * 0.2);
+      -> core_release;
+
+      #(sample - $realtime + 1.0);
+      if (start) begin
+        write_register(CTRL, ctrl_value(1'b1, 1'b0), 1'b1);
+      end else begin
+        read_status(status);
+        if (status[CORE_RESET] !== !after_flag)
+          fail($sformatf("%s: CORE_RESET reads %b one pclk edge %s the flag falls", what, status[CORE_RESET],
+                         after_flag ? "after" : "before"));
+      end
+
+      read_status(status);
+      if (status !== 32'd0)
+        fail($sformatf("%s: status %h after the flag has fallen, expected 0", what, status));
+      repeat (20) @(posedge clk);
+      if (win_tready !== 1'b0 || cmp_tready !== 1'b0)
+        fail($sformatf("%s: a brick started", what));
     endtask
 
     static task automatic initial_reset();
@@ -599,6 +658,10 @@ module rld_top_tb;
           set_gaps($urandom_range(40), $urandom_range(40), $urandom_range(40));
         run_brick(mode, depths[i], $sformatf("sweep %0d", i), (i < 3) ? i : -1);
       end
+
+      // deeper than the eight window planes and the four ring planes, with gaps
+      set_gaps($urandom_range(30), $urandom_range(30), $urandom_range(30));
+      run_brick(mode, 9 + $urandom_range(8), "deep sweep");
       prepare_brick(mode, 2, WIDE);
       cfg_coef = '{default: 4095};
       program_config();
@@ -624,6 +687,9 @@ module rld_top_tb;
 
     static task automatic test_gaps();
       longint beats_before;
+
+      // scan_in toggles throughout, which must not matter while scan_en is low
+      scan_noise = 1'b1;
 
       for (int i = 0; i < 3; i++) begin
         set_gaps($urandom_range(10, 60), $urandom_range(10, 60), $urandom_range(10, 70));
@@ -651,6 +717,7 @@ module rld_top_tb;
       if (beats_taken - beats_before < 200 * LANES / 4 - 2)
         fail($sformatf("recovery: %0d beats in 200 cycles after back-pressure", beats_taken - beats_before));
       finish_brick(0, "recovery");
+      scan_noise = 1'b0;
     endtask
 
     static task automatic test_tlast();
@@ -676,6 +743,49 @@ module rld_top_tb;
         endcase
         clean_brick("tlast");
       end
+    endtask
+
+    // an abort acts at the clock edge where the output first discards a result. Window beats taken
+    // by slots issued before that edge belong to the brick, so an early tlast among them sets WIN_ERR,
+    // and later beats are drained without it. With every stream flowing, the first discarded beat n
+    // has its slot (window word n + 1049) issued 26 edges earlier, so the slot at the edge would
+    // carry word n + 1075.
+    static task automatic abort_at_tlast();
+      int offsets[8] = '{0, -1, 0, 1, 0, -2, 0, 2};
+      int boundary;
+      int tlast_word;
+      int sent;
+      int hits;
+      logic [31:0] flags;
+
+      set_gaps(0, 0, 0);
+      boundary = 0;
+      hits = 0;
+      for (int i = -1; i < 8; i++) begin
+        prepare_brick($urandom_range(1), 5);
+        cfg_irq = 1'b0;
+        program_config();
+        tlast_word = cfg_depth * 256 - 1;
+        if (i >= 0) begin
+          tlast_word = boundary + offsets[i];
+          window_words = new[tlast_word + 1](window_words);
+        end
+        start_brick(1'b1);
+        wait (beats_taken >= brick_first_beat + 40);
+        write_register(CTRL, ctrl_value(1'b0, 1'b1));
+        @(output_closed);
+        if (take_run < 30)
+          fail($sformatf("abort at tlast %0d: output not continuous before the abort", i));
+        sent = beats_taken - brick_first_beat - 1;
+        boundary = sent + rld_pkg::OUTPUT_OFFSET + rld_pkg::LANE_LATENCY + 1;
+        flags = (32'd1 << ABORTED) | ((tlast_word < boundary) ? (32'd1 << WIN_ERR) : 32'd0);
+        if (tlast_word == boundary)
+          hits++;
+        $display("%0.3f ns: abort at tlast %0d: window tlast on word %0d, abort edge at word %0d", $realtime,
+                 i, tlast_word, boundary);
+        finish_brick(flags, $sformatf("abort at tlast %0d", i));
+      end
+      $display("%0.3f ns: abort at tlast: %0d bricks with the tlast on the abort edge", $realtime, hits);
     endtask
 
     static task automatic test_abort();
@@ -719,10 +829,23 @@ module rld_top_tb;
       write_register(CTRL, ctrl_value(1'b0, 1'b1));
       check_register(STATUS, 0, "ABORT while idle");
       clean_brick("idle abort");
+
+      if (LANES == 4)
+        abort_at_tlast();
+      clean_brick("abort at tlast");
     endtask
 
     static task automatic test_core_reset();
       logic [31:0] status;
+      logic [31:0] flags;
+      bit drained;
+      int first_done;
+      int last_aborted;
+
+      // release timing of CORE_RESET from idle
+      core_reset_release(4, 1'b0, 1'b0, "CORE_RESET before the flag falls");
+      core_reset_release(4, 1'b1, 1'b0, "CORE_RESET after the flag falls");
+      core_reset_release(4, 1'b0, 1'b1, "START before the flag falls");
 
       // in mid-traffic
       set_gaps(15, 15, 15);
@@ -760,11 +883,85 @@ module rld_top_tb;
         write_register(STATUS, FLAGS);
       end
       clean_brick("core resets in the start handshake");
+
+      // in every cycle from the last result beat through the done handshake the brick is reported,
+      // complete (DONE alone) or aborted (ABORTED, with or without DONE), and nothing is posted again
+      set_gaps(0, 0, 0);
+      first_done = -1;
+      last_aborted = -1;
+      for (int k = 0; k <= 44; k++) begin
+        prepare_brick($urandom_range(1), 1);
+        cfg_irq = 1'b0;
+        program_config();
+        start_brick();
+        @(output_closed);
+        repeat (k) @(posedge clk);
+        #(clk_period * 0.4);
+        core_reset(core_reset_ns);
+        after_core_reset($sformatf("core reset %0d cycles after the last beat", k));
+        read_status(status);
+        flags = status & FLAGS;
+        if (flags !== (32'd1 << DONE) && (flags & ~(32'd1 << DONE)) !== (32'd1 << ABORTED))
+          fail($sformatf("core reset %0d cycles after the last beat: status %h, expected DONE or ABORTED",
+                         k, status));
+        if (status[DONE] && !status[ABORTED] && first_done < 0)
+          first_done = k;
+        if (status[ABORTED])
+          last_aborted = k;
+        write_register(STATUS, FLAGS);
+        repeat (40) begin
+          @(posedge clk);
+          if (win_tready !== 1'b0 || cmp_tready !== 1'b0)
+            fail($sformatf("core reset %0d cycles after the last beat: a brick started", k));
+        end
+        check_register(STATUS, 0, $sformatf("core reset %0d cycles after the last beat, posted again", k));
+      end
+      $display("%0.3f ns: core resets after the last beat: DONE alone from %0d cycles, ABORTED up to %0d",
+               $realtime, first_done, last_aborted);
+      clean_brick("core resets in the done handshake");
+
+      // in the abort phases. Before the inputs have drained the brick ends at once with ABORTED
+      // alone; after that DONE can join it, depending on where the done crossing is.
+      for (int k = 0; k < 20; k++) begin
+        prepare_brick($urandom_range(1), 2);
+        cfg_irq = 1'b0;
+        program_config();
+        start_brick(1'b1);
+        wait (window_queue.size() < 300);
+        write_register(CTRL, ctrl_value(1'b0, 1'b1));
+        drained = (k >= 8);
+        if (drained) begin
+          @(companion_closed);
+          repeat (2 * (k - 8)) @(posedge clk);
+        end else begin
+          repeat (2 * k) @(posedge clk);
+        end
+        #(clk_period * 0.4);
+        core_reset(core_reset_ns);
+        after_core_reset($sformatf("core reset in abort step %0d", k));
+        read_status(status);
+        flags = status & FLAGS & ~(32'd1 << DONE);
+        if (flags !== (32'd1 << ABORTED) || (status[DONE] && !drained))
+          fail($sformatf("core reset in abort step %0d (%s): status %h, expected ABORTED%s", k,
+                         drained ? "inputs drained" : "inputs open", status,
+                         drained ? " with or without DONE" : " alone"));
+        $display("%0.3f ns: core reset in abort step %0d, status %h", $realtime, k, status);
+        write_register(STATUS, FLAGS);
+        repeat (40) begin
+          @(posedge clk);
+          if (win_tready !== 1'b0 || cmp_tready !== 1'b0)
+            fail($sformatf("core reset in abort step %0d: a brick started", k));
+        end
+        check_register(STATUS, 0, $sformatf("core reset in abort step %0d, posted again", k));
+      end
+      clean_brick("core resets in the abort phases");
     endtask
 
     static task automatic test_apb_reset();
       logic [31:0] status;
       bit done_before;
+      bit drained;
+      longint sent;
 
       // in mid-traffic the brick runs to its end
       set_gaps(10, 10, 10);
@@ -838,6 +1035,52 @@ module rld_top_tb;
         write_register(STATUS, FLAGS);
       end
       clean_brick("APB resets in the handshakes");
+
+      // in the abort phases. Before the core samples the abort the brick may still run to its end;
+      // after that it is aborted, and DONE with ABORTED is posted if the done comes after the release.
+      // The companion drains one beat a cycle, so its beats left time the done against the release.
+      for (int k = 0; k < 16; k++) begin
+        prepare_brick($urandom_range(1), 2);
+        cfg_irq = 1'b0;
+        program_config();
+        start_brick(1'b1);
+        wait (window_queue.size() < 300);
+        write_register(CTRL, ctrl_value(1'b0, 1'b1));
+        drained = (k >= 7);
+        if (k >= 12) begin
+          @(companion_closed);
+          repeat (4 * (k - 12)) @(posedge clk);
+        end else if (k >= 6) begin
+          wait (companion_queue.size() <= 48 - 8 * (k - 6));
+        end else begin
+          repeat (k) @(posedge clk);
+        end
+        #(clk_period * 0.3);
+        apb_reset(apb_reset_ns);
+        after_apb_reset($sformatf("APB reset in abort step %0d", k));
+        wait_status(BUSY, 1'b0, brick_limit_ns(), $sformatf("APB reset in abort step %0d", k), status);
+        sent = beats_taken - brick_first_beat;
+        $display("%0.3f ns: APB reset in abort step %0d, status %h, %0d result beats", $realtime, k, status,
+                 sent);
+        if (drained) begin
+          if ((status & FLAGS) !== 0 && (status & FLAGS) !== ((32'd1 << DONE) | (32'd1 << ABORTED)))
+            fail($sformatf("APB reset in abort step %0d: status %h, expected DONE and ABORTED or neither", k,
+                           status));
+        end else if ((status & FLAGS) === (32'd1 << DONE)) begin
+          if (sent != cfg_depth * 256 || packet_open)
+            fail($sformatf("APB reset in abort step %0d: DONE alone after %0d result beats", k, sent));
+        end else if ((status & FLAGS) !== ((32'd1 << DONE) | (32'd1 << ABORTED)) || sent != 0) begin
+          fail($sformatf("APB reset in abort step %0d: status %h after %0d result beats", k, status, sent));
+        end
+        while (expected.size() != 0 && expected[0].loose)
+          void'(expected.pop_front());
+        if (mismatches != 0 || expected.size() != 0 || packet_open)
+          fail($sformatf("APB reset in abort step %0d: output wrong", k));
+        write_register(STATUS, FLAGS);
+        repeat (40) @(posedge pclk);
+        check_register(STATUS, 0, $sformatf("APB reset in abort step %0d, posted again", k));
+      end
+      clean_brick("APB resets in the abort phases");
     endtask
 
     static task automatic test_resets();
@@ -916,6 +1159,13 @@ module rld_top_tb;
           fail($sformatf("both minimum resets: status %h, expected idle without flags", status));
         clean_brick("both minimum resets");
       end
+
+      // test mode hands rst_n to the core without the synchronizer
+      test_mode = 1'b1;
+      core_reset_release(2, 1'b0, 1'b1, "START before the flag falls in test mode");
+      core_reset_release(2, 1'b1, 1'b0, "CORE_RESET after the flag falls in test mode");
+      test_mode = 1'b0;
+      clean_brick("core reset in test mode");
     endtask
 
     static task automatic test_registers();
@@ -1163,6 +1413,13 @@ module rld_top_tb;
       out_tready <= !output_hold && ($urandom_range(99) >= output_gap);
   end
 
+  // a shift register, so that the sources' random sequences stay as they are
+  always @(posedge clk) begin
+    if (scan_noise)
+      scan_in <= (scan_in == '0) ? SCAN_CHAINS'(1)
+                 : {scan_in[SCAN_CHAINS-2:0], scan_in[SCAN_CHAINS-1] ^ scan_in[SCAN_CHAINS-2]};
+  end
+
   // the APB master is clocked like the design, so it samples prdata and pslverr before the edge
   always @(posedge pclk) begin
     if (apb_phase == 0 && apb_pending) begin
@@ -1191,6 +1448,8 @@ module rld_top_tb;
 
     if (checks_on && rst_n && out_tvalid === 1'b1 && out_tready)
       bench::take_output(out_tdata, out_tlast);
+    if (rst_n && cmp_tvalid === 1'b1 && cmp_tready === 1'b1 && cmp_tlast === 1'b1)
+      -> companion_closed;
     if (mismatches >= 12)
       bench::fail("too many output mismatches");
 
@@ -1218,6 +1477,14 @@ module rld_top_tb;
     previous_data <= out_tdata;
     previous_last <= out_tlast;
   end
+
+  always @(posedge pclk)
+    pclk_edge_time = $realtime;
+
+  // in Verilator a write from a class task reaches the design's continuous assignments only at the
+  // next clock edge, which would move the test-mode release by a cycle, so a module process makes it
+  always @(core_release)
+    rst_n = 1'b1;
 
   always @(posedge pclk) begin
     if (checks_on && presetn) begin
