@@ -29,3 +29,13 @@ tool-versions:
 	@$(EQUIV_EXE) --version
 
 .PHONY: tool-versions
+
+# the project's own simulation checks (checks/sim.mk)
+# one run of TOP from FILE_LIST in four states: $(call check_simulate,TOP,FILE_LIST,SEED,MORE)
+check_simulate = $(SIM_EXE) sim -f $(2) --top $(1) --seed $(3) --threads 4 $(4)
+# netlists run on the kit's cell models with their specify blocks off
+SIM_NETLIST = -nospecify
+# activity of the instance SCOPE (dots between levels) as SAIF from FROM_PS on: $(call sim_activity,FILE,SCOPE,FROM_PS)
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+# a second top module elaborated beside the bench: $(call sim_also_top,MODULE)
+sim_also_top = --top $(1)
