@@ -1,0 +1,78 @@
+LAYOUT_CHECKS := $(BUILD)/checks-layout
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(SRAM)
+
+.PHONY: check-flat-timing check-tm2 check-ir-split check-flow check-floorplan layout-checks
+
+layout-checks: check-floorplan check-flow check-tm2 check-flat-timing check-ir-split
+
+# flat timing of the top with its tiles' netlists and parasitics
+FLAT_TOP_NETLIST ?= $(call results,rld_top)/6_final.v
+FLAT_TOP_SPEF ?= $(call results,rld_top)/6_final.spef
+FLAT_TILE_NETLIST ?= $(call results,rld_tile)/6_final.v
+FLAT_TILE_SPEF ?= $(call results,rld_tile)/6_final.spef
+FLAT_CLOCK_TREE_BUILT ?= 1
+FLAT_MODES ?= func shift
+FLAT_OUT ?= $(LAYOUT_CHECKS)/flat_timing
+flat_slow_LIBS = $(slow_CORNER_LIB) $(LAYOUT_SRAM_LIB)_slow_1p08V_125C.lib
+flat_fast_LIBS = $(fast_CORNER_LIB) $(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.lib
+
+FLAT_SESSION ?= $(call pnr_script,checks/flat_timing.tcl)
+
+check-flat-timing:
+	python3 checks/flat_timing.py --session "$(FLAT_SESSION)" \
+	    --sram-master $(SRAM) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	    --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) \
+	    --clock-tree-built $(FLAT_CLOCK_TREE_BUILT) \
+	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/rld_top.$(mode).sdc) \
+	    --corner slow="$(flat_slow_LIBS)" --corner fast="$(flat_fast_LIBS)" --out $(FLAT_OUT)
+
+# TopMetal2 spacing of wide lines on the top's final layout
+TM2_GDS ?= $(call results,rld_top)/6_final.gds
+
+check-tm2:
+	$(LAYOUT_PYTHON) checks/tm2_spacing.py --gds $(TM2_GDS) --top rld_top --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+# static IR drop shared between the levels
+IR_TOP_REPORT ?= $(BUILD)/signoff/rld_top/report.json
+IR_TILE_REPORT ?= $(BUILD)/signoff/rld_tile/report.json
+IR_TOP_GDS ?= $(call results,rld_top)/6_final.gds
+IR_TILE_GDS ?= $(call results,rld_tile)/6_final.gds
+
+check-ir-split:
+	python3 checks/ir_split.py --top $(IR_TOP_REPORT) --tile $(IR_TILE_REPORT) \
+	    $(if $(IR_TOP_GDS),--top-gds $(IR_TOP_GDS)) $(if $(IR_TILE_GDS),--tile-gds $(IR_TILE_GDS))
+
+# each level's flow at the last step that ran
+FLOW_LEVELS ?= rld_tile rld_top
+FLOW_PENDING ?= signoff/pending
+flow_rld_tile_slow_LIBS = $(slow_CORNER_LIB)
+flow_rld_tile_fast_LIBS = $(fast_CORNER_LIB)
+flow_rld_top_slow_LIBS = $(slow_CORNER_LIB) $(LAYOUT_SRAM_LIB)_slow_1p08V_125C.lib $(TILE_VIEWS)/rld_tile_slow.lib
+flow_rld_top_fast_LIBS = $(fast_CORNER_LIB) $(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rld_tile_fast.lib
+
+check-flow:
+	@failed=""; \
+	$(foreach level,$(FLOW_LEVELS),python3 checks/flow_check.py --level $(level) \
+	    --logs $(or $(FLOW_$(level)_LOGS),$(call flow_logs,$(level))) --reports $(call flow_reports,$(level)) \
+	    --results $(call results,$(level)) \
+	    --session "$(call pnr_script,checks/flow_stage.tcl)" --platform-dir $(PLATFORM_DIR) \
+	    --slow-libs "$(flow_$(level)_slow_LIBS)" --fast-libs "$(flow_$(level)_fast_LIBS)" \
+	    --pending $(FLOW_PENDING) --out $(LAYOUT_CHECKS)/flow/$(level) || failed="$$failed $(level)";) \
+	if [ -z "$$failed" ]; then echo "PASS flow: $(FLOW_LEVELS)"; else echo "FAIL flow:$$failed"; exit 1; fi
+
+# floorplan and scan targets of both placed levels
+FLOORPLAN_TILE_DEF ?= $(call results,rld_tile)/3_place.def
+FLOORPLAN_TOP_DEF ?= $(call results,rld_top)/3_place.def
+
+check-floorplan:
+	@status=0; \
+	echo "floorplan check of rld_tile: $(FLOORPLAN_TILE_DEF)"; \
+	python3 scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) \
+	    --floorplan-def $(call results,rld_tile)/2_floorplan.def --config flow/rld_tile/config.mk \
+	    --scan required || status=1; \
+	echo "floorplan check of rld_top: $(FLOORPLAN_TOP_DEF)"; \
+	python3 scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) \
+	    --config flow/rld_top/config.mk --scan required || status=1; \
+	if [ $$status = 0 ]; then echo "PASS floorplan: both levels"; else echo "FAIL floorplan: see the lines above"; fi; \
+	exit $$status

@@ -1,0 +1,188 @@
+Chuncheon-RLD simulation checks
+===============================
+
+Four targets of the project's own measure by simulation what sign-off does
+not: the lane latency, unknown control outputs after reset, the scan chains
+and the idle power ratio. Each is a make target in ``checks/sim.mk``, with its
+harness and scripts in ``checks/``. Each prints the commands it ran and the
+files it read, repeats its figures as ``FIGURE name value`` lines, and ends
+with a PASS or FAIL line and a matching exit code. A missing input, a
+simulation that ends without its own pass line, a crash or a time-out is a
+failure. Work files and logs go to ``build/checks/``. The simulator and the
+options of each run are set in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - limit
+     - design
+   * - ``check-latency``
+     - cycles from the window read of the completing slot to the output
+       port register, per beat, in every lane and both sweeps
+     - 26 (specification, section Lane latency)
+     - RTL
+   * - ``check-xprop``
+     - unknown control outputs after both resets at their minimum lengths
+     - none
+     - RTL, synthesized netlists
+   * - ``check-scan``
+     - every chain of both levels returns a random pattern after its length
+     - no wrong or unknown bit
+     - final netlists
+   * - ``check-idle``
+     - idle power over full-load standard-cell power at the slow corner
+     - 15% (specification, section Idle power)
+     - final netlists
+
+``make sim-checks`` runs all four.
+
+Lane latency
+------------
+
+The harness ``latency_tb`` runs the RTL of ``rld_top`` with ``out_tready``
+held high and probes the design by hierarchical reference. It numbers the
+slots of a brick by the clock edges at which seven window SRAMs sample a read
+(``A_MEN`` and ``A_REN`` at the macro pins), and checks that every slot reads
+the address of its window word. A beat is loaded into the output port register
+at the edge after which ``out_tvalid`` is high while the register was free.
+The latency of beat n is the time from the read of the slot that carries
+window word n + 1049 to that load, in clock cycles, and the FIFO must be empty
+at the load. Each lane's pixels of every beat are compared with the bench's
+reference model, so a lane that runs a cycle late fails on its data.
+
+Four bricks are run: depth 3 without gaps and depth 2 with 20% gaps on both
+inputs, in each sweep. Every beat of a sweep must give the same figure, every
+lane the same figure, and none may exceed the limit. Lane 0's own last tap is
+read one slot earlier, so its per-pixel figure is reported beside the per-beat
+one and is not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``latency_lane<i>_forward``, ``latency_lane<i>_back``
+     - per-beat latency of lane i, worst over the sweep's bricks
+   * - ``latency_lane0_pixel_forward``, ``latency_lane0_pixel_back``
+     - lane 0 from the read of its own last tap
+
+Unknown control outputs
+-----------------------
+
+The harness ``xprop_tb`` drives every input of ``rld_top`` to a known value,
+holds ``rst_n`` low for 80 ns and ``presetn`` low for 200 ns from the start,
+and runs in four states from an unknown start. From the release of
+``presetn`` on, ``win_tready``, ``cmp_tready`` and ``out_tvalid`` are sampled
+at every ``clk`` edge, ``out_tlast`` whenever ``out_tvalid`` is high, and
+``pready``, ``pslverr`` and ``irq`` at every ``pclk`` edge. ``prdata`` must be
+known at the end of every read. The run reads the registers, runs a brick of
+one plane with the interrupt enabled, and reads them again. It runs on the RTL
+(``check-xprop-rtl``) and on the synthesized netlists of the top and the tile
+(``check-xprop-synth``), with the kit's cell models, their specify blocks off
+and the SRAM's functional model.
+
+Scan chains
+-----------
+
+``checks/scan_chains.py`` traces each chain of a final netlist from
+``scan_in[i]`` through buffers and inverters to the scan input (``SCD``) of
+the next flop and on to ``scan_out[i]``, and fails on a fork, a loop or a
+chain that ends elsewhere. At the top a tile instance counts with the length
+of its own chain, so top chains 0 to 15 run through the four tiles' netlists.
+The harness then holds ``test_mode`` and ``scan_en`` high and shifts both
+clocks together at 25 MHz. A random pattern of the longest chain's length plus
+100 bits is shifted into every chain, and each chain must return it after
+exactly its traced length, inverted if the trace found an odd number of
+inversions. Every bit from then on is checked.
+
+``check-scan-tile`` reads the tile's ``6_final.v``. ``check-scan-top`` reads
+the top's ``6_final.v`` with the tile's, and fails with a line that names the
+missing file until the top has been routed. ``check-scan`` runs both.
+
+Idle power
+----------
+
+``check-idle`` takes the busy and idle windows from the testbench's
+``+test=workload`` run on the RTL (``FIGURE busy_start_ns``,
+``busy_end_ns``, ``idle_start_ns`` and ``idle_end_ns``). The same run is then
+repeated twice on the netlists in the simulator, with the kit's cell models
+and the SRAM's functional model, once for the activity of the busy window and
+once for the idle window to the end of the run. The second run must pass and
+print the same figures as the RTL. ``checks/saif_pins.py`` turns the
+simulator's activity of nets into activity of every cell pin, and OpenSTA
+(``checks/idle_power.tcl``) reads the netlists with the tile's extracted
+parasitics, the slow Liberty of the cells and of the SRAM, and reports power
+for each window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``idle_power_mw``
+     - idle window, standard cells and SRAMs
+   * - ``busy_cell_power_mw``
+     - busy window, standard cells only
+   * - ``idle_ratio_pct``
+     - ``idle_power_mw`` over ``busy_cell_power_mw``
+
+The target reads the top's final netlist and fails while it is missing.
+``make check-idle IDLE_TOP=synth`` runs on the synthesized top with the routed
+tiles instead and marks its figures as an estimate, because the top then has
+neither a clock tree nor parasitics.
+
+Faults
+------
+
+Each check is seen to fail once on a deliberate fault in ``tests/faults/``.
+A patch is applied with ``patch -p1``. A script damages a built file in place,
+and takes the file as its argument.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - failure
+   * - ``check-latency``
+     - ``latency_extra_stages.patch``: two more register stages ahead of the
+       output FIFO
+     - 27 cycles a beat in every lane, over the limit
+   * - ``check-xprop``
+     - ``xprop_unreset_flag.patch``: the ABORTED flag loses its APB reset
+     - ``irq`` and STATUS reads unknown on the RTL
+   * - ``check-scan-tile``
+     - ``scan_enable_cut.sh``: one scan flop of the tile with its scan
+       enable tied low
+     - chain 1 returns wrong bits
+   * - ``check-idle``
+     - ``idle_root_gate_open.sh``: the root clock gate held open in the top
+       netlists
+     - idle ratio over the limit
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``check-latency``
+     - pass
+     - 25 cycles a beat in every lane and both sweeps, lane 0 per pixel 26
+   * - ``check-xprop``
+     - pass
+     - RTL and synthesized netlists, 2,130 samples each
+   * - ``check-scan-tile``
+     - pass
+     - chains of 667, 668, 667 and 668 flops, all 2,670 flops of the tile
+   * - ``check-scan-top``
+     - fail
+     - the top is not routed yet
+   * - ``check-idle IDLE_TOP=synth``
+     - pass, estimate
+     - 4.31 mW idle, 149.5 mW busy in cells, 2.89%

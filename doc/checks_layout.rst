@@ -1,0 +1,308 @@
+Chuncheon-RLD layout checks
+===========================
+
+The sign-off command times the top with each tile as its Liberty view, judges
+each level's IR drop against one limit, and leaves the spacing between supply
+wires to the kit's DRC deck, whose rule for wide TopMetal2 lines is only a
+recommendation. The checks below cover what it leaves out. Each is a make
+target in ``checks/layout.mk``, prints the files it reads and the commands it
+runs, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
+missing input, a tool that stops, or a report line that a check cannot read is
+a failure, never a pass. Output goes to ``build/checks-layout``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - reads
+     - fails on
+   * - ``check-flat-timing``
+     - the final netlists and SPEF of both levels, the top's constraints of
+       both modes, slow and fast Liberty
+     - negative setup or hold slack in any mode or corner, or driven nets
+       without parasitics
+   * - ``check-tm2``
+     - the top's final GDS, the kit's layer map
+     - TopMetal2 lines closer than 5 um
+   * - ``check-ir-split``
+     - the last sign-off report of each level
+     - a level over 1.5% or both together over 3% on a rail
+   * - ``check-flow``
+     - each level's flow logs and reports, and the database of the last step
+       that ran
+     - an unconstrained endpoint, a constraint that matches nothing, an
+       illegal macro, an unconnected supply, an unrouted net, a router DRC
+       marker or negative slack
+   * - ``check-floorplan``
+     - both levels' placed DEFs and flow configurations
+     - any floorplan or scan target (see Chuncheon-RLD top floorplan,
+       section Checks)
+
+``make -k layout-checks`` runs all five, past any that fails.
+
+Flat timing
+-----------
+
+The top's final netlist is linked with the tile's final netlist under each of
+the four tile instances, so the tiles are timed by their own cells and wires
+rather than by their Liberty views. The top's SPEF is read for the top, and
+the tile's SPEF once for each instance with ``read_spef -path``. Each
+combination of mode (``func`` and ``shift``, from ``constraints/rld_top.*.sdc``)
+and corner (slow 1.08 V 125 C, fast 1.32 V -40 C, SRAMs at -55 C) runs in a
+session of its own, with clocks propagated. The port budgets of the
+constraints are then counted from the mean arrival over every register of the
+die, those inside the tiles included.
+
+The check reports, for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - content
+   * - slack
+     - setup and hold WNS and TNS of the whole design
+   * - tile boundary
+     - the worst setup and hold path of each group: the x-tap exchange
+       (``y_out`` of one tile to ``y_lanes`` of any tile), the feeder and
+       control to the tile inputs (``in_*``, ``cfg_*``, ``rst_n``), the
+       companion ring to ``cmp_pixel``, and ``out_pixel`` and ``out_valid``
+       to the transport register
+   * - tile clocks
+     - clock arrival at the registers of each tile (count, mean, least and
+       most), against the top registers that launch into its inputs and
+       those that capture its outputs
+   * - SRAM clocks
+     - arrival at each SRAM clock pin, against the registers that drive its
+       inputs and the read registers on its outputs
+   * - parasitics
+     - driven nets without parasitics, tie cells and unloaded ports aside
+
+Arrivals are taken midway between the early and late arrival of the rising
+edge. Each SRAM clock pin is expected about 0.8 ns ahead of its registers (see
+Chuncheon-RLD specification, section Memories), and each tile's registers near
+the top registers at its ports. These arrivals are reported, not judged.
+The final netlist leaves out the antenna diodes, so their pin capacitance
+(about a femtofarad each) is not counted, and the session warns of SPEF nodes
+without a pin.
+
+The timer is the router's, through OpenROAD's commands. The same script runs
+in OpenSTA as a cross-check, at about ten times the run time::
+
+   make check-flat-timing FLAT_SESSION="sta -no_init -exit checks/flat_timing.tcl"
+
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST`` and
+``FLAT_TILE_SPEF`` name other inputs, and ``FLAT_MODES`` the modes.
+``FLAT_CLOCK_TREE_BUILT=0`` times a top without a clock tree, whose
+constraints then count from the clock source.
+
+TopMetal2 spacing
+-----------------
+
+Where a TopMetal2 line is wider than 5 um and runs beside another line for
+more than 50 um, the two must be at least 5 um apart (the kit's rule TM2.bR).
+This holds for supply straps and rings as well as signal wires. The check
+reads TopMetal2's drawn layer and datatype from the layer map in the flow
+platform (134/0), merges the shapes of the whole hierarchy, and keeps the
+parts wider than 5 um by an opening of 2.5 um. Every edge of the metal that
+faces such a part closer than 5 um, with a projection longer than 50 um, is a
+violation. Each is printed with its corners in um, its space and its run
+length.
+
+The straps of the top's grid are 4.5 um wide (see Chuncheon-RLD top
+floorplan, section Power grid), so a layout as planned has no wide line. The
+check holds the layout to that plan as it changes.
+
+IR drop split
+-------------
+
+A tile cell sees the drop of the top's grid plus that of the tile's own, so
+the specification's 3% on each rail is shared as 1.5% for the top and 1.5%
+for each tile. The check reads ``ir_drop_pct`` and the drop of each rail
+(items ``drop/VDD`` and ``drop/VSS``) from ``build/signoff/rld_top/report.json``
+and ``build/signoff/rld_tile/report.json``. It fails when a report, its IR
+check or a figure is missing, when a report names another design, or when
+the report's recorded GDS differs from the level's present one. Each level
+must stay within 1.5%, and the two drops of each rail together within 3%.
+
+Note that every sign-off run empties its report folder first, so the check
+needs both levels' runs to have finished.
+
+Flow check
+----------
+
+CI runs ``check-flow`` after each level's flow. The last step that ran is the
+last of the flow's step logs in an unbroken sequence of times, so the logs of
+an earlier, longer run are not mistaken for the present one. The check then
+reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - source
+   * - constraints matching nothing
+     - warnings of a ``port``, ``pin``, ``instance``, ``net`` or ``clock``
+       not found, and of an exception left with an empty list, in every step
+       log up to the last
+   * - unconstrained endpoints
+     - ``check_setup`` on the step's database and constraints, which also
+       fails on input and output ports without delay and on unclocked
+       registers
+   * - placement
+     - ``check_placement``
+   * - macros
+     - placed, inside the core, and not overlapping one another
+   * - supplies
+     - every supply pin on a supply net, and ``check_power_grid`` on each
+       supply net
+   * - unrouted nets
+     - signal and clock nets with two or more terminals and no wire, once
+       the design is routed
+   * - router DRC
+     - markers in the newest of ``6_eco_drc.rpt`` and ``5_route_drc.rpt``,
+       and the flow's own count of the last detailed route iteration
+   * - slack
+     - the flow's metrics of that step, and setup and hold WNS at the slow
+       and fast corners from the step's database, with its SPEF where the
+       flow wrote one, else estimated from placement
+
+Negative setup slack, negative hold slack and router DRC markers may be
+listed in ``signoff/pending`` under ``flow_setup_LEVEL``, ``flow_hold_LEVEL``
+and ``flow_drc_LEVEL`` (for example ``flow_setup_rld_top``). A listed item is
+printed with its reason and does not fail, and a listed item that no longer
+fails is printed as a note. ``FLOW_LEVELS`` picks the levels.
+
+Floorplan check
+---------------
+
+``check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF of
+each level with ``--scan required``, with the tile's floorplan DEF for its
+utilization, and fails if either level fails.
+
+Faults
+------
+
+Each check is seen to fail on a damaged input. The faults stand in
+``tests/faults``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - fault
+     - damage
+     - check and its message
+   * - ``slow_exchange.py``
+     - the tile's ``y_out`` wires made 1,000 times more resistive in its SPEF
+     - ``check-flat-timing``, ``FAIL flat timing``
+   * - ``tm2_close_lines.py``
+     - two TopMetal2 lines 6 um wide and 100 um long, 3 um apart, in a free
+       place of the top's GDS
+     - ``check-tm2``, ``FAIL TopMetal2 spacing``
+   * - ``ir_over_share.patch``
+     - the top's VDD drop raised to 1.62% in the test reports of
+       ``tests/faults/ir_split``
+     - ``check-ir-split``, ``FAIL IR drop split``
+   * - ``flow_unmatched_constraint.sh``
+     - a warning of a missing port added to the floorplan log of a level
+     - ``check-flow``, ``match nothing``
+   * - ``tile_out_of_row.py``
+     - lane tile 1 moved 20 um south in the top's placed DEF
+     - ``check-floorplan``, ``FAIL floorplan``
+
+The IR drop fault works on two small reports of its own, since the sign-off
+run that judges the faults empties its own report folder.
+
+Results
+-------
+
+The checks were run on the final layouts of both levels and on the tile's
+first whole sign-off report. The top's sign-off report did not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - check
+     - result
+     - figures
+   * - ``check-floorplan``
+     - pass
+     - both levels, with every scan chain stitched (tile 4 chains of 667 and
+       668 flops, top chains 16 to 21 of 216 to 925 flops)
+   * - ``check-flow``, tile
+     - pass
+     - no unconstrained endpoint, unrouted net or router DRC marker, setup
+       WNS +0.467 ns (slow), hold WNS +0.049 ns (fast)
+   * - ``check-flow``, top
+     - fail
+     - ``pwdata[12]`` to ``pwdata[31]`` are unconstrained endpoints and
+       ``presetn`` has no input delay. No unrouted net, and no router marker
+       after the ECO stage's route (3 after the first). Setup WNS +0.072 ns
+       (slow), hold WNS +0.143 ns (fast)
+   * - ``check-tm2``
+     - pass
+     - 692 merged TopMetal2 shapes, none wider than 5 um
+   * - ``check-ir-split``
+     - fail, missing
+     - no top report. The tile's report gives 0.0403% on VDD and 0.0402% on
+       VSS
+   * - ``check-flat-timing``
+     - fail
+     - shift mode misses setup, see below
+
+.. list-table:: Flat timing of the final layouts (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - func
+     - slow
+     - +0.077
+     - +0.338
+   * - func
+     - fast
+     - +2.549
+     - +0.110
+   * - shift
+     - slow
+     - -10.067
+     - +0.338
+   * - shift
+     - fast
+     - -6.231
+     - +0.110
+
+The shift-mode misses run from ``scan_en`` to the scan enable of the flops.
+The shift constraints give ``scan_en`` an input delay of 10 ns against
+``pclk`` as well as ``clk``, and the ``pclk`` to ``clk`` bound of 6.666 ns then
+applies to it.
+
+In ``func`` mode every group across the tile boundary met. The worst setup
+path of the design is the companion pixel, +0.077 ns from the ring's read
+register to a tile at the slow corner. The x-tap exchange met setup by
+1.223 ns and hold by 0.323 ns (fast), the tile inputs hold by 0.177 ns
+(fast) and the results hold by 0.278 ns (fast). The mean clock arrival at each
+tile's registers lay within 0.104 ns of the top registers at its ports at the
+slow corner and within 0.031 ns at the fast one. At the slow corner the SRAM
+clock pins were 0.23 to 0.93 ns ahead of the registers on their inputs (0.62
+on average) and 0.46 to 0.97 ns ahead of their read registers (0.76).
+
+Each fault was seen to fail: the slowed exchange took ``func`` setup to
+-89.187 ns, the close lines gave one violation in a copy of the final GDS,
+the raised top drop exceeded its share, the log gained one unmatched port, and
+the moved tile failed the tile row and keep-out checks. The flat timing fault
+is shown on ``func`` mode alone (``FLAT_MODES=func``), which passes without
+it.
+
+Run times: a flat timing session took 2 to 4 s with the router's timer (four
+sessions a run) and about 45 s in OpenSTA. OpenSTA gave the same hold WNS in
+every session, and setup WNS 0.033 ns better at the slow corner of ``func``
+mode (+0.110 ns) and 0.094 ns better at the fast one. The flow check took
+about 1 s a level, and each of the other checks under 3 s.
