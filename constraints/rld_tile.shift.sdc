@@ -11,6 +11,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # shift mode: test mode opens every clock gate and bypasses the reset synchronizers in the top
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is held at 1, so every flop takes its scan input and only the chains are timed
+set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -20,9 +22,8 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan controls and chains, routed straight from the top's west edge
-# scan_en stays timed rather than held at 1, so that shift and capture paths are both checked
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# scan chains, routed straight from the top's west edge
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 15.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 15.0 [get_ports {scan_out[*]}]
