@@ -22,8 +22,16 @@ remove_options=()
 for port in $removed; do
     remove_options+=(--remove-port "$port")
 done
-"${SYNTH_EXE:-gatesyn}" ref --top "$top" --lib "$liberty" -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" \
-    "${remove_options[@]}" "$@" > "$folder/reference.log" 2>&1
+# macros (EQUIV_MACRO_LIBS, their Liberty views) are cells on both sides, compared at their pins
+macro_options=()
+macro_libs=()
+for lib in ${EQUIV_MACRO_LIBS:-}; do
+    cp "$lib" "$folder/in/"
+    macro_options+=(--lib "$(realpath "$lib")")
+    macro_libs+=("in/$(basename "$lib")")
+done
+"${SYNTH_EXE:-gatesyn}" ref --top "$top" --lib "$liberty" "${macro_options[@]}" -o "$folder/in/ref.v" \
+    --findings "$folder/in/findings.txt" "${remove_options[@]}" "$@" > "$folder/reference.log" 2>&1
 python3 scripts/drop_ports.py "$netlist" $removed > "$folder/in/net.v"
 cp -r "$stages" "$folder/in/stages"
 
@@ -46,11 +54,15 @@ done
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
-    echo "liberty_files: ['$liberty']"
+    (IFS=,; echo "liberty_files: ['$liberty'${macro_libs[*]:+,$(printf "'%s'," "${macro_libs[@]}" | sed 's/,$//')}]")
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: $(quoted "$clocks")"
+    # with several clocks the clocking rule is off, so glitches and crossings are left to other checks
+    if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+        echo "control_rule: off"
+    fi
     (IFS=,; echo "constants: {${held[*]}}")
     echo "hints: ['in/stages']"
     echo "budget_wall_s: 1800"
