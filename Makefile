@@ -23,7 +23,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 
 RTL = rtl/rld_pkg.sv $(filter-out rtl/rld_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth-tile floorplan-tile place-tile abstract-tile equiv-tile synth-top place-top pictures \
+.PHONY: all synth-tile floorplan-tile place-tile abstract-tile equiv-tile synth-top place-top equiv-top pictures \
         model-test sim bench clean FORCE
 
 all: place-tile synth-top
@@ -134,7 +134,7 @@ eco_SETTINGS := ECO_%
 final_STEPS := do-6_final.sdc do-6_report do-gds
 final_ODB := 6_final
 final_HOOKS := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
-final_SETTINGS := GDS_%
+final_SETTINGS := GDS_% ADDITIONAL_GDS RLD_TILE_GDS
 # the final DEF comes from the flow, with the routing obstructions taken out
 final_FLOW_DEF := 1
 
@@ -145,11 +145,12 @@ level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/*)))
 settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 
 # $(1) level, $(2) stage, $(3) the stage before it
-# Placement stages take every setting but those read only after placement, so that a change of a
+# Every stamp holds the layout's constraints, since a change of them alone can leave a database as
+# it was. Placement stages take every setting but those read only after placement, so that a change of a
 # later setting restarts the layout at the stage that reads it.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
-	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) \
+	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) \
 	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
 	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 
@@ -178,13 +179,17 @@ $(foreach level,rld_tile rld_top,\
     $(eval $(call layout_stage,$(level),final,eco)))
 
 $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(eval $(stage)-tile: $(BUILD)/rld_tile/stamps/$(stage).done))
+$(foreach stage,$(STAGES) $(BACKEND_STAGES),$(eval $(stage)-top: $(BUILD)/rld_top/stamps/$(stage).done))
 place-tile: $(BUILD)/rld_tile/stamps/place_dp.done
 	@$(MAKE) --no-print-directory tile-report
 place-top: $(BUILD)/rld_top/stamps/place_dp.done
+	@$(MAKE) --no-print-directory top-report
+layout-top: $(BUILD)/rld_top/stamps/final.done
+	@$(MAKE) --no-print-directory top-final-report
 layout-tile: $(BUILD)/rld_tile/stamps/final.done
 	@$(MAKE) --no-print-directory tile-final-report
 
-.PHONY: $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile) layout-tile tile-report tile-final-report
+.PHONY: $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile $(stage)-top) layout-tile layout-top top-final-report tile-report tile-final-report top-report
 
 # placed timing, paths and congestion of the tile
 tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
@@ -192,6 +197,17 @@ tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
 	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/rld_tile/placed \
 	    $(call pnr_script,flow/rld_tile/report_placed.tcl) > $(BUILD)/rld_tile/placed.log
 	@cat $(BUILD)/rld_tile/placed/summary.txt
+
+# placed timing, paths and congestion of the top, with the tiles and SRAMs by their slow views
+layers = $(shell python3 scripts/stage_settings.py flow/$(1)/config.mk %_ROUTING_LAYER | sed 's/^export //; s/ = /=/')
+TOP_SLOW_LIBS = $(slow_CORNER_LIB) $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
+top-report: $(BUILD)/rld_top/stamps/place_dp.done
+	ODB_FILE=$(call results,rld_top)/3_place.odb SDC_FILE=$(BUILD)/rld_top/flow.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_top/fastroute.tcl $(call layers,rld_top) \
+	    REPORT_DIR=$(BUILD)/rld_top/placed \
+	    $(call pnr_script,flow/rld_top/report_placed.tcl) > $(BUILD)/rld_top/placed.log
+	@cat $(BUILD)/rld_top/placed/summary.txt
+	@grep -A9 GRT-0096 $(BUILD)/rld_top/placed.log | grep -E '^(Metal|TopMetal|Total)'
 
 # timing at the slow and fast corners, area and routing of the finished tile
 TILE_FINAL_REPORT := $(BUILD)/rld_tile/final
@@ -205,6 +221,24 @@ tile-final-report: $(BUILD)/rld_tile/stamps/final.done
 	@cat $(TILE_FINAL_REPORT)/summary_slow.txt $(TILE_FINAL_REPORT)/summary_fast.txt
 	@grep -A9 GRT-0096 $(call flow_logs,rld_tile)/5_1_grt.log | grep '^Total'
 	@echo "router violations $$(grep -c 'violation type' $(call flow_reports,rld_tile)/5_route_drc.rpt)"
+
+# timing at the slow and fast corners, area and routing of the finished top, with the tiles and SRAMs
+# by their views at each corner
+TOP_FINAL_REPORT := $(BUILD)/rld_top/final
+slow_TOP_LIBS = $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
+fast_TOP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rld_tile_fast.lib
+top-final-report: $(BUILD)/rld_top/stamps/final.done
+	@mkdir -p $(TOP_FINAL_REPORT)
+	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
+	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
+	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(call results,rld_top)/6_final.spef \
+	    SDC_FILE=constraints/rld_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(TOP_FINAL_REPORT) \
+	    $(call pnr_script,scripts/report_routed.tcl) > $(TOP_FINAL_REPORT)/$(corner).log;)
+	@cat $(TOP_FINAL_REPORT)/summary_slow.txt $(TOP_FINAL_REPORT)/summary_fast.txt
+	@grep -A11 GRT-0096 $(call flow_logs,rld_top)/5_1_grt.log | grep '^Total' | tail -1
+	@echo "router violations $$(grep -c 'violation type' $(call flow_reports,rld_top)/5_route_drc.rpt), after the ECO stage \
+	    $$(cat $(call flow_reports,rld_top)/6_eco_drc.rpt 2>/dev/null | grep -c 'violation type')"
+	@cat $(BUILD)/rld_top/reports/eco.txt
 
 # tile views for the top: LEF once, Liberty at each corner in a session of its own
 # The clock port's driving cell would be counted into every arc of the model, so the views are
@@ -242,6 +276,18 @@ equiv-tile: $(BUILD)/rld_tile/stamps/final.done
 	$(call equivalence,$(BUILD)/rld_tile/equiv,rld_tile,$(call results,rld_tile)/6_final.v,$(STDCELL_SLOW),\
 	    $(BUILD)/rld_tile/synth/stages,clk,$(rld_tile_EQUIV_HELD),$(rld_tile_EQUIV_REWIRED),$(rld_tile_RTL))
 
+# The top's netlist holds the tiles and SRAMs as cells, so both are boxes of the reference. The tile
+# chains pass through the tiles, and the top's own are stitched by the layout, so no scan output is
+# compared.
+rld_top_EQUIV_HELD := scan_en=0 test_mode=0
+rld_top_EQUIV_REWIRED := scan_out
+rld_top_EQUIV_MACROS = $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
+
+equiv-top: $(BUILD)/rld_top/stamps/final.done
+	EQUIV_MACRO_LIBS="$(rld_top_EQUIV_MACROS)" \
+	$(call equivalence,$(BUILD)/rld_top/equiv,rld_top,$(call results,rld_top)/6_final.v,$(STDCELL_SLOW),\
+	    $(BUILD)/rld_top/synth/stages,clk pclk,$(rld_top_EQUIV_HELD),$(rld_top_EQUIV_REWIRED),$(rld_top_RTL))
+
 # pictures of the layouts, the tile routed once its final layout exists
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 $(BUILD)/pictures/rld_tile.png: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done
@@ -255,11 +301,16 @@ doc/images/rld_tile.png: $(BUILD)/pictures/rld_tile.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 600x -colors 64 -strip $@
 
-$(BUILD)/pictures/rld_top.png: $(BUILD)/rld_top/stamps/place_dp.done
+TOP_FINAL := $(wildcard $(BUILD)/rld_top/stamps/final.done)
+$(BUILD)/pictures/rld_top.png: $(BUILD)/rld_top/stamps/$(if $(TOP_FINAL),final,place_dp).done
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/rld_tile.lef" \
-	    DEF_FILE=$(call results,rld_top)/3_place.def \
+	    DEF_FILE=$(call results,rld_top)/$(if $(TOP_FINAL),6_final.def,3_place.def) \
 	    PNG_FILE=$@ openroad -no_init -exit scripts/picture.tcl > $(BUILD)/pictures/rld_top.log
+
+doc/images/rld_top.png: $(BUILD)/pictures/rld_top.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 800x -colors 64 -strip $@
 
 pictures: $(BUILD)/pictures/rld_tile.png $(BUILD)/pictures/rld_top.png
 

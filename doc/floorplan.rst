@@ -72,36 +72,35 @@ keep-out of 10 um (``RLD_KEEPOUT``), inside which the rows are cut.
      - 10.00
    * - feeder band
      - 790.28
-     - 931.22
-     - 140.94
+     - 961.46
+     - 171.18
    * - keep-out
-     - 931.22
-     - 941.22
+     - 961.46
+     - 971.46
      - 10.00
    * - tile row
-     - 941.22
-     - 1803.06
-     - 861.84
+     - 971.46
+     - 1882.44
+     - 910.98
    * - core margin
-     - 1803.06
-     - 1813.06
+     - 1882.44
+     - 1892.44
      - 10.00
 
-The die is 2538.285 x 1813.06 um (4.60 mm2, ratio 1.4000). The core spans x
-10.08 to 2528.16 um. The SRAM band needs at least 3 x 784.48 + 2 x 40 +
-2 x (10 + 20) = 2493.44 um of core width (three columns, the smallest column
-gaps, and a 20 um strip beside each outer keep-out), and the tile row needs
-4 x 600 + 3 x 30 = 2490 um. Both fit in the 2518.08 um of core that the height
-gives, so the outline is set by its height, and the spare width widens the
-SRAM column gaps.
+The die is 2649.415 x 1892.44 um (5.01 mm2, ratio 1.4000). The SRAM band
+needs at least 3 x 784.48 + 2 x 40 + 2 x (10 + 20) = 2493.44 um of core width
+and the tile row 4 x 600 + 3 x 30 = 2490 um. Both fit in the core width that
+the height gives, so the outline is set by its height, and the spare width
+widens the SRAM column gaps to 107.84 um.
 
 Band heights
 ------------
 
 Each band of top logic is sized from the area of its cells at no more than
-60% utilization. The synthesized netlist holds 369,262 um2 of standard cells
-(19,503 cells). After placement, with the port buffers and the repair
-buffers and tie cells that placement adds, the bands hold the following.
+60% utilization. The synthesized netlist holds 325,571 um2 of standard cells
+(13,201 cells, 4,838 registers and 398 register-level clock gates). After
+placement, with the scan flops, the port buffers and the repair buffers and
+tie cells that placement adds, the bands hold the following.
 
 .. list-table:: Placed cell area per band
    :header-rows: 1
@@ -110,34 +109,32 @@ buffers and tie cells that placement adds, the bands hold the following.
      - cells (um2)
      - free rows (um2)
      - utilization
-     - rows needed at 60%
    * - south band
-     - 183,278
-     - 400,941
-     - 45.7%
-     - 121 um
+     - 176,109
+     - 419,801
+     - 42.0%
    * - SRAM band (channel, strips and gaps)
-     - 99,318
-     - 198,724
-     - 50.0%
-     -
+     - 123,120
+     - 265,123
+     - 46.4%
    * - feeder band
-     - 140,948
-     - 344,056
-     - 41.0%
-     - 93 um
+     - 158,704
+     - 440,143
+     - 36.1%
 
 The south band holds the stream slaves with their skid buffers, the
-sequencer, the control, the APB registers (in the south-west corner), the
-SRAM address and write registers and the output FIFO. Its 160 um leave room
-for the scan flops (about 13% more area) and for the clock tree and timing
-repair (15 to 20%), which together bring it to about 61%.
+sequencer, the control, the SRAM address and write registers and the output
+FIFO. Part of the FIFO spreads into the logic channel and the column gaps.
+The APB registers sit at the west end of the feeder band, between the APB
+pins and the coefficient copies that feed the tiles, since the 144
+coefficient wires are more than the APB bus.
 
 The feeder band is set by routing, not by area. The wires of the tap
 feeders, the x-tap exchange and the coefficients run east and west in it,
-and the read data of rows 2 and 3 arrive from below. Global routing of the
-placed design was tried with three heights of the band (see Results), and
-140 um is the least that routed.
+and the read data of rows 2 and 3 arrive from below. At 140 um the global
+route of the placed top overflowed by 3,100 on the horizontal layers of the
+band and above the SRAM rows. At 170 um (171.18 after rounding), with the
+power grid changes below, it overflowed by 587 (see :doc:`../runs/top_01_route`).
 
 SRAM band
 ---------
@@ -154,8 +151,8 @@ since their back edges carry no pins.
 
    * - row
      - west column (x 40.32)
-     - middle column (x 877.44)
-     - east column (x 1714.08)
+     - middle column (x 932.64)
+     - east column (x 1824.96)
    * - 4 (MX)
      - W5
      - W6
@@ -179,11 +176,10 @@ feeder band. The macro hook finds the SRAMs by master name and tells ring
 from window by the instance name pattern ``RLD_RING_PATTERN`` (``*ring*``),
 ordering each by the last index in its name.
 
-The column gaps are 52.64 and 52.16 um, and the strips beside the outer
-columns are 30.24 um (west) and 29.60 um (east), keep-outs included. Over
-the macros only Metal5, TopMetal1 and TopMetal2 are free, so every vertical
-wire between the bands either climbs to TopMetal1 or runs through a gap. The
-west strip also holds the port buffers of the scan pins.
+Over the macros only Metal5, TopMetal1 and TopMetal2 are free, so every
+vertical wire between the bands either climbs to TopMetal1 or runs through a
+column gap or side strip. The west strip also holds the port buffers of the
+scan pins.
 
 The 64 read data registers of each SRAM are placed before global placement
 in the first three rows beyond the keep-out on its pin edge, each as near its
@@ -194,10 +190,10 @@ macro and its read register.
 Tile row
 --------
 
-The four ``rld_tile`` macros (600 x 861.84 um from the tile's abstract) stand
+The four ``rld_tile`` macros (600 x 910.98 um from the tile's abstract) stand
 at the north edge of the core, lanes 0 to 3 from west to east, found by
 master name and ordered by the index in their names. They are placed at x
-24.48, 654.72, 1284.48 and 1914.72 um in R0, so their pins face the feeder
+79.68, 709.92, 1339.68 and 1969.92 um in R0, so their pins face the feeder
 band. The channels between them are 30.24, 29.76 and 30.24 um. A placement
 blockage covers the whole tile row from the keep-out below the tiles to the
 core edge, so the channels and the ends of the row hold no cells.
@@ -213,22 +209,22 @@ Pins
      - position
    * - ``win_tdata``, ``win_tvalid``, ``win_tlast``, ``win_tready``
      - south, Metal2
-     - x 552.48 to 869.28, 4.8 um pitch
+     - centred at 0.28 of the die width, 4.8 um pitch
    * - ``clk``, ``rst_n``
      - south, Metal2
-     - x 1266.72 and 1271.52, at the centre of the edge
+     - at the centre of the edge
    * - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tready``
      - south, Metal2
-     - x 1415.52 to 1732.32, 4.8 um pitch
+     - centred at 0.62 of the die width, 4.8 um pitch
    * - ``cmp_tdata``, ``cmp_tvalid``, ``cmp_tlast``, ``cmp_tready``
      - south, Metal2
-     - x 1922.88 to 2239.68, 4.8 um pitch
+     - centred at 0.82 of the die width, 4.8 um pitch
    * - ``pclk``, ``presetn``, APB, ``irq``
      - west, Metal3
      - y 21.42 to 160.86, 1.68 um pitch
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - west, Metal3
-     - y 182.28 to 914.76, about 16 um pitch
+     - from y 182.28 up to the feeder band, about 17 um pitch
 
 Each scan chain has its input and output pins side by side. The top's own
 chains 16 to 21 come first, and the tile chains 0 to 15 end nearest the
@@ -260,7 +256,12 @@ Power grid
      - vertical
      - 4.0 um
      - 90 um, VDD and VSS 45 um apart
-     - over the whole die, to the rails, the SRAM straps and the tiles' Metal5 straps
+     - outside the SRAMs, to the rails and the tiles' Metal5 straps
+   * - TopMetal1
+     - vertical
+     - 4.0 um
+     - 360 um, VDD and VSS 180 um apart
+     - over each SRAM, to its Metal5 straps
    * - TopMetal2
      - horizontal
      - 4.5 um
@@ -271,111 +272,131 @@ An SRAM's ``VDD!`` strips (periphery) cover the lower 38.8 um of its Metal4
 supply pins in R0 and ``VDDARRAY!`` the upper 73.3 um, so the 12 um pitch puts
 several VDD straps across each. Both connect to ``VDD``, and ``VSS!`` to
 ``VSS``. The tiles bring their own Metal5 straps, which a macro grid joins to
-TopMetal1 with connections only. The kit's rule TM2.bR asks 5 um between
-TopMetal2 lines where one is wider than 5 um and they run side by side for over
-50 um. No TopMetal2 strap is wider than 4.5 um, so the rule never applies,
-also not to signal wires beside a strap.
+TopMetal1 with connections only.
+
+TopMetal1 is the only vertical layer over the SRAMs, so the SRAMs have a macro
+grid of their own whose TopMetal1 straps replace the core straps there at a
+quarter of their density. That frees about a tenth of the TopMetal1 tracks
+across the SRAM band. The SRAMs draw little current, and each Metal5 strap
+reaches a TopMetal1 strap of its net within 180 um. The stacked vias from the
+Metal1 rails to the TopMetal1 straps are two cuts wide rather than the width
+of the strap, so that each stack blocks about 1.5 um of Metal2 to Metal5
+instead of 4 um.
+
+The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for over 50 um. No TopMetal2 strap is
+wider than 4.5 um and the router draws TopMetal2 signal wires 2 um wide, so
+the rule never applies, also not to signal wires beside a strap.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the south edge, and the root clock gate
+(``u_root_gate``) is fixed in the first row beside the port. The tree builder
+builds one tree for the free-running branch and the branch behind the root
+gate, with leaf clusters of at most eight sinks for the library's fanout
+limit, and balances the tiles' clock pins against the insertion delay of
+their slow view (about 1.13 ns), so that the top's registers at tile ports
+see the clock of the tile registers. Only the root nets keep a non-default
+rule, because a tree of double-width nets crowds TopMetal1 over the SRAMs.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+are hung back afterwards (``flow/rld_top/post_cts.tcl``). Each SRAM gets a
+buffer of its own beside its clock pin, driven from the tree net that brings
+the clock about ``CTS_SRAM_ADVANCE`` (0.8 ns) before the mean arrival at the
+SRAM's read registers. Three rounds move a buffer whose pin misses that
+target by more than 0.1 ns. The advance covers the SRAMs' input hold of up to
+1.05 ns at the slow corner and adds to the read path's margin, at the cost of
+the input setup, which has about 4 ns to spare.
+
+.. list-table:: Clock arrival at the slow corner, after the tree and its repair (ns)
+   :header-rows: 1
+
+   * - sinks
+     - arrival
+   * - top's registers on ``clk`` (4,627 sinks with the tiles and gates)
+     - mean 2.82
+   * - SRAM clock pins
+     - 1.90 to 2.63, each 0.58 to 1.04 before its read registers
+   * - tile clock pins
+     - 1.85 to 1.90
+   * - tile registers (pin and view)
+     - 2.98 to 3.05
+   * - ``pclk`` registers (216)
+     - mean 1.14, skew 0.12
+
+Scan
+----
+
+After the floorplan every flop of the top is swapped for its scan twin, with
+``SCE`` on ``scan_en`` (``flow/rld_top/scan_replace.tcl``), and the test enable
+of every clock gate that synthesis added is tied to ``test_mode``. After the
+first global placement the top's flops are stitched by location onto chains
+16 to 21 (``flow/rld_top/scan_stitch.tcl``). Chain 16 holds the 216 ``pclk``
+flops. The five core chains take the 513 flops of the free-running branch
+first and then the 4,109 flops behind the root gate in slabs from south to
+north, 925 flops a chain at most. Each chain runs east along the southern half
+of its flops and back west along the northern half, so that it starts and
+ends near its ports. A lockup latch (``sg13g2_dllrq_1``, open while the
+launching clock is low) stands where chain 17 passes from the free-running
+branch to the gated one. The second stage of every synchronizer follows its
+first stage in the chain, so no chain ends on a first stage and a first
+stage feeds no other flop. ``scan_en`` gets its buffer tree from the layout's
+repair, for which the layout's constraints (``flow/rld_top/layout.sdc``) free
+it from its case analysis.
 
 Routing and placement settings
 ------------------------------
 
 Signals route on Metal2 to TopMetal2. Metal1 to Metal5 use tracks of 0.48 um
-in x and 0.42 um in y, on the cells' pin grid. Global routing holds back 50%
-of Metal2, 25% of Metal3 and 10% of the layers above, less than a block of
-cells alone needs, because the channels and gaps of the SRAM band carry the
-wires between the bands.
+in x and 0.42 um in y, on the cells' pin grid. Placement holds back 50% of
+Metal2, 25% of Metal3 and 10% of the layers above. Global and detailed
+routing hold back 50% of Metal2, 15% of Metal3 and 5% of the layers above
+(``flow/rld_top/global_route.tcl``), because those layers carry long wires
+between the bands and have few pins, and global routing gets 100 rounds to
+remove overflow.
 
 Global placement is timing and routability driven at a target density of
 0.55. The macro placer runs with a halo of zero, because with a halo it adds
 soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 
+Before global routing an ``sg13g2_antennanp`` diode is placed beside every
+tile input and beside every gate that a tile output drives (1,571 diodes),
+because the tile's abstract carries no antenna figures.
+
 Results
 -------
 
-The run placed the synthesized top netlist (``build/rld_top/synth/synth.v``)
-with the constraints of ``constraints/rld_top.func.sdc`` and the tile views of
-``build/rld_tile/abstract`` (LEF, and Liberty from the tile's placed
-database), through global and detailed placement with four threads. Timing is
-at the slow corner with placement parasitics and ideal clocks, and therefore
-an estimate.
+The figures below are those of the run recorded in :doc:`../runs/top_02_eco`,
+with the tile views of ``build/rld_tile/abstract`` from the routed tile.
+Slack from the flow is at nominal extraction, and sign-off's at its own
+extraction with the capacitance 12% higher at the slow corner.
 
-.. list-table:: Placed top
+.. list-table:: Top layout
    :header-rows: 1
 
    * - figure
      - value
    * - die
-     - 2538.285 x 1813.06 um, 1.4000:1
-   * - placed standard cells
-     - 423,544 um2
-   * - setup, ``clk``
-     - WNS +0.37 ns, TNS 0 (``out_tdata`` into the output port register)
-   * - setup, ``clk``, from ``out_tready``
-     - +0.91 ns, to the sequencer's credit counter
-   * - setup, ``pclk``
-     - +4.29 ns
-   * - SRAM read path
-     - +0.84 ns (``A_DOUT`` to the read register)
-   * - tile ``rst_n``
-     - +0.68 ns, with the tile's 1.5 ns clock latency not yet balanced
-   * - hold, fast corner
-     - -0.49 ns at ring SRAM ``A_ADDR``, before the clock tree
-   * - global route
-     - finished; overflow 8,982 (Metal2 3,378, TopMetal1 4,498), 6.5% of the
-       die above capacity, at most 136%
-   * - floorplan check
-     - passes
-
-No timing repair runs before the clock tree, so these slacks are those of
-placement alone. The result stream pins first stood east of the companion
-pins, at 0.82 of the die width. There ``out_tready``, which arrives 2.7 ns into
-the cycle and passes through the FIFO's credit logic and an adder before the
-sequencer's credit register, missed setup by 1.98 ns (TNS -5.50 ns). With the
-result pins moved next to the clock pins and the sequencer, the same paths
-meet by 0.91 ns. An earlier placement with the pins in the east had met them
-by 0.03 ns, so their slack moves by about 2 ns between placements that differ
-in little, and they stay the paths to watch at repair.
-The hold miss at the SRAM inputs is the macros' own hold time against ideal
-clocks. It is to be covered at the clock tree, where the SRAM clocks are
-advanced by about 0.8 ns as the specification plans.
-
-The height of the feeder band was chosen from three placements that differed
-in that band alone (all three still kept the rows of the tile row). With less
-of it the die stays as wide, the south band takes the spare height, and
-global routing did not finish.
-
-.. list-table:: Feeder band height against global routing
-   :header-rows: 1
-
-   * - feeder band
-     - die (um)
-     - south band
-     - overflow
-     - die above capacity
-     - global route
-   * - 80 um
-     - 2517.11 x 1797.94
-     - 205.46 um
-     - 25,375
-     - 17.0%
-     - did not finish
-   * - 110 um
-     - 2517.11 x 1797.94
-     - 175.22 um
-     - 21,039
-     - 14.7%
-     - did not finish
-   * - 140 um
-     - 2538.285 x 1813.06
-     - 160.10 um
-     - 9,455
-     - 6.6%
-     - finished
-
-Not yet run: the clock tree, detailed routing, signoff's early check on the
-placed top, the static IR drop of the grid and scan insertion at the top
-(chains 16 to 21 still end on tie cells).
+     - 2649.415 x 1892.44 um, 1.4000:1
+   * - placed setup, ``clk`` (ideal clocks)
+     - WNS +0.42 ns
+   * - global route overflow
+     - 534 (Metal2 237, TopMetal1 210), of 1,931,103 tracks
+   * - router markers
+     - 2 after detailed routing, 0 after the ECO stage
+   * - setup, functional mode, slow corner
+     - flow +0.612 ns, sign-off -0.017 ns (one endpoint)
+   * - hold, functional mode, fast corner
+     - flow +0.138 ns, sign-off +0.222 ns
+   * - cells, area
+     - 25,072 cells, 505,272 um2 without fill
+   * - static drop
+     - within the top's share of 1.5% in sign-off; VDD 0.86% and VSS 0.74%
+       vectorless in the flow
+   * - equivalence with the RTL
+     - proved, macros compared at their pins
 
 Checks
 ------

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Layout runs of the lane tile from placement to GDS, newest last. Slack is the sign-off figure,
-from extracted parasitics in the functional mode, setup at the slow corner and hold at the worst
-corner (the fast one in both runs). Overflow is that of the global route, DRC counts the router's
-markers and the kit's deck, and area is the standard-cell area without fill.
+Layout runs of the lane tile and the top from placement to GDS, newest last. Slack is the
+sign-off figure, from extracted parasitics in the functional mode, setup at the slow corner and
+hold at the worst corner (the fast one in every run). Overflow is that of the global route, DRC
+counts the router's markers and the kit's deck, and area is the standard-cell area without fill,
+with the utilization of the tile's core or of the top's fullest band.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +37,21 @@ markers and the kit's deck, and area is the standard-cell area without fill.
      - 0 / 0
      - 363,259 (72.7%)
      - :doc:`tile_02_grid`
+   * - top 1
+     - GDS, sign-off
+     - -0.426
+     - -0.426
+     - +0.111
+     - 179
+     - 0 / 0
+     - 499,622 (46.4%)
+     - :doc:`top_01_route`
+   * - top 2
+     - GDS, sign-off
+     - -0.017
+     - -0.017
+     - +0.222
+     - 534
+     - 0 / 0
+     - 505,272 (46.4%)
+     - :doc:`top_02_eco`

@@ -432,6 +432,11 @@ def trace_chains(design, macros, level, tile_master, scan_required):
     def is_scan_flop(owner):
         return owner in components and "SCD" in macros.get(components[owner]["master"], {}).get("pins", {})
 
+    def is_lockup(owner):
+        """A latch in the chain where it passes from one clock tree to another."""
+        pins = macros.get(components.get(owner, {}).get("master"), {}).get("pins", {})
+        return "D" in pins and "Q" in pins and ("GATE_N" in pins or "GATE" in pins)
+
     def driver(net):
         for owner, pin in design["nets"].get(net, []):
             if owner == "PIN":
@@ -457,6 +462,8 @@ def trace_chains(design, macros, level, tile_master, scan_required):
                 elif is_buffer(owner) and direction(owner, pin) == "INPUT":
                     out = signal_pins(owner, "OUTPUT")[0]
                     queue.extend(pins_of.get((owner, out), []))
+                elif is_lockup(owner) and pin == "D":
+                    queue.extend(pins_of.get((owner, "Q"), []))
                 elif pin == "SCD" and is_scan_flop(owner):
                     found.append((owner, pin))
                 elif components.get(owner, {}).get("master") == tile_master and pin.startswith("scan_in"):
@@ -495,8 +502,9 @@ def trace_chains(design, macros, level, tile_master, scan_required):
         if source is None:
             return False
         owner, _ = source
-        while is_buffer(owner):
-            source = driver((pins_of.get((owner, signal_pins(owner, "INPUT")[0])) or [None])[0])
+        while is_buffer(owner) or is_lockup(owner):
+            data = "D" if is_lockup(owner) else signal_pins(owner, "INPUT")[0]
+            source = driver((pins_of.get((owner, data)) or [None])[0])
             if source is None:
                 return False
             owner = source[0]

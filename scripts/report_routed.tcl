@@ -1,5 +1,10 @@
 # one corner a session, timed from the extracted wires with the tree built
 read_liberty $::env(CORNER_LIB)
+if {[info exists ::env(MACRO_LIBS)]} {
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(SPEF_FILE)

@@ -31,7 +31,7 @@ export RLD_CORE_MARGIN = 10
 export RLD_SOUTH_BAND = 160
 export RLD_SRAM_CHANNEL = 80
 export RLD_SRAM_COLUMN_GAP = 40
-export RLD_FEEDER_BAND = 140
+export RLD_FEEDER_BAND = 170
 export RLD_TILE_CHANNEL = 30
 export RLD_SIDE_STRIP = 20
 export RLD_RING_PATTERN = *ring*
@@ -47,6 +47,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# scan: flops swapped after the floorplan, chains 16 to 21 stitched after the first global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
@@ -58,10 +62,47 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export RLD_READ_ROWS = 3
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/registers.tcl
 
+# configuration registers copied near their loads where placed timing needs it
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CLONE_REGISTERS = u_control.cfg_coef u_control.cfg_mode u_feeder.select
+export CLONE_SLACK = 0.15
+
 # clock tree and repair
+# Leaf clusters hold at most eight sinks for the library's fanout limit. Timing is repaired after
+# the tree, once the SRAM clocks hang on it and the port budgets follow it.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tiles cover over a quarter of the core, so the tree builder would give every level of the tree
+# double width and spacing. The trunks cross the SRAM band on TopMetal1, where that layer is the only
+# vertical one, so only the root nets keep the wider rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# SRAM clock pins ahead of the registers around them, for the SRAMs' input hold
+export CTS_SRAM_ADVANCE = 0.8
 # hold into the SRAM inputs needs this margin on this kit
 export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+
+# filler cells only, since decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# repair of the routed top where extracted timing still fails
+# The flow clears the repair settings before this stage, so they are passed under names of its own.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Sign-off's own extraction read the wires from the ring's read registers to the tiles 0.16 ns
+# slower than the scaled copies here, so setup is repaired with that much in hand.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_ROUTE_ITERATIONS = 64
+
+# GDS: the SRAMs' own and the routed tile's
+export RLD_TILE_GDS ?= $(RLD_ROOT)/build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(RLD_SRAM_VIEWS)/gds/$(RLD_SRAM_MASTER).gds $(RLD_TILE_GDS)
 
 export NUM_CORES = 4

@@ -70,3 +70,23 @@ foreach sram [$block getInsts] {
     lset cursor $best [expr { $best_x + $width }]
   }
 }
+
+# The root clock gate stands in the first row beside the clk port, so that
+# the gated branch starts where the clock enters and the free-running
+# registers share only the port's wire with it.
+set clk_port [$block findBTerm clk]
+set root_gate "NULL"
+foreach iterm [[$clk_port getNet] getITerms] {
+  if { [[$iterm getMTerm] getName] == "CLK" && [[[$iterm getInst] getMaster] getName] == "sg13g2_slgcp_1" } {
+    set root_gate [$iterm getInst]
+  }
+}
+if { $root_gate == "NULL" } {
+  utl::error FLW 808 "no clock gate hangs on the clk port"
+}
+set port_box [$clk_port getBBox]
+set core_x0 [[$block getCoreArea] xMin]
+set x [expr { $core_x0 + ((([$port_box xMin] + [$port_box xMax]) / 2 - $core_x0) / $site_w) * $site_w }]
+$root_gate setOrient [dict get $row_orient $core_y0]
+$root_gate setLocation $x $core_y0
+$root_gate setPlacementStatus FIRM

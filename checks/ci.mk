@@ -1,0 +1,24 @@
+# continuous integration: the model, the testbench with mutants and coverage, both layouts through
+# detailed routing, equivalence, the early sign-off of each placed level and the flow and floorplan checks
+CI_OUT := $(BUILD)/signoff/ci
+CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-bench ci-early
+
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory layout-tile
+	$(MAKE) --no-print-directory abstract-tile equiv-tile
+	$(MAKE) --no-print-directory layout-top
+	$(MAKE) --no-print-directory equiv-top
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory check-floorplan check-flow
+
+ci-bench:
+	signoff run signoff/rld_top.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_OUT)/rld_top-bench
+	signoff run signoff/rld_tile.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_OUT)/rld_tile-bench
+
+ci-early:
+	signoff run signoff/rld_tile.toml --early $(call results,rld_tile)/3_place.def --out $(CI_OUT)/rld_tile-early
+	signoff run signoff/rld_top.toml --early $(call results,rld_top)/3_place.def --out $(CI_OUT)/rld_top-early

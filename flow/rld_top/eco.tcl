@@ -1,0 +1,199 @@
+set block [ord::get_db_block]
+set ::rld_scale_spef [file normalize [file join [file dirname [info script]] .. .. scripts scale_spef.py]]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
+
+# The timer sees extracted wires only once they are read back. The kit's rules are nominal, and
+# sign-off takes their capacitance 12% higher at the slow corner and 12% lower at the fast one, so
+# each corner reads a scaled copy.
+proc rld_extract { spef_file } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set factor [expr { [string match *fast* $corner] ? 0.88 : 1.12 }]
+    set copy [file rootname $spef_file]_$corner.spef
+    exec python3 $::rld_scale_spef $factor $spef_file $copy
+    read_spef -corner $corner $copy
+  }
+}
+rld_extract $spef_file
+
+proc rld_worst { side } {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+proc rld_limit_violations { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count] }]
+}
+
+proc rld_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# every input port keeps a buffer of its own
+proc rld_unbuffered_inputs { block } {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] != "sg13g2_antennanp" } {
+        lappend iterms $iterm
+      }
+    }
+    if { $iterms == {} || ([llength $iterms] == 1
+         && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]) } {
+      continue
+    }
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
+proc rld_port_buffers { block } {
+  set nets [rld_unbuffered_inputs $block]
+  foreach name $nets {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name port_buffer -net_name port_net
+  }
+  return [llength $nets]
+}
+
+# nets that the router left with a marker, and nets over the antenna ratio
+proc rld_marker_nets { drc_file } {
+  set nets {}
+  if { [file exists $drc_file] } {
+    set file [open $drc_file]
+    foreach line [split [read $file] "\n"] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets [string map {\\ {}} $name]
+      }
+    }
+    close $file
+  }
+  return [lsort -unique $nets]
+}
+
+proc rld_antenna_nets { report_file } {
+  check_antennas -report_file $report_file
+  set nets {}
+  set file [open $report_file]
+  set net ""
+  foreach line [split [read $file] "\n"] {
+    regexp {^Net: (\S+)} $line -> net
+    if { [string match *VIOLATED* $line] && $net != "" } {
+      lappend nets $net
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+set report_file [file join $::env(WORK_HOME) reports eco.txt]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+set marker_nets [rld_marker_nets [file join $::env(REPORTS_DIR) 5_route_drc.rpt]]
+set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas_before.log]]
+puts $report [format "routed: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations, %d nets with router markers, %d over the antenna ratio" \
+  [rld_worst max] [rld_worst min] [rld_limit_violations] [llength $marker_nets] [llength $antenna_nets]]
+
+if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld_limit_violations] == 0 && $marker_nets == {}
+     && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} } {
+  puts $report "nothing to repair"
+  close $report
+  return
+}
+
+# repair in place
+# Only the nets whose pins change or move lose their wires, so the rest of the routing stays. A pass
+# repairs timing, reroutes, then mends antennas and markers; a second pass follows where the diodes
+# and new wires cost timing again.
+set drc_file [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
+set rerouted 0
+remove_fillers
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set before [$net getName] [rld_net_pins $net]
+    }
+  }
+
+  global_route -start_incremental
+  puts $report "pass $pass: [rld_port_buffers $block] input ports given a buffer"
+  if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) || [rld_worst min] < 0 || [rld_limit_violations] > 0 } {
+    repair_design
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  if { $antenna_nets != {} } {
+    repair_antennas -diode_only
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [rld_net_pins $net]
+         && $name ni $marker_nets && $name ni $antenna_nets } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+
+  # Rerouted long nets can break the antenna rule again, and a marker can stay on a net that the
+  # router could not mend in place, so both get up to three more rounds.
+  for { set round 0 } { $round < 3 } { incr round } {
+    set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
+    set marker_nets [rld_marker_nets $drc_file]
+    if { $antenna_nets == {} && $marker_nets == {} } {
+      break
+    }
+    if { $antenna_nets != {} } {
+      repair_antennas
+    }
+    foreach name $marker_nets {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
+
+  rld_extract $spef_file
+  puts $report [format "pass %d: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations" $pass \
+    [rld_worst max] [rld_worst min] [rld_limit_violations]]
+  if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld_limit_violations] == 0 } {
+    break
+  }
+}
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
+rld_extract $spef_file
+puts $report [format "after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations, %d nets routed again, %d router markers, %d over the antenna ratio" \
+  [rld_worst max] [rld_worst min] [rld_limit_violations] $rerouted \
+  [llength [rld_marker_nets [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]]] [llength $antenna_nets]]
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

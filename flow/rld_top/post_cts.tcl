@@ -1,0 +1,258 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set scene [lindex [sta::scenes] 0]
+set corner [$scene name]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late arrival of a rising clock edge at a pin, at the slow corner
+proc rld_arrival { pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if { [regexp {\^\) r [-\d.]+:([-\d.]+)} $text -> late] } {
+    return $late
+  }
+  return ""
+}
+
+proc rld_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# SRAM clocks ahead of their registers
+# Each SRAM clock pin hangs on the clock net whose driver is nearest the pin
+# among those that reach it about CTS_SRAM_ADVANCE ns before the mean arrival
+# at the SRAM's read registers, through a buffer of its own beside the pin.
+# The advance covers the SRAM's input hold and adds to the read path's margin.
+set advance $::env(CTS_SRAM_ADVANCE)
+set buffer_delay 0.25
+set wire_delay 0.0004
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == $::env(RLD_SRAM_MASTER) && [$inst findITerm A_CLK] != "NULL"
+       && [[$inst findITerm A_CLK] getNet] == "NULL" } {
+    lappend srams $inst
+  }
+}
+
+# clock nets under the gated root, driven by tree buffers, with room for one more load
+set candidates {}
+set queue [list [$block findNet [[odb::dbStringProperty_find [lindex $srams 0] rld_clock_net] getValue]]]
+while { $queue != {} } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+      continue
+    }
+    incr loads
+    set load [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$load getMaster] getName]] } {
+      foreach output [$load getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  if { $loads < 8 } {
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend candidates [list $net [rld_arrival $driver_pin $scene] {*}[rld_centre $driver]]
+  }
+}
+
+# the candidate whose estimated arrival at the pin is nearest the goal, nearer drivers first
+proc rld_choose { candidates pin_x pin_y goal dbu } {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    if { $arrival == "" || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+    set estimate [expr { $arrival + $::rld_buffer_delay + $::rld_wire_delay * $distance }]
+    set cost [expr { abs($estimate - $goal) + 0.0005 * $distance }]
+    if { $best == "" || $cost < $best_cost } {
+      set best [list $net $estimate]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+set ::rld_buffer_delay $buffer_delay
+set ::rld_wire_delay $wire_delay
+
+set plan [dict create]
+foreach sram $srams {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+        lappend registers [rld_arrival [get_pins [[$load getInst] getName]/CLK] $scene]
+      }
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+  set target [expr { $mean - $advance }]
+  lassign [rld_centre [$sram findITerm A_CLK]] pin_x pin_y
+  lassign [rld_choose $candidates $pin_x $pin_y $target $dbu] net estimate
+  set name [$sram getName]
+  [$sram findITerm A_CLK] connect $net
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
+    -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock]
+  dict set plan $name [list $mean $target $estimate [$block findInst [get_name $buffer]] $pin_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Three rounds of correction move a buffer whose pin misses its target by more
+# than 0.1 ns to another net, with the goal shifted by the estimate's error.
+for { set round 0 } { $round < 3 } { incr round } {
+  set moved 0
+  dict for {name entry} $plan {
+    lassign $entry mean target estimate buffer pin_x pin_y
+    set error [expr { [rld_arrival [get_pins $name/A_CLK] $scene] - $target }]
+    if { abs($error) <= 0.1 } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    lassign [rld_choose $candidates $pin_x $pin_y [expr { $estimate - $error }] $dbu] net estimate
+    if { $net == "" } {
+      $input connect $old
+      continue
+    }
+    $input connect $net
+    dict set plan $name [list $mean $target $estimate $buffer $pin_x $pin_y]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: round $round moved $moved SRAM clock buffers"
+}
+set report_rows {}
+dict for {name entry} $plan {
+  lassign $entry mean target estimate buffer
+  lappend report_rows [list $name $mean $target [[[$buffer findITerm A] getNet] getName]]
+}
+
+# port budgets follow the tree
+# The constraints are read again once the tree stands, so that every port delay counts from the
+# mean clock arrival at the registers, and only then is timing repaired.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the port buffers stay through repair, since sign-off wants a buffer at every port
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set cell [[lindex [$net getITerms] 0] getInst]
+  if { [string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+    set_dont_touch [get_cells [$cell getName]]
+  }
+}
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# antenna diodes at the tile edges
+# The tile's abstract carries no antenna figures, so the router cannot see the
+# gates behind its inputs nor the driver behind its outputs. A diode stands
+# beside every tile input and beside every gate that a tile output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc rld_diode { block master net x y } {
+  set diode [odb::dbInst_create $block $master "tile_antenna_$::rld_diode_count"]
+  incr ::rld_diode_count
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+set ::rld_diode_count 0
+foreach tile [$block getInsts] {
+  if { [[$tile getMaster] getName] != $::env(RLD_TILE_MASTER) } {
+    continue
+  }
+  set tile_y [[$tile getBBox] yMin]
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lassign [rld_centre $iterm] x y
+      rld_diode $block $diode_master $net $x [expr { $tile_y - 12 * $dbu }]
+    } elseif { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && [[[$sink getInst] getMaster] getType] == "CORE" } {
+          lassign [[$sink getInst] getLocation] x y
+          rld_diode $block $diode_master $net $x $y
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: $::rld_diode_count antenna diodes at the tile edges"
+
+# insertion delay and skew: the top's registers, the SRAM clock pins and the tiles' registers
+set report [open [file join $::env(WORK_HOME) reports clock_tree.txt] w]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  puts $report [format "%s at %s: mean insertion delay at the top's registers %.3f ns" $clock_name $corner \
+    [mean_clock_arrival $clock_name $corner]]
+  with_output_to_variable text [list report_clock_latency -clock $clock_name -scenes $corner -digits 3]
+  puts $report $text
+}
+puts $report [format "%-44s %8s %8s %8s  %s" "SRAM" registers target arrival "hung on"]
+foreach row $report_rows {
+  lassign $row name mean target net
+  puts $report [format "%-44s %8.3f %8.3f %8.3f  %s" $name $mean $target \
+    [rld_arrival [get_pins $name/A_CLK] $scene] $net]
+}
+
+# the tiles' registers: the arrival at the tile's clock pin and the view's insertion delay behind it
+# (max_clock_tree_path of the slow view, at the pin's slew)
+set view [open $::env(RLD_TILE_SLOW_LIB)]
+set text [read $view]
+close $view
+regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+regexp "lu_table_template\\($template\\)\\s*\\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> slews
+set slews [split $slews ,]
+set values [split $values ,]
+proc rld_interpolate { slews values slew } {
+  for { set k 1 } { $k < [llength $slews] - 1 && [lindex $slews $k] < $slew } { incr k } {}
+  set s0 [lindex $slews [expr { $k - 1 }]]
+  set s1 [lindex $slews $k]
+  set v0 [lindex $values [expr { $k - 1 }]]
+  set v1 [lindex $values $k]
+  return [expr { $v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0) }]
+}
+puts $report [format "%-44s %8s %8s %8s %8s" "tile" pin slew inside registers]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $::env(RLD_TILE_MASTER) } {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set pin_arrival [rld_arrival $pin $scene]
+  set slew [get_property $pin slew_max]
+  set inside [rld_interpolate $slews $values $slew]
+  puts $report [format "%-44s %8.3f %8.3f %8.3f %8.3f" $name $pin_arrival $slew $inside [expr { $pin_arrival + $inside }]]
+}
+with_output_to_variable text [list report_clock_skew -digits 3]
+puts $report $text
+close $report
