@@ -22,3 +22,13 @@ ci-bench:
 ci-early:
 	signoff run signoff/rld_tile.toml --early $(call results,rld_tile)/3_place.def --out $(CI_OUT)/rld_tile-early
 	signoff run signoff/rld_top.toml --early $(call results,rld_top)/3_place.def --out $(CI_OUT)/rld_top-early
+
+# every level from the checkout to GDS, the whole sign-off of each and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory layout-tile
+	$(MAKE) --no-print-directory abstract-tile
+	$(MAKE) --no-print-directory layout-top
+	signoff run signoff/rld_tile.toml
+	signoff run signoff/rld_top.toml
+	$(MAKE) --no-print-directory -k sim-checks layout-checks

@@ -225,7 +225,7 @@ def main():
         print(f"  {flag.replace('_', ' ')}: {count}")
     for flag in ("unconstrained_endpoints", "no_input_delay", "no_output_delay", "no_clock"):
         if summary["setup"].get(flag, 0):
-            problems.append(f"check_setup: {summary['setup'][flag]} {flag.replace('_', ' ')}")
+            judge(f"flow_{flag}_{args.level}", True, f"check_setup: {summary['setup'][flag]} {flag.replace('_', ' ')}")
 
     print("\nplacement and macros")
     print(f"  check_placement: {' '.join(summary['placement'])}")

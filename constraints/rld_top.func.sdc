@@ -55,7 +55,7 @@ set_output_delay {*}$apb -min 0.0 -add_delay [get_ports {scan_out[*]}]
 # rst_n and presetn assert asynchronously and are released through two-flop synchronizers, so only
 # a bound on their spread is needed; one core clock period keeps the assertion well inside the minimum reset length
 set_max_delay -ignore_clock_latency 6.666 -from [get_ports presetn]
-# rst_n gets that period as an input delay of zero instead of a limit, and test_mode gets the same delay
+# rst_n is timed to clk with an input delay instead of that limit, and test_mode gets the same delay
 # beside its case analysis, because both reach every clear of the core through the test bypass of the
 # synchronizer. Synthesis infers no clock gate for an enable read from registers whose clear has an
 # untimed or excepted input.

@@ -25,16 +25,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# scan chains from the tester
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 10.0 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
-set_input_delay {*}$apb -max 10.0 -add_delay $scan_inputs
-set_input_delay {*}$apb -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$apb -max 10.0 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$apb -min 0.0 -add_delay [get_ports {scan_out[*]}]
+# scan chains from the tester, each against the clock of its flops: chain 16 holds the pclk flops,
+# every other chain clk flops
+set pclk_chain_in [get_ports {scan_in[16]}]
+set pclk_chain_out [get_ports {scan_out[16]}]
+set clk_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+set clk_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
+set_input_delay {*}$core -max 10.0 $clk_chains_in
+set_input_delay {*}$core -min 0.0 $clk_chains_in
+set_output_delay {*}$core -max 10.0 $clk_chains_out
+set_output_delay {*}$core -min 0.0 $clk_chains_out
+set_input_delay {*}$apb -max 10.0 $pclk_chain_in
+set_input_delay {*}$apb -min 0.0 $pclk_chain_in
+set_output_delay {*}$apb -max 10.0 $pclk_chain_out
+set_output_delay {*}$apb -min 0.0 $pclk_chain_out
 
 # functional ports keep their functional budgets for the capture cycle
 set stream_inputs [get_ports {win_tdata[*] win_tvalid win_tlast cmp_tdata[*] cmp_tvalid cmp_tlast out_tready}]
@@ -57,6 +61,13 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n presetn}]
 # the tester holds the clocks while a reset changes, so the hold check from the reset ports has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# clocks between each other
-# Both clocks come from the tester at one rate and every chain holds flops of one clock, so with scan_en
-# held no path crosses between them and they are timed together without exceptions.
+# crossings between clk and pclk
+# With scan_en held the scan flops take their scan inputs, and their functional data pins see the
+# crossings only in the capture cycle, so those paths keep the functional bound of one core period.
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks pclk] -to [get_clocks clk]
+# the crossings end in synchronizers or in registers that a synchronized handshake enables, so no hold relation exists
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# the same bound for crossings from clk into pclk
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks pclk]
+# the crossings end in synchronizers or in registers that a synchronized handshake enables, so no hold relation exists
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -676,6 +676,14 @@ The heights are derived as follows:
 * The die height is then 1,860 um, and 1.4 x 1.86 mm gives the width of
   2.6 mm.
 
+The layout corrected these estimates (top run 2). The tile synthesized to
+20,155 cells and is 600 x 910.98 um at 67.6% utilization at the floorplan.
+The feeder band had to grow to 170 um, because it carries the horizontal
+wires between the SRAM band and the tiles, and global routing did not finish
+at 80 or 140 um. The die is 2,649.4 x 1,892.4 um (5.01 mm2, 1.4:1), with
+channels of 30 um between the tiles. The document *Chuncheon-RLD top floorplan*
+gives every band edge and the runs that fixed them.
+
 SRAM band
 ~~~~~~~~~
 
@@ -781,5 +789,8 @@ Tile port budgets
 
 The input and output delays of the tile's ports follow from the clock period,
 the stage table under Lane latency and the wire from the feeder band to each
-tile port. They are derived in the tile's SDC and will be listed here once
-that derivation is complete.
+tile port. Each cycle that crosses the tile's edge is split between the tile
+and the top, and the document *Tile port budgets* derives the split. The feeder
+inputs get 3.0 ns outside the tile, the x-tap exchange 4.966 ns on the sending
+side and 4.0 ns on the receiving side, the companion pixel 4.0 ns and the
+results 4.966 ns. In the shift mode the scan ports get 15 ns.

@@ -37,6 +37,15 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 363,259 (72.7%)
      - :doc:`tile_02_grid`
+   * - tile 3
+     - GDS, whole sign-off (PASS)
+     - +0.423
+     - 0
+     - +0.058
+     - 0
+     - 0 / 0
+     - 361,628 (67.6% at the floorplan)
+     - :doc:`tile_03_signoff`
    * - top 1
      - GDS, sign-off
      - -0.426
@@ -55,3 +64,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 505,272 (46.4%)
      - :doc:`top_02_eco`
+   * - top 3, 4
+     - GDS (flow only)
+     - -1.645 (flow)
+     - not read
+     - +0.101 (flow)
+     - not read
+     - 0 / not run
+     - not read
+     - :doc:`top_03_removal`

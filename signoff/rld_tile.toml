@@ -63,3 +63,18 @@ output_ns = [0.0, 15.0]
 [[timing.port]]
 name = "lane_id*"
 input_ns = [0.0, 0.1]
+
+# the project's own checks on the tile, each seen to fail on a deliberate fault
+[[fault]]
+name = "flow_unmatched_constraint"
+build = "sh tests/faults/flow_unmatched_constraint.sh build/rld_tile/logs/ihp-sg13g2/rld_tile/base"
+command = "make check-flow FLOW_LEVELS=rld_tile"
+says = "match nothing"
+needs = ["build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.odb", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.sdc", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "sh tests/faults/scan_enable_cut.sh"
+command = "make check-scan-tile"
+says = "scan: rld_tile: FAIL"
+needs = ["build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v"]

@@ -83,3 +83,89 @@ sdc = ["constraints/rld_top.shift.sdc"]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# budgets of the ports that the specification leaves to the implementation
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["win_t*", "cmp_t*", "out_t*"]
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# the project's own checks, each seen to fail on a deliberate fault
+[[fault]]
+name = "latency_extra_stages"
+patch = "tests/faults/latency_extra_stages.patch"
+command = "make check-latency"
+says = "over the limit of 26"
+
+[[fault]]
+name = "xprop_unreset_flag"
+patch = "tests/faults/xprop_unreset_flag.patch"
+command = "make check-xprop"
+says = "xprop: rtl: FAIL"
+needs = ["build/rld_top/synth/synth.v", "build/rld_tile/synth/synth.v"]
+
+[[fault]]
+name = "idle_root_gate_open"
+build = "sh tests/faults/idle_root_gate_open.sh"
+command = "make check-idle IDLE_TOP=synth"
+says = "over the limit of 15%"
+needs = ["build/rld_top/synth/synth.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"]
+
+[[fault]]
+name = "slow_exchange"
+build = "python3 tests/faults/slow_exchange.py build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"
+command = "make check-flat-timing FLAT_MODES=func"
+says = "FAIL flat timing"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"]
+
+[[fault]]
+name = "tm2_close_lines"
+build = "python3 tests/faults/tm2_close_lines.py build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.gds"
+command = "make check-tm2"
+says = "FAIL TopMetal2 spacing"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.gds"]
+
+[[fault]]
+name = "ir_over_share"
+patch = "tests/faults/ir_over_share.patch"
+command = "make check-ir-split IR_TOP_REPORT=tests/faults/ir_split/top_report.json IR_TILE_REPORT=tests/faults/ir_split/tile_report.json IR_TOP_GDS= IR_TILE_GDS="
+says = "FAIL IR drop split"
+
+[[fault]]
+name = "tile_out_of_row"
+build = "python3 tests/faults/tile_out_of_row.py build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def"
+command = "make check-floorplan"
+says = "FAIL floorplan"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]

@@ -95,8 +95,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The flow clears the repair settings before this stage, so they are passed under names of its own.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-# Sign-off's own extraction read the wires from the ring's read registers to the tiles 0.16 ns
-# slower than the scaled copies here, so setup is repaired with that much in hand.
+# Sign-off's own extraction read the wires from the ring's read registers to the tiles 0.16 to
+# 0.19 ns slower than the scaled copies here, so setup is repaired with 0.15 ns in hand.
 export ECO_SETUP_MARGIN = 0.15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_ITERATIONS = 64
