@@ -51,18 +51,26 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$apb -max 1.0 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$apb -min 0.0 -add_delay [get_ports {scan_out[*]}]
 
-# asynchronous resets
-# rst_n and presetn assert asynchronously and are released through two-flop synchronizers, so only
-# a bound on their spread is needed; one core clock period keeps the assertion well inside the minimum reset length
+# resets
+# presetn asserts asynchronously and is released through a two-flop synchronizer, so only a bound on its
+# spread is needed; one core clock period keeps the assertion well inside the minimum reset length
 set_max_delay -ignore_clock_latency 6.666 -from [get_ports presetn]
-# rst_n is timed to clk with an input delay instead of that limit, and test_mode gets the same delay
-# beside its case analysis, because both reach every clear of the core through the test bypass of the
-# synchronizer. Synthesis infers no clock gate for an enable read from registers whose clear has an
-# untimed or excepted input.
-set_input_delay {*}$core -max 0.0 [get_ports {rst_n test_mode}]
+# the synchronizer takes the release, so the hold check from presetn has no meaning
+set_false_path -hold -from [get_ports presetn]
+# rst_n comes from the chip's reset controller, which releases it from a register on clk, so the port is
+# timed to clk like any clocked input, removal included, and the block's two-flop synchronizer still takes a
+# release that comes without that register. test_mode gets the same budget beside its case analysis, because
+# both reach every clear of the core through the test bypass of the synchronizer. Synthesis infers no clock
+# gate for an enable read from registers whose clear has an untimed or excepted input.
+set_input_delay {*}$core -max 1.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {rst_n test_mode}]
-# the synchronizers take the release, so the hold check from the reset ports has no meaning
-set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# slew
+# Long top-level wires driven by small cells reached 2.3 ns of slew within the library's 2.5 ns limit, and
+# their delays then depended on the extraction (0.18 ns apart between the layout's and sign-off's on one
+# path); data nets are held to 1.0 ns, 15% of the period. Clock nets are left to the tree builder and
+# sign-off's clock slew limit.
+set_max_transition 1.0 -data_path [all_clocks]
 
 # crossings between clk and pclk
 # start, abort and the configuration words cross into clk behind four-phase handshakes and two-flop

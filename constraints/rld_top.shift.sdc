@@ -61,6 +61,10 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n presetn}]
 # the tester holds the clocks while a reset changes, so the hold check from the reset ports has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# slew
+# data nets are held to the functional mode's 1.0 ns, so that both modes time the same layout alike
+set_max_transition 1.0 -data_path [all_clocks]
+
 # crossings between clk and pclk
 # With scan_en held the scan flops take their scan inputs, and their functional data pins see the
 # crossings only in the capture cycle, so those paths keep the functional bound of one core period.

@@ -35,7 +35,9 @@ specification, section Timing targets.
      - 1
      - asynchronous
      - south, centre
-     - core reset, active low
+     - core reset, active low; asserted at any time, released from a
+       register on ``clk`` within 1.0 ns of the clock (the block still
+       synchronizes the release)
    * - ``pclk``
      - in
      - 1

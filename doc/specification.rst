@@ -759,6 +759,17 @@ at the fast corner.
      - 3.0 ns output delay
    * - APB and ``irq``, against ``pclk``
      - 9 ns in and out
+   * - ``rst_n``, against ``clk``
+     - 1.0 ns input delay, with setup and removal timed: the chip's reset
+       controller releases it from a register on ``clk``, and the two-flop
+       synchronizer still takes a release that comes without one
+   * - ``presetn``
+     - asynchronous, at most one core clock period of spread
+       (6.666 ns), no removal check
+   * - data slew at the top
+     - 1.0 ns (15% of the period) at every corner; long wires driven by
+       small cells otherwise reach 2.3 ns, where their delay depends on
+       the extraction
    * - shift-mode port budgets
      - set in the project's constraints for mode ``shift``
 

@@ -88,7 +88,7 @@ to_ns = "busy_end_ns"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_in*"
