@@ -73,3 +73,21 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / not run
      - not read
      - :doc:`top_03_removal`
+   * - top 5
+     - GDS (flow only)
+     - -1.758 (flow)
+     - not read
+     - +0.071 (flow)
+     - not read
+     - 0 / not run
+     - not read
+     - :doc:`top_05_clock_root`
+   * - top 6
+     - GDS (flow only)
+     - +0.241 (flow)
+     - 0 (flow)
+     - +0.137 (flow)
+     - not read
+     - 0 / not run
+     - not read
+     - :doc:`top_05_clock_root`

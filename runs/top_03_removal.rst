@@ -36,3 +36,7 @@ the removal check was not the only cause, and the cause was not found in the
 time left. The settings of run 2 were restored for the committed flow:
 ``port_hold`` and the ``rst_n`` budget stay listed as open, and the layout of
 run 2 remains the best routed top. No sign-off ran on runs 3 and 4.
+
+Top run 5 later showed the likely cause: a clock tree with inverters, under which the SRAM clock
+hookup hung all twelve SRAMs on the root clock gate's own net (see :doc:`top_05_clock_root`).
+Runs 3 and 4 have the same signature in their logs.

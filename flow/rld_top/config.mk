@@ -74,15 +74,23 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # The tiles cover over a quarter of the core, so the tree builder would give every level of the tree
 # double width and spacing. The trunks cross the SRAM band on TopMetal1, where that layer is the only
-# vertical one, so only the root nets keep the wider rule.
+# vertical one, so only the root nets keep the wider rule. The tree is built of buffers alone: the
+# SRAM clock pins hang on its nets after it is built (post_cts.tcl), and behind an inverter they
+# would take the falling edge. With inverters allowed, a tree came out with inverters from its
+# second level, the SRAMs all hung on the root gate's net, and its slew of 3.3 ns put the gated
+# registers 3 ns behind the free-running ones (top run 5).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM clock pins ahead of the registers around them, for the SRAMs' input hold
 export CTS_SRAM_ADVANCE = 0.8
 # hold into the SRAM inputs needs this margin on this kit
 export HOLD_SLACK_MARGIN = 0.1
+# Repairs keep slew and capacitance 10% inside their limits, the constraints' 1.0 ns data slew
+# included, since sign-off extracts the wires apart from the layout (one pin ended at 1.00 ns in top run 6).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
@@ -95,6 +103,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # The flow clears the repair settings before this stage, so they are passed under names of its own.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+export ECO_CAP_MARGIN = $(CAP_MARGIN)
 # Sign-off's own extraction read the wires from the ring's read registers to the tiles 0.16 to
 # 0.19 ns slower than the scaled copies here, so setup is repaired with 0.15 ns in hand.
 export ECO_SETUP_MARGIN = 0.15

@@ -24,9 +24,34 @@ proc rld_worst { side } {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
+# slew and capacitance misses, and fanout misses once the antenna diodes, which sign-off leaves out
+# of the fanout, are taken off the count
 proc rld_limit_violations { } {
-  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count] }]
+  set count [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { [sta::max_fanout_violation_count] == 0 } {
+    return $count
+  }
+  with_output_to_variable text { report_check_types -max_fanout -violators }
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+(\d+)\s+\d+\s+-\d+} $line -> name limit] } {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      incr count
+      continue
+    }
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] && [[[$load getInst] getMaster] getName] != "sg13g2_antennanp" } {
+        incr loads
+      }
+    }
+    if { $loads > $limit } {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc rld_net_pins { net } {
@@ -132,7 +157,7 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   global_route -start_incremental
   puts $report "pass $pass: [rld_port_buffers $block] input ports given a buffer"
   if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) || [rld_worst min] < 0 || [rld_limit_violations] > 0 } {
-    repair_design
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   if { $antenna_nets != {} } {

@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
 }
 
 # clock nets under the gated root, driven by tree buffers, with room for one more load
+# The root gate's own net is no candidate: a weak gate cell would drive the SRAMs' long wires. The
+# walk follows buffers only, so the tree must have no inverters (CTS_ARGS), since an SRAM hung behind
+# an odd number of them would take the falling edge.
 set candidates {}
 set queue [list [$block findNet [[odb::dbStringProperty_find [lindex $srams 0] rld_clock_net] getValue]]]
 while { $queue != {} } {
@@ -49,7 +52,11 @@ while { $queue != {} } {
     }
     incr loads
     set load [$iterm getInst]
-    if { [string match sg13g2_buf_* [[$load getMaster] getName]] } {
+    set master [[$load getMaster] getName]
+    if { [string match sg13g2_inv_* $master] } {
+      error "cts: inverter [$load getName] in the gated clock tree; the SRAM clock hookup needs a tree of buffers"
+    }
+    if { [string match sg13g2_buf_* $master] } {
       foreach output [$load getITerms] {
         if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
           lappend queue [$output getNet]
@@ -57,10 +64,13 @@ while { $queue != {} } {
       }
     }
   }
-  if { $loads < 8 } {
+  if { $loads < 8 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     lappend candidates [list $net [rld_arrival $driver_pin $scene] {*}[rld_centre $driver]]
   }
+}
+if { $candidates == {} } {
+  error "cts: no clock net under the gated root can take an SRAM clock buffer"
 }
 
 # the candidate whose estimated arrival at the pin is nearest the goal, nearer drivers first
