@@ -573,7 +573,10 @@ register is empty. Synthesis adds register-level clock gates below it.
 The clock tree is balanced against the tiles' insertion delay, so the
 top's registers at the tile ports see the clock of the tile registers. The
 SRAM clock pins are the exception described under Read path and SRAM clocks.
-``test_mode`` opens all clock gates through their test enable.
+``test_mode`` opens the root clock gate and the tiles' clock gates through
+their test enable. The register-level clock gates that synthesis adds at the
+top open with ``scan_en``, so that with ``test_mode`` high and ``scan_en`` low
+the top works as in functional mode, as the RTL does.
 
 Idle power
 ~~~~~~~~~~
@@ -596,8 +599,13 @@ ports (``TOP_SCAN_CHAINS``). Top chains 0 to 15 run through tile i / 4, chain
 i mod 4, and chains 16 to 21 belong to the top logic.
 
 When ``test_mode`` is high, the reset synchronizers pass the port resets
-straight through, all clock gates are open, and the SRAM enables are held
-low. No chain ends on the first stage of a synchronizer. Scan shift runs both
+straight through, the root clock gate and the tiles' clock gates are open,
+and the SRAM enables are held low. The top's register-level clock gates open
+while ``scan_en`` is high, for the shift. Outside the shift the top then keeps
+its function in test mode. The tiles' registers behind their gates load in
+every cycle of test mode; the testbench's test-mode reset run, with a clean
+brick after it, passed on the tile's final netlist in the tile's whole
+sign-off (tile run 3). No chain ends on the first stage of a synchronizer. Scan shift runs both
 clocks at 25 MHz (mode ``shift``). The scan ports are on the west edge, north
 of the APB pins, with their port buffers in a strip along that edge, and the
 tile chains reach them through the feeder band.
@@ -683,6 +691,35 @@ wires between the SRAM band and the tiles, and global routing did not finish
 at 80 or 140 um. The die is 2,649.4 x 1,892.4 um (5.01 mm2, 1.4:1), with
 channels of 30 um between the tiles. The document *Chuncheon-RLD top floorplan*
 gives every band edge and the runs that fixed them.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze, derived from the synthesized and placed
+areas as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,649.4 x 1,892.4 um, 5.014 mm2, 1.400:1
+   * - tile
+     - 600 x 910.98 um, 67.6% utilization at the floorplan
+   * - channels between the tiles
+     - 30.24, 29.76 and 30.24 um, without cells
+   * - south band
+     - 160.10 um
+   * - SRAM band
+     - 598.84 um: four SRAM rows of 118.78 um, two back-to-back gaps of
+       21.08 um and a logic channel of 81.56 um
+   * - feeder band
+     - 171.18 um
+   * - tile row
+     - 910.98 um
+
+Top run 7 and tile run 3 are laid out on this outline.
 
 SRAM band
 ~~~~~~~~~

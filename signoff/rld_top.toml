@@ -17,7 +17,7 @@ lib = { slow = "build/rld_tile/abstract/rld_tile_slow.lib", typical = "build/rld
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop of the top for its scan twin, stitches chains 16 to 21 by location to their scan ports and ties the test enable of every clock gate that synthesis added to test_mode"
+reason = "the layout swaps every flop of the top for its scan twin, stitches chains 16 to 21 by location to their scan ports and ties the test enable of every clock gate that synthesis added to scan_en"
 
 [[allow]]
 what = "latch"

@@ -50,8 +50,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
-# clock gates that synthesis added open with test_mode
-# Their SCE pins come tied low. The root gate already has test_mode from the RTL.
+# clock gates that synthesis added open with scan_en
+# Their SCE pins come tied low. The root gate has test_mode from the RTL, through buffers, and keeps it. The
+# others open for the shift alone: with test_mode high and scan_en low the top then works as in
+# functional mode, as the RTL does, where these gates are enables of registers. Tied to test_mode,
+# they let every register behind them load in each cycle of test mode, and the final netlist failed
+# the testbench's test-mode reset run that the RTL passes (top run 7).
 set opened 0
 set loose {}
 foreach inst [$block getInsts] {
@@ -60,11 +64,20 @@ foreach inst [$block getInsts] {
   }
   set enable [$inst findITerm SCE]
   set net [$enable getNet]
-  if { $net == $test_mode } {
+  # only an enable tied low is taken over; the root gate's comes from test_mode through buffers
+  set tied [expr { $net == "NULL" }]
+  if { $net != "NULL" && $net != $test_mode } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] == "sg13g2_tielo" } {
+        set tied 1
+      }
+    }
+  }
+  if { !$tied } {
     continue
   }
   $enable disconnect
-  $enable connect $test_mode
+  $enable connect $scan_enable
   incr opened
   if { $net != "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 } {
     lappend loose $net
@@ -77,4 +90,4 @@ foreach net [lsort -unique $loose] {
     odb::dbNet_destroy $net
   }
 }
-puts "scan: $opened clock gates opened by test_mode"
+puts "scan: $opened clock gates opened by scan_en"
