@@ -91,6 +91,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # included, since sign-off extracts the wires apart from the layout (one pin ended at 1.00 ns in top run 6).
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+# The router's timer reads the slew at the far end of a long wire far below sign-off's (0.40 against
+# 1.18 ns on 1.4 mm, top run 8), so repairs after the tree cut every wire at 1,000 um.
+export RLD_MAX_WIRE_LENGTH = 1000
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
@@ -105,11 +108,15 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)
+export ECO_MAX_WIRE_LENGTH = $(RLD_MAX_WIRE_LENGTH)
 # Sign-off's own extraction read the wires from the ring's read registers to the tiles 0.16 to
 # 0.19 ns slower than the scaled copies here, so setup is repaired with 0.15 ns in hand.
 export ECO_SETUP_MARGIN = 0.15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_ITERATIONS = 64
+# Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
+# 17 slew misses and 0.064 ns of setup (top run 9).
+export ECO_PASSES = 4
 
 # GDS: the SRAMs' own and the routed tile's
 export RLD_TILE_GDS ?= $(RLD_ROOT)/build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds

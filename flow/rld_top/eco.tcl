@@ -7,7 +7,32 @@ set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
 # The timer sees extracted wires only once they are read back. The kit's rules are nominal, and
 # sign-off takes their capacitance 12% higher at the slow corner and 12% lower at the fast one, so
 # each corner reads a scaled copy.
+# The platform's wire settings lower the database's via resistance tenfold (2 ohms where the
+# technology LEF gives 20), and extraction takes it from the database: a 1.4 mm net read 781 ohms
+# here and 2,198 at sign-off, and its far-end slew 0.67 ns against 1.05 (top run 9). Extraction
+# here takes every layer's resistance from the technology LEF.
+proc rld_kit_resistances { lef } {
+  set file [open $lef]
+  set layer ""
+  foreach line [split [read $file] "\n"] {
+    set line [regsub {#.*$} $line ""]
+    # a layer's own block opens with LAYER at the line's start; VIA blocks name layers indented, with ';'
+    if { [regexp {^LAYER\s+(\S+)\s*$} $line -> name] } {
+      set layer $name
+    } elseif { $layer != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer } {
+      set layer ""
+    } elseif { $layer != "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms] } {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if { $tech_layer != "NULL" } {
+        $tech_layer setResistance $ohms
+      }
+    }
+  }
+  close $file
+}
+
 proc rld_extract { spef_file } {
+  rld_kit_resistances $::env(TECH_LEF)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef_file
   foreach scene [sta::scenes] {
@@ -109,6 +134,25 @@ proc rld_marker_nets { drc_file } {
   return [lsort -unique $nets]
 }
 
+# moves the standard cells that a net drives by the given distance east, and returns them
+proc rld_move_loads { block net microns } {
+  set moved {}
+  if { $net == "NULL" } {
+    return $moved
+  }
+  set step [expr { round($microns * [$block getDefUnits]) }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$inst getMaster] getType] != "CORE" || [$inst isFixed] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $x + $step }] $y
+    lappend moved $inst
+  }
+  return $moved
+}
+
 proc rld_antenna_nets { report_file } {
   check_antennas -report_file $report_file
   set nets {}
@@ -146,7 +190,7 @@ if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld
 set drc_file [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
 set rerouted 0
 remove_fillers
-for { set pass 0 } { $pass < 2 } { incr pass } {
+for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
   set before [dict create]
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
@@ -157,7 +201,8 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   global_route -start_incremental
   puts $report "pass $pass: [rld_port_buffers $block] input ports given a buffer"
   if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) || [rld_worst min] < 0 || [rld_limit_violations] > 0 } {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
+      -cap_margin $::env(ECO_CAP_MARGIN)
     repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   if { $antenna_nets != {} } {
@@ -185,8 +230,11 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
   # Rerouted long nets can break the antenna rule again, and a marker can stay on a net that the
-  # router could not mend in place, so both get up to three more rounds.
-  for { set round 0 } { $round < 3 } { incr round } {
+  # router could not mend in place, so both get up to five more rounds. A net that still breaks the
+  # antenna rule after the diodes, such as one into an SRAM pin inside the macro's keep-out where no
+  # diode finds a row (top run 8), loses its wires and is routed anew with the markers' nets.
+  set last_marker_nets {}
+  for { set round 0 } { $round < 5 } { incr round } {
     set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
     set marker_nets [rld_marker_nets $drc_file]
     if { $antenna_nets == {} && $marker_nets == {} } {
@@ -194,8 +242,35 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
     }
     if { $antenna_nets != {} } {
       repair_antennas
+      set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
     }
+    set reroute [concat $marker_nets $antenna_nets]
+    # A marker that stays on the same net through a reroute lies where its wire has to pass, as
+    # where a TopMetal1 wire over an SRAM drops to a cell in the logic channel (top run 8). The
+    # net's loads then move 10 um east, and every net on them is routed anew.
+    set stuck {}
     foreach name $marker_nets {
+      if { $name in $last_marker_nets } {
+        lappend stuck $name
+      }
+    }
+    if { $stuck != {} } {
+      global_route -start_incremental
+      foreach name $stuck {
+        foreach inst [rld_move_loads $block [$block findNet $name] 10.0] {
+          puts $report "round $round: moved [$inst getName] off the marker on $name"
+          foreach iterm [$inst getITerms] {
+            if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+              lappend reroute [[$iterm getNet] getName]
+            }
+          }
+        }
+      }
+      detailed_placement
+      global_route -end_incremental
+    }
+    set last_marker_nets $marker_nets
+    foreach name [lsort -unique $reroute] {
       set net [$block findNet $name]
       if { $net != "NULL" && [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]

@@ -171,6 +171,10 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_cells [$cell getName]]
   }
 }
+# Long wires are cut first: the router's timer read 0.40 ns of slew at the end of a 1.4 mm net that
+# sign-off read at 1.18 ns (top run 8), so no wire is left longer than RLD_MAX_WIRE_LENGTH.
+repair_design -max_wire_length $::env(RLD_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

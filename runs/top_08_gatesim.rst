@@ -1,0 +1,81 @@
+Top runs 8 and 9: clock gates in test mode, a stuck marker and the via resistance
+================================================================================
+
+The whole sign-off of top run 7
+-------------------------------
+
+The first whole sign-off of the top on run 7 passed every check but one::
+
+   FAIL  gatesim      21 of 22 items passed
+           fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 75589.107 ns:
+           output beat ffffffffffffffff last 0 with no brick expecting it
+   SIGNOFF FAIL rld_top (not signed off): 30 passed; failed: gatesim
+
+The failing run is the testbench's reset run on the final netlist; it passes on the RTL and on the
+synthesized netlist. It fails where the run raises ``test_mode`` to check the reset bypass, releases
+``rst_n`` and expects no brick to start. The scan step had tied the test enable of all 398 clock
+gates that synthesis added to ``test_mode``, so in test mode every register behind them loaded in
+every cycle. In the RTL those gates are register enables, and test mode leaves them working. A
+simulation of the same run on the final netlist with those test enables tied low instead passed
+(9 bricks, 3,328 result beats), and the unchanged netlist failed at the same point.
+
+Fix: the scan step ties those gates' test enables to ``scan_en``, which opens them for the shift
+alone. The root gate keeps ``test_mode`` from the RTL. A first try counted 399 gates, since the root
+gate's test enable reaches it through two inverters and so was not recognized as ``test_mode``; the
+step now takes over only a test enable that synthesis tied low. The tiles keep ``test_mode`` on
+their gates: the tile's whole sign-off (tile run 3) ran the same reset run on the tile's final
+netlist, and it passed.
+
+Run 8
+-----
+
+The flow met timing, but the ECO stage ended with one router marker and five nets over the antenna
+ratio::
+
+   after repair: setup WNS 0.200 ns, hold WNS 0.134 ns, 0 limit violations, 1741 nets routed again, 1 router markers, 5 over the antenna ratio
+
+The five nets end at SRAM data inputs, inside the macros' keep-out, where ``repair_antennas`` finds
+no row for a diode (``GRT-0243``, in every round). The marker is a TopMetal1 spacing fault on a net
+that crosses SRAM row 2 and drops to a cell in the logic channel, and it stayed through ten router
+iterations and three reroutes. Fix: the ECO rounds (now up to five) route anew the nets that the
+diodes did not mend, and move the loads of a net whose marker outlives a reroute 10 um east::
+
+   round 1: moved _09414_ off the marker on net17138
+   after repair: setup WNS 0.200 ns, hold WNS 0.134 ns, 0 limit violations, 1741 nets routed again, 0 router markers, 0 over the antenna ratio
+
+Sign-off's timing groups on that layout then failed ``electrical`` on two pins, with the
+functional simulation on the final netlist passing::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer18748/A 1.181 ns (at most 1), rebuffer10495/A 1.012 ns (at most 1)
+
+Both are single wires of about 1.4 mm between repair buffers, for which the layout read 0.40 ns.
+
+Run 9
+-----
+
+Repair after the tree now cuts every wire at 1,000 um (``RLD_MAX_WIRE_LENGTH``; 346 buffers in
+345 nets). One pin still read 1.047 ns at sign-off and 0.67 ns in the layout. Its net had 781 ohms
+in the layout's extraction and 2,198 in sign-off's: the platform's wire settings set the database's
+via resistance to 2 ohms where the technology LEF gives 20, and extraction takes it from the
+database. The ECO stage now sets every layer's resistance from the technology LEF before it
+extracts (2,186 ohms on that net), and runs up to four passes, since the routed top then reads
+worse::
+
+   routed: setup WNS -0.184 ns, hold WNS 0.060 ns, 41 limit violations, 1 nets with router markers, 3 over the antenna ratio
+   pass 0: setup WNS -0.231 ns, hold WNS 0.135 ns, 63 limit violations
+   pass 1: setup WNS 0.064 ns, hold WNS 0.135 ns, 17 limit violations
+   pass 2: setup WNS 0.081 ns, hold WNS 0.139 ns, 10 limit violations
+   pass 3: setup WNS 0.156 ns, hold WNS 0.139 ns, 0 limit violations
+   after repair: setup WNS 0.156 ns, hold WNS 0.139 ns, 0 limit violations, 3240 nets routed again, 0 router markers, 0 over the antenna ratio
+
+Sign-off's timing groups and the simulation on the netlists passed on run 9, and the equivalence
+check of its final netlist against the RTL passed::
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=6.666 setup_slack_ns=0.28272 hold_slack_ns=0.14217 timed_endpoints=24685
+
+The stages before the ECO still estimate with the platform's via resistance, so the ECO stage
+carries most of the repair; the flow's own final report (``6_final.spef``) and the project's flat
+timing and idle power checks, which read it, also take the platform's lower via resistance.
