@@ -111,6 +111,8 @@ place_dp_HOOKS := PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 
 # stages after placement, each with the settings of config.mk that it reads
 BACKEND_STAGES := cts grt route fill eco final
+# the tile's views, which every stage of the top reads for timing and placement
+rld_top_VIEWS = $(wildcard $(TILE_VIEWS)/rld_tile.lef $(TILE_VIEWS)/rld_tile_*.lib)
 cts_STEPS := do-4_1_cts do-4_cts
 cts_ODB := 4_cts
 cts_HOOKS := PRE_CTS_TCL POST_CTS_TCL
@@ -131,6 +133,8 @@ eco_STEPS := do-6_1_fill do-6_1_fill.sdc
 eco_ODB := 6_1_fill
 eco_HOOKS := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL
 eco_SETTINGS := ECO_%
+# scripts that the ECO hooks read beside themselves
+eco_FILES := scripts/scale_spef.py scripts/kit_resistances.tcl
 final_STEPS := do-6_final.sdc do-6_report do-gds
 final_ODB := 6_final
 final_HOOKS := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
@@ -150,8 +154,8 @@ settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 # later setting restarts the layout at the stage that reads it.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
-	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) \
-	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
+	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) \
+	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)) $($(2)_FILES),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
 	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2)
@@ -255,10 +259,24 @@ fast_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The views come from the final layout and its extracted wires once it exists, else from placement.
 TILE_FINAL := $(wildcard $(BUILD)/rld_tile/stamps/final.done)
 TILE_VIEW_STAGE := $(if $(TILE_FINAL),final,place_dp)
-TILE_VIEW_SOURCE := $(if $(TILE_FINAL),ODB_FILE=$(call results,rld_tile)/6_final.odb \
-    SPEF_FILE=$(call results,rld_tile)/6_final.spef,ODB_FILE=$(call results,rld_tile)/3_place.odb)
+TILE_VIEW_SOURCE = $(if $(TILE_FINAL),ODB_FILE=$(call results,rld_tile)/6_final.odb \
+    SPEF_FILE=$(TILE_VIEWS)/rld_tile_$*.spef,ODB_FILE=$(call results,rld_tile)/3_place.odb)
 
-$(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc
+# The routed tile extracted with the kit's layer resistances (the flow's own 6_final.spef takes the
+# platform's via resistance, a tenth of the kit's), and a copy for each corner with the capacitance
+# that sign-off takes there: 1.12 times nominal at the slow corner and 0.88 at the fast one.
+$(TILE_VIEWS)/rld_tile.spef: $(BUILD)/rld_tile/stamps/final.done scripts/extract.tcl scripts/kit_resistances.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$(call results,rld_tile)/6_final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TILE_VIEWS)/extract.log
+slow_SPEF_SCALE := 1.12
+typ_SPEF_SCALE := 1.0
+fast_SPEF_SCALE := 0.88
+$(TILE_VIEWS)/rld_tile_%.spef: $(TILE_VIEWS)/rld_tile.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $($*_SPEF_SCALE) $< $@
+
+$(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc \
+    $(if $(TILE_FINAL),$(TILE_VIEWS)/rld_tile_%.spef)
 	CORNER=$* CORNER_LIB=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
 	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TILE_VIEWS)/rld_tile.lef) \

@@ -8,9 +8,9 @@ layout-checks: check-floorplan check-flow check-tm2 check-flat-timing check-ir-s
 
 # flat timing of the top with its tiles' netlists and parasitics
 FLAT_TOP_NETLIST ?= $(call results,rld_top)/6_final.v
-FLAT_TOP_SPEF ?= $(call results,rld_top)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_FINAL_SPEF)
 FLAT_TILE_NETLIST ?= $(call results,rld_tile)/6_final.v
-FLAT_TILE_SPEF ?= $(call results,rld_tile)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE_FINAL_SPEF)
 FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_MODES ?= func shift
 FLAT_OUT ?= $(LAYOUT_CHECKS)/flat_timing

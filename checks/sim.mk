@@ -3,9 +3,12 @@ CHECK_RUN := python3 checks/run_check.py
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 
 TILE_FINAL_NETLIST := $(call results,rld_tile)/6_final.v
-TILE_FINAL_SPEF := $(call results,rld_tile)/6_final.spef
 TOP_FINAL_NETLIST := $(call results,rld_top)/6_final.v
-TOP_FINAL_SPEF := $(call results,rld_top)/6_final.spef
+# Parasitics with the kit's layer resistances: the flow's own 6_final.spef takes the platform's via
+# resistance, a tenth of the kit's. The top's ECO stage writes its last extraction as 5_route.spef,
+# and the tile's comes with its timing views.
+TILE_FINAL_SPEF := $(TILE_VIEWS)/rld_tile.spef
+TOP_FINAL_SPEF := $(call results,rld_top)/5_route.spef
 SYNTH_NETLISTS := $(BUILD)/rld_top/synth/synth.v $(BUILD)/rld_tile/synth/synth.v
 
 .PHONY: check-latency check-xprop check-xprop-rtl check-xprop-synth check-scan check-scan-tile check-scan-top \

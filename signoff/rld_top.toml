@@ -141,14 +141,14 @@ name = "idle_root_gate_open"
 build = "sh tests/faults/idle_root_gate_open.sh"
 command = "make check-idle IDLE_TOP=synth"
 says = "over the limit of 15%"
-needs = ["build/rld_top/synth/synth.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"]
+needs = ["build/rld_top/synth/synth.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/abstract/rld_tile.spef"]
 
 [[fault]]
 name = "slow_exchange"
-build = "python3 tests/faults/slow_exchange.py build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"
+build = "python3 tests/faults/slow_exchange.py build/rld_tile/abstract/rld_tile.spef"
 command = "make check-flat-timing FLAT_MODES=func"
 says = "FAIL flat timing"
-needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.spef"]
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top/results/ihp-sg13g2/rld_top/base/5_route.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/abstract/rld_tile.spef"]
 
 [[fault]]
 name = "tm2_close_lines"

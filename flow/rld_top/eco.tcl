@@ -11,25 +11,7 @@ set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
 # technology LEF gives 20), and extraction takes it from the database: a 1.4 mm net read 781 ohms
 # here and 2,198 at sign-off, and its far-end slew 0.67 ns against 1.05 (top run 9). Extraction
 # here takes every layer's resistance from the technology LEF.
-proc rld_kit_resistances { lef } {
-  set file [open $lef]
-  set layer ""
-  foreach line [split [read $file] "\n"] {
-    set line [regsub {#.*$} $line ""]
-    # a layer's own block opens with LAYER at the line's start; VIA blocks name layers indented, with ';'
-    if { [regexp {^LAYER\s+(\S+)\s*$} $line -> name] } {
-      set layer $name
-    } elseif { $layer != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer } {
-      set layer ""
-    } elseif { $layer != "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms] } {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      if { $tech_layer != "NULL" } {
-        $tech_layer setResistance $ohms
-      }
-    }
-  }
-  close $file
-}
+source [file normalize [file join [file dirname [info script]] .. .. scripts kit_resistances.tcl]]
 
 proc rld_extract { spef_file } {
   rld_kit_resistances $::env(TECH_LEF)

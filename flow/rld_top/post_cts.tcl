@@ -64,7 +64,9 @@ while { $queue != {} } {
       }
     }
   }
-  if { $loads < 8 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+  # Only strong drivers take an SRAM's wire: a sg13g2_buf_1 that drove one reached 0.54 ns of slew
+  # and put its branch's registers 0.57 ns behind the mean (top run 11).
+  if { $loads < 8 && [[[$driver getInst] getMaster] getName] in { sg13g2_buf_8 sg13g2_buf_16 } } {
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     lappend candidates [list $net [rld_arrival $driver_pin $scene] {*}[rld_centre $driver]]
   }
