@@ -128,7 +128,11 @@ for each window.
    * - ``idle_ratio_pct``
      - ``idle_power_mw`` over ``busy_cell_power_mw``
 
-The target reads the top's final netlist and fails while it is missing.
+The target reads the top's final netlist and fails while it is missing. Both
+levels' parasitics take the kit's layer resistances: the top's are the ECO
+stage's last extraction, and the tile's are extracted beside its timing
+views. The flow's own final extraction takes the platform's via resistance,
+a tenth of the kit's, and is not read.
 ``make check-idle IDLE_TOP=synth`` runs on the synthesized top with the routed
 tiles instead and marks its figures as an estimate, because the top then has
 neither a clock tree nor parasitics.
@@ -165,6 +169,8 @@ and takes the file as its argument.
 Results
 -------
 
+Run on the RTL and on the final netlists of top run 12 and tile run 3.
+
 .. list-table::
    :header-rows: 1
 
@@ -181,8 +187,12 @@ Results
      - pass
      - chains of 667, 668, 667 and 668 flops, all 2,670 flops of the tile
    * - ``check-scan-top``
-     - fail
-     - the top is not routed yet
-   * - ``check-idle IDLE_TOP=synth``
-     - pass, estimate
-     - 4.31 mW idle, 149.5 mW busy in cells, 2.89%
+     - pass
+     - 22 chains through the final netlists of top run 12 and tile run 3: the
+       16 tile chains of 667 and 668 flops and the top's chains 16 to 21 of
+       216 to 925 flops, 1,025 shift cycles
+   * - ``check-idle``
+     - pass
+     - final netlists and parasitics of top run 12 and tile run 3: 4.804 mW
+       idle (0.016 mW in SRAMs), 171.883 mW busy in cells (234.569 mW with
+       the SRAMs), 2.79%

@@ -220,8 +220,11 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-The checks were run on the final layouts of both levels and on the tile's
-first whole sign-off report. The top's sign-off report did not exist yet.
+The checks were run on the final layouts of tile run 3 and top run 12, and
+on the whole sign-off reports of both levels (tile run 3, top run 12). Flat
+timing reads the top's parasitics from the ECO stage's last extraction and
+the tile's from the extraction beside its timing views, both with the kit's
+layer resistances.
 
 .. list-table::
    :header-rows: 1
@@ -239,21 +242,21 @@ first whole sign-off report. The top's sign-off report did not exist yet.
      - no unconstrained endpoint, unrouted net or router DRC marker, setup
        WNS +0.467 ns (slow), hold WNS +0.049 ns (fast)
    * - ``check-flow``, top
-     - fail
+     - pass with two listed items
      - ``pwdata[12]`` to ``pwdata[31]`` are unconstrained endpoints and
-       ``presetn`` has no input delay. No unrouted net, and no router marker
-       after the ECO stage's route (3 after the first). Setup WNS +0.072 ns
-       (slow), hold WNS +0.143 ns (fast)
+       ``presetn`` has no input delay, both in ``signoff/pending``. No unrouted
+       net and no router marker. Setup WNS +0.534 ns (slow), hold WNS
+       +0.136 ns (fast), by the flow's own final report
    * - ``check-tm2``
      - pass
-     - 692 merged TopMetal2 shapes, none wider than 5 um
+     - 804 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-ir-split``
-     - fail, missing
-     - no top report. The tile's report gives 0.0403% on VDD and 0.0402% on
-       VSS
+     - pass
+     - top 0.5256% (VDD) and tile 0.0403%, 0.5658% together, from the whole
+       sign-off reports of top run 12 and tile run 3
    * - ``check-flat-timing``
-     - fail
-     - shift mode misses setup, see below
+     - pass
+     - setup and hold met in both modes at both corners
 
 .. list-table:: Flat timing of the final layouts (ns)
    :header-rows: 1
@@ -264,35 +267,35 @@ first whole sign-off report. The top's sign-off report did not exist yet.
      - hold WNS
    * - func
      - slow
-     - +0.077
-     - +0.338
+     - +0.467
+     - +0.341
    * - func
      - fast
-     - +2.549
-     - +0.110
+     - +2.562
+     - +0.113
    * - shift
      - slow
-     - -10.067
-     - +0.338
+     - +4.490
+     - +0.341
    * - shift
      - fast
-     - -6.231
-     - +0.110
+     - +5.785
+     - +0.113
 
-The shift-mode misses run from ``scan_en`` to the scan enable of the flops.
-The shift constraints give ``scan_en`` an input delay of 10 ns against
-``pclk`` as well as ``clk``, and the ``pclk`` to ``clk`` bound of 6.666 ns then
-applies to it.
+Flat timing reads nominal capacitance, so its setup figures lie above
+sign-off's (+0.415 ns at the slow corner, with the capacitance 12% higher).
 
-In ``func`` mode every group across the tile boundary met. The worst setup
-path of the design is the companion pixel, +0.077 ns from the ring's read
-register to a tile at the slow corner. The x-tap exchange met setup by
-1.223 ns and hold by 0.323 ns (fast), the tile inputs hold by 0.177 ns
-(fast) and the results hold by 0.278 ns (fast). The mean clock arrival at each
-tile's registers lay within 0.104 ns of the top registers at its ports at the
-slow corner and within 0.031 ns at the fast one. At the slow corner the SRAM
-clock pins were 0.23 to 0.93 ns ahead of the registers on their inputs (0.62
-on average) and 0.46 to 0.97 ns ahead of their read registers (0.76).
+Every group across the tile boundary met. The worst setup path across it is
+the companion pixel, +0.729 ns from the ring's select register to a tile at
+the slow corner, then the recovery of a tile's coefficient registers from the
+core reset synchronizer, +0.839 ns. The x-tap exchange met setup by 1.928 ns
+(slow) and hold by 0.412 ns (fast), the tile inputs hold by 0.205 ns (fast)
+and the results hold by 0.268 ns (fast). The mean clock arrival at each
+tile's registers lay within 0.278 ns of the top registers at its ports at the
+slow corner and within 0.111 ns at the fast one, the tiles' registers being
+the earlier. At the slow corner the SRAM clock pins were 0.66 to 0.90 ns ahead
+of the registers on their inputs (0.79 on average) and 0.77 to 0.99 ns ahead
+of their read registers (0.87).
 
 Each fault was seen to fail: the slowed exchange took ``func`` setup to
 -89.187 ns, the close lines gave one violation in a copy of the final GDS,

@@ -78,7 +78,7 @@ with the utilization of the tile's core or of the top's fullest band.
      - -1.758 (flow)
      - not read
      - +0.071 (flow)
-     - not read
+     - 436
      - 0 / not run
      - not read
      - :doc:`top_05_clock_root`
@@ -87,7 +87,61 @@ with the utilization of the tile's core or of the top's fullest band.
      - +0.241 (flow)
      - 0 (flow)
      - +0.137 (flow)
-     - not read
+     - 724
      - 0 / not run
      - not read
      - :doc:`top_05_clock_root`
+   * - top 7
+     - GDS, whole sign-off (FAIL: gatesim)
+     - +0.175
+     - 0
+     - +0.137
+     - 240
+     - 0 / 0
+     - 535,730 (46.4% at the floorplan)
+     - :doc:`top_05_clock_root`, :doc:`top_08_gatesim`
+   * - top 8
+     - GDS, sign-off timing (FAIL: electrical)
+     - +0.234
+     - 0
+     - +0.128
+     - 241
+     - 0 / not run
+     - not read
+     - :doc:`top_08_gatesim`
+   * - top 9
+     - GDS, whole sign-off (FAIL: faults, whose entries named old files)
+     - +0.283
+     - 0
+     - +0.142
+     - 407
+     - 0 / 0
+     - 541,250 (46.4% at the floorplan)
+     - :doc:`top_08_gatesim`
+   * - top 10
+     - GDS (flow only)
+     - -0.377 (flow)
+     - not read
+     - +0.142 (flow)
+     - 317
+     - 0 / not run
+     - not read
+     - :doc:`top_08_gatesim`
+   * - top 11
+     - GDS, sign-off timing (FAIL: clocks)
+     - +0.230
+     - 0
+     - +0.138
+     - 587
+     - 0 / not run
+     - not read
+     - :doc:`top_08_gatesim`
+   * - top 12
+     - GDS, whole sign-off (FAIL: antenna, one net)
+     - +0.415
+     - 0
+     - +0.138
+     - 563
+     - 0 / 0
+     - 538,539 (46.4% at the floorplan)
+     - :doc:`top_08_gatesim`

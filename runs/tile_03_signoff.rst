@@ -41,3 +41,9 @@ faults had nothing to judge). The report's lines are in
 all sit on the tile's load of its coefficient copy, which the top's shadow
 registers hold steady for a whole brick, so no test at the ports can see them.
 The run listed no ``[[fault]]`` of the project's own checks yet.
+
+Later changes to the synthesis script's comments and to the layout's stage stamps rebuilt the tile. The new layout
+has the same DEF (its hash is the one that the first sign-off recorded); only the GDS differs, by
+the dates that it stores. The whole sign-off was run again on it, with the tile's timing views now
+written from the kit's layer resistances, and passed with the same figures; the excerpt above is
+that second run's, which also judged the tile's two fault entries of the project's own checks (both passed).

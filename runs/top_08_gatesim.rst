@@ -1,5 +1,5 @@
-Top runs 8 and 9: clock gates in test mode, a stuck marker and the via resistance
-================================================================================
+Top runs 8 to 12: clock gates in test mode, a stuck marker, the via resistance and the SRAM clocks
+==================================================================================================
 
 The whole sign-off of top run 7
 -------------------------------
@@ -79,3 +79,75 @@ check of its final netlist against the RTL passed::
 The stages before the ECO still estimate with the platform's via resistance, so the ECO stage
 carries most of the repair; the flow's own final report (``6_final.spef``) and the project's flat
 timing and idle power checks, which read it, also take the platform's lower via resistance.
+
+The whole sign-off of top run 9
+-------------------------------
+
+Every check of the layout passed (``runs/excerpts/rld_top_run9_signoff.txt``): gatesim, timing
+(+0.283 ns setup, +0.142 ns hold), DRC, LVS, antenna, IR drop, crossings and the rest. The run
+failed ``faults`` alone, because the project's flat timing and idle power checks had meanwhile been
+pointed at parasitics files that the fault entries did not yet name::
+
+   ERROR faults       5 of 7 items passed
+           error slow_exchange: the command fails without the fault ... check-flat-timing
+           error idle_root_gate_open: the command fails without the fault ... check-idle
+
+Run 10: the tile's views from the kit's resistances
+---------------------------------------------------
+
+The tile's timing views had been written from the tile flow's own extraction, with the platform's
+via resistance. They now come from an extraction of the routed tile with the kit's layer
+resistances, scaled by 1.12 for the slow view and 0.88 for the fast one, and the project's checks
+read that extraction too. The top's layout stamps did not hold the tile's views, so a first try
+reran only synthesis and the ECO stage; every stage of the top now has the views in its stamp.
+Laid out anew on them, the top ended 0.377 ns short after four ECO passes. Its worst paths ran
+from ``scan_en`` to the scan enables of the ``pclk`` flops (-0.81 ns): the layout times
+``scan_en`` against ``clk`` so that it gets a buffer tree, which put it under the one-period bound
+between the clocks, and the clock gates' test enables on its tree made it longer. The layout's
+constraints now also time ``scan_en`` against ``pclk`` and cut its ``clk`` copy from ``pclk``'s
+flops. Sign-off's shift mode, which judges these paths, is unchanged.
+
+Run 11
+------
+
+The flow met timing (+0.159 ns setup, +0.139 ns hold, no limit violation or marker), and so did
+sign-off's slack, but ``clocks`` failed::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.56896 ns (at most 0.5), u_ring.read_data[169]$_DFF_P_/CLK at 3.64, mean 3.071; 2 of 355 port registers over
+
+The clock path to that register ran through ``clkbuf_12_7_0`` (``sg13g2_buf_1``, 0.09 pF, 0.54 ns
+of slew, 0.48 ns of delay), whose net the SRAM clock hookup had chosen for ring SRAM 3; that SRAM's
+clock also missed its target by 0.72 ns. The hookup now takes only nets driven by
+``sg13g2_buf_8`` or ``sg13g2_buf_16``.
+
+Run 12
+------
+
+The SRAM clock pins came within 0.12 ns of their targets, and the ECO stage needed one pass::
+
+   routed: setup WNS -0.086 ns, hold WNS 0.031 ns, 91 limit violations, 0 nets with router markers, 0 over the antenna ratio
+   pass 0: setup WNS 0.278 ns, hold WNS 0.140 ns, 0 limit violations
+   after repair: setup WNS 0.278 ns, hold WNS 0.140 ns, 0 limit violations, 1755 nets routed again, 0 router markers, 0 over the antenna ratio
+
+Sign-off's timing groups and the simulation on the netlists passed (+0.415 ns setup, +0.138 ns
+hold), and the final netlist was proved equal to the RTL.
+
+The whole sign-off of top run 12
+--------------------------------
+
+The tile's whole sign-off was run again first (its GDS had been rewritten, see tile run 3), and
+passed. The top's then passed 30 checks and failed one (``runs/excerpts/rld_top_signoff.txt``)::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net8787 on Metal3 at g_lane[0].u_tile/y_lanes[34] (ratio 578.89, at most 200.00)
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       7 of 7 items passed
+   SIGNOFF FAIL rld_top (not signed off): 30 passed; failed: antenna
+
+The net runs from a repair inverter to the ``y_lanes[34]`` inputs of tiles 0 and 1, and a diode
+stands on it beside each of the two pins, placed after the tree. The layout's own antenna check
+passes it, since the tile's abstract carries no antenna figures. Sign-off reads the ratio on the
+Metal3 piece that reaches tile 0's pin, so the diode most likely joins that piece only through a
+higher metal. The miss is listed in ``signoff/pending``; the cure is a diode that the router joins
+to the pin's lowest metal, or a route that climbs next to the pin.

@@ -13,31 +13,42 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 <img src="doc/images/rld_top.png" width="480" alt="routed rld_top: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
 
 **Status: not signed off.** The tile passes its whole sign-off run (SIGNOFF
-PASS). The top is routed, proved equivalent to its RTL and passes DRC, LVS,
-antenna, IR drop, crossings and equivalence at sign-off, but its timing checks
-are still open. Every open item stands in `signoff/pending` with its figure.
-RTL freeze is not declared yet.
+PASS). The top's whole sign-off on top run 12 passed 30 checks, timing in both
+modes, the simulation on the netlists, DRC, LVS, IR drop, crossings and the
+project's own fault checks among them, and failed one: a single net at a tile
+input breaks the antenna rule (ratio 578.89 against 200). Every open item
+stands in `signoff/pending` with its figure.
+
+**RTL freeze** is declared on the RTL of commit `a9040a6`, the last change to
+`rtl/`. The outline is fixed with it (specification, *Outline at RTL freeze*):
+a die of 2,649.4 x 1,892.4 um (5.014 mm2, 1.4:1), tiles of 600 x 910.98 um at
+67.6% utilization, channels of 30 um and bands at their sized heights. A later
+change to the RTL needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`) on
-the commit that adds this table or the one before it.
+Figures come from the runs named in the last column (records in `runs/`):
+tile run 3 (commit `1130b40`) and top run 12 (commit `4624c13`, the layout that
+the whole sign-off of the top judged).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, tile | 6.666 ns, setup slack >= 0 | +0.423 ns (sign-off) | tile 3 |
 | hold, fast corner, tile | >= 0 | +0.058 ns (sign-off) | tile 3 |
-| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | -0.017 ns at sign-off (one ring-to-tile wire), +0.174 ns in the flow | top 2, top 3 |
-| hold, top | >= 0 | +0.222 ns func (sign-off); shift mode open | top 2 |
+| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | +0.415 ns (sign-off), both modes | top 12 |
+| hold, top | >= 0 | +0.138 ns (sign-off), both modes | top 12 |
+| flat timing across both levels | met at slow and fast, both modes | setup +0.467 ns (slow), hold +0.113 ns (fast) | `make check-flat-timing`, top 12 |
 | throughput | plane cycles x lanes <= 1024 | 256 x 4 = 1024 | testbench `workload` |
 | lane latency | <= 26 cycles, equal in every lane | 25 a beat in every lane and both sweeps (lane 0's pixels 26) | `make check-latency` |
-| static IR drop | 3% a rail, 1.5% a level | tile 0.040%, top 0.50% | tile 3, top 2 |
-| idle power | <= 15% of full-load cell power | 2.9% (estimate on the synthesized top with routed tiles) | `make check-idle IDLE_TOP=synth` |
-| outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 2 |
+| static IR drop | 3% a rail, 1.5% a level | tile 0.040%, top 0.526%, 0.566% together (`make check-ir-split`) | tile 3, top 12 |
+| idle power | <= 15% of full-load cell power | 2.79% (4.804 mW idle against 171.883 mW of cells at full load, final netlists with parasitics) | `make check-idle`, top 12 |
+| outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 12 |
 | tile utilization | 68% at the floorplan | 67.6% (600 x 910.98 um) | tile 3 |
 | channels between tiles | <= 40 um, no cells | 30 um, empty | `make check-floorplan` |
-| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all | `doc/cells.rst` |
+| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all (synthesis) | `doc/cells.rst` |
 | testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top); 100% lines and branches | CI |
+| netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 12 |
+| antenna | ratio <= 200 | one net at 578.89, at a tile input (open) | top 12 |
 
 ## Layout of the repository
 
@@ -61,8 +72,10 @@ the commit that adds this table or the one before it.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3 with pytest, the tools
-listed in `tools/README.rst`, and the installed `signoff` command, which is the
-project's sign-off. Only SIGNOFF PASS from it counts as signed off.
+listed in `tools/README.rst` (synthesis, layout, simulation and equivalence,
+with their versions and the tool of each step), and the installed `signoff`
+command, which is the project's sign-off. Only SIGNOFF PASS from it counts as
+signed off.
 
 | command | result |
 |---|---|
