@@ -117,6 +117,9 @@ export ECO_ROUTE_ITERATIONS = 64
 # Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
 # 17 slew misses and 0.064 ns of setup (top run 9).
 export ECO_PASSES = 4
+# A tile input that shares its net with another tile's and lies farther than this from the driver
+# gets a buffer beside the pin (top run 12: antenna ratio 578.89 on such a net at sign-off).
+export ECO_TILE_INPUT_REACH = 300
 
 # GDS: the SRAMs' own and the routed tile's
 export RLD_TILE_GDS ?= $(RLD_ROOT)/build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds

@@ -135,6 +135,65 @@ proc rld_move_loads { block net microns } {
   return $moved
 }
 
+# tile inputs that share a net with another tile's input and lie far from its driver
+# The tile's abstract has no antenna figures, so neither the layout's antenna check nor its repair
+# sees the gates behind a tile input. A long wire that runs to the inputs of two tiles broke the
+# antenna rule at sign-off beside its diode (ratio 578.89 on Metal3, top run 12). Each such input
+# gets a buffer of its own beside the pin, which leaves only a short wire on the pin.
+proc rld_far_tile_inputs { block } {
+  set dbu [$block getDefUnits]
+  set found {}
+  foreach tile [$block getInsts] {
+    if { [[$tile getMaster] getName] != $::env(RLD_TILE_MASTER) } {
+      continue
+    }
+    foreach iterm [$tile getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set tiles 0
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] getName] == $::env(RLD_TILE_MASTER) && [$other isInputSignal] } {
+          incr tiles
+        } elseif { [$other isOutputSignal] } {
+          set driver $other
+        }
+      }
+      if { $tiles < 2 || $driver == "" } {
+        continue
+      }
+      lassign [rld_centre $iterm] pin_x pin_y
+      lassign [rld_centre $driver] driver_x driver_y
+      if { (abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu) > $::env(ECO_TILE_INPUT_REACH) } {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc rld_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc rld_buffer_tile_inputs { block } {
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach iterm [rld_far_tile_inputs $block] {
+    set tile [$iterm getInst]
+    lassign [rld_centre $iterm] pin_x pin_y
+    set y [expr { ([[$tile getBBox] yMin] - 6 * $dbu) / double($dbu) }]
+    set pin [get_pins "[$tile getName]/[string map {\[ \\\[ \] \\\]} [[$iterm getMTerm] getName]]"]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr { $pin_x / double($dbu) }] $y] \
+      -buffer_name tile_input_buffer -net_name tile_input
+    incr count
+  }
+  return $count
+}
+
 proc rld_antenna_nets { report_file } {
   check_antennas -report_file $report_file
   set nets {}
@@ -159,7 +218,7 @@ puts $report [format "routed: setup WNS %.3f ns, hold WNS %.3f ns, %d limit viol
   [rld_worst max] [rld_worst min] [rld_limit_violations] [llength $marker_nets] [llength $antenna_nets]]
 
 if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld_limit_violations] == 0 && $marker_nets == {}
-     && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} } {
+     && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} && [rld_far_tile_inputs $block] == {} } {
   puts $report "nothing to repair"
   close $report
   return
@@ -182,6 +241,7 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
 
   global_route -start_incremental
   puts $report "pass $pass: [rld_port_buffers $block] input ports given a buffer"
+  puts $report "pass $pass: [rld_buffer_tile_inputs $block] tile inputs given a buffer beside the pin"
   if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) || [rld_worst min] < 0 || [rld_limit_violations] > 0 } {
     repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
       -cap_margin $::env(ECO_CAP_MARGIN)
