@@ -220,8 +220,8 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-The checks were run on the final layouts of tile run 3 and top run 12, and
-on the whole sign-off reports of both levels (tile run 3, top run 12). Flat
+The checks were run on the final layouts of tile run 3 and top run 13, and
+on the whole sign-off reports of both levels (tile run 3, top run 13). Flat
 timing reads the top's parasitics from the ECO stage's last extraction and
 the tile's from the extraction beside its timing views, both with the kit's
 layer resistances.
@@ -245,15 +245,15 @@ layer resistances.
      - pass with two listed items
      - ``pwdata[12]`` to ``pwdata[31]`` are unconstrained endpoints and
        ``presetn`` has no input delay, both in ``signoff/pending``. No unrouted
-       net and no router marker. Setup WNS +0.534 ns (slow), hold WNS
+       net and no router marker. Setup WNS +0.525 ns (slow), hold WNS
        +0.136 ns (fast), by the flow's own final report
    * - ``check-tm2``
      - pass
-     - 804 merged TopMetal2 shapes, none wider than 5 um
+     - 788 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-ir-split``
      - pass
-     - top 0.5256% (VDD) and tile 0.0403%, 0.5658% together, from the whole
-       sign-off reports of top run 12 and tile run 3
+     - top 0.5453% (VDD) and tile 0.0403%, 0.5856% together, from the whole
+       sign-off reports of top run 13 and tile run 3
    * - ``check-flat-timing``
      - pass
      - setup and hold met in both modes at both corners
@@ -271,7 +271,7 @@ layer resistances.
      - +0.341
    * - func
      - fast
-     - +2.562
+     - +2.561
      - +0.113
    * - shift
      - slow
@@ -283,16 +283,16 @@ layer resistances.
      - +0.113
 
 Flat timing reads nominal capacitance, so its setup figures lie above
-sign-off's (+0.415 ns at the slow corner, with the capacitance 12% higher).
+sign-off's (+0.411 ns at the slow corner, with the capacitance 12% higher).
 
 Every group across the tile boundary met. The worst setup path across it is
-the companion pixel, +0.729 ns from the ring's select register to a tile at
-the slow corner, then the recovery of a tile's coefficient registers from the
-core reset synchronizer, +0.839 ns. The x-tap exchange met setup by 1.928 ns
-(slow) and hold by 0.412 ns (fast), the tile inputs hold by 0.205 ns (fast)
-and the results hold by 0.268 ns (fast). The mean clock arrival at each
-tile's registers lay within 0.278 ns of the top registers at its ports at the
-slow corner and within 0.111 ns at the fast one, the tiles' registers being
+the recovery of a tile's coefficient registers from the core reset
+synchronizer, +0.706 ns at the slow corner, then the companion pixel,
++0.779 ns from the ring's select register to a tile. The x-tap exchange met
+setup by 1.915 ns (slow) and hold by 0.411 ns (fast), the tile inputs hold by
+0.211 ns (fast) and the results hold by 0.274 ns (fast). The mean clock
+arrival at each tile's registers lay within 0.277 ns of the top registers at
+its ports at the slow corner and within 0.111 ns at the fast one, the tiles' registers being
 the earlier. At the slow corner the SRAM clock pins were 0.66 to 0.90 ns ahead
 of the registers on their inputs (0.79 on average) and 0.77 to 0.99 ns ahead
 of their read registers (0.87).

@@ -108,7 +108,7 @@ table.
      - serious
      - The SRAM clock pins are clocked about 0.8 ns ahead of their registers,
        which covers the hold and adds to the read path's margin.
-     - sign-off hold at every corner (top run 12, +0.138 ns), flat timing
+     - sign-off hold at every corner (top run 13, +0.139 ns), flat timing
        check with the SRAM clock arrivals
    * - M1
      - If all slots took an output credit, slots 0 to 1048 would never
@@ -147,14 +147,14 @@ table.
        derating and the scan flop's setup, not 1.2 ns.
      - minor
      - Corrected. The clock advance of R9 adds to it.
-     - sign-off slack (top run 12, +0.415 ns)
+     - sign-off slack (top run 13, +0.411 ns)
    * - M7
      - The drafted limits held a shift-mode port budget that the
        requirements do not state.
      - minor
      - Removed. The shift-mode port budgets are set in the project's
        constraints.
-     - sign-off timing in mode shift (top run 12)
+     - sign-off timing in mode shift (top run 13)
    * - M8
      - Scan ports on the north edge had no row for their port buffers, which
        would sit over the tile row.

@@ -719,7 +719,7 @@ areas as above:
    * - tile row
      - 910.98 um
 
-Top run 12 and tile run 3 are laid out on this outline.
+Top run 13 and tile run 3 are laid out on this outline.
 
 SRAM band
 ~~~~~~~~~

@@ -1,4 +1,4 @@
-Top runs 8 to 12: clock gates in test mode, a stuck marker, the via resistance and the SRAM clocks
+Top runs 8 to 13: clock gates in test mode, a stuck marker, the via resistance and the SRAM clocks
 ==================================================================================================
 
 The whole sign-off of top run 7
@@ -151,3 +151,29 @@ passes it, since the tile's abstract carries no antenna figures. Sign-off reads 
 Metal3 piece that reaches tile 0's pin, so the diode most likely joins that piece only through a
 higher metal. The miss is listed in ``signoff/pending``; the cure is a diode that the router joins
 to the pin's lowest metal, or a route that climbs next to the pin.
+
+Run 13
+------
+
+The ECO stage now puts a buffer beside each tile input whose net reaches another tile's input
+and whose driver lies over 300 um away (``ECO_TILE_INPUT_REACH``), so that only a short wire stays
+on the pin. On the routed top of run 12 that took 157 inputs, in one pass::
+
+   pass 0: 157 tile inputs given a buffer beside the pin
+   pass 0: setup WNS 0.327 ns, hold WNS 0.140 ns, 0 limit violations
+   after repair: setup WNS 0.327 ns, hold WNS 0.140 ns, 0 limit violations, 2163 nets routed again, 0 router markers, 0 over the antenna ratio
+
+Sign-off's antenna check, its timing groups (+0.411 ns setup, +0.139 ns hold) and the simulation on
+the netlists passed, and the final netlist was proved equal to the RTL.
+
+The whole sign-off of top run 13 passed (``runs/excerpts/rld_top_signoff.txt``), and its figures
+stand in ``runs/signoff.csv``::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       7 of 7 items passed
+   SIGNOFF PASS rld_top: 31 passed; not applicable: frozen, rebuilt, record
+
+The project's flat timing, TopMetal2 spacing, flow, floorplan, scan flush, latency, four-state and
+idle power checks passed on run 13, and the IR drop split read 0.5856% for both levels together.
