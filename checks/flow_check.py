@@ -34,7 +34,8 @@ FIRST_WITH_TREE = "4_1_cts"
 FIRST_ROUTED = "5_2_route"
 NOT_FOUND = re.compile(r"\[WARNING (STA-\d+)\] (port|pin|instance|net|clock|cell|lib_cell|library) '([^']*)' not found")
 EMPTY_LIST = re.compile(r"\[WARNING STA-0473\] (.*)")
-FIELDS = {"setup", "placement", "macros", "supply_pins", "grid", "unrouted", "parasitics", "slack", "tns"}
+FIELDS = {"setup", "unread_inputs", "placement", "macros", "supply_pins", "grid", "unrouted", "parasitics", "slack",
+          "tns"}
 
 
 def last_step(logs):
@@ -92,16 +93,29 @@ def read_summary(path):
                     summary["tns"][fields[1]] = float(fields[2])
                 elif kind in ("macros",):
                     summary[kind] = [int(value) for value in fields[1:5]] + [fields[5:]]
-                elif kind in ("supply_pins", "unrouted"):
+                elif kind in ("supply_pins", "unrouted", "unread_inputs"):
                     summary[kind] = (int(fields[1]), fields[2:])
                 else:
                     summary[kind] = fields[1:]
             except (IndexError, ValueError):
                 raise RuntimeError(f"{path} line {number} not understood: {line.strip()}")
-    for key in ("placement", "macros", "supply_pins", "parasitics"):
+    for key in ("unread_inputs", "placement", "macros", "supply_pins", "parasitics"):
         if key not in summary:
             raise RuntimeError(f"{path} has no '{key}' line")
     return summary
+
+
+def port_names(text):
+    """Port names from a list such as 'pwdata[31:12] psel'."""
+    names = set()
+    for word in text.split():
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", word)
+        if match:
+            high, low = sorted((int(match.group(2)), int(match.group(3))), reverse=True)
+            names.update(f"{match.group(1)}[{bit}]" for bit in range(low, high + 1))
+        else:
+            names.add(word)
+    return names
 
 
 def router_violations(reports):
@@ -128,6 +142,7 @@ def main():
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
     parser.add_argument("--platform-dir", required=True)
+    parser.add_argument("--unread-inputs", default="", help="input ports that the design reads nowhere")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -223,6 +238,16 @@ def main():
     print("\nconstraints (check_setup)")
     for flag, count in summary["setup"].items():
         print(f"  {flag.replace('_', ' ')}: {count}")
+    count, names = summary["unread_inputs"]
+    declared = port_names(args.unread_inputs)
+    found = set(names)
+    print(f"  input ports that drive nothing: {count}, {len(declared)} declared unread")
+    if len(found) != count:
+        problems.append(f"the session counted {count} unread input ports but named {len(found)}")
+    if found - declared:
+        problems.append(f"input ports drive nothing: {' '.join(sorted(found - declared))}")
+    if declared - found:
+        problems.append(f"input ports declared unread are read: {' '.join(sorted(declared - found))}")
     for flag in ("unconstrained_endpoints", "no_input_delay", "no_output_delay", "no_clock"):
         if summary["setup"].get(flag, 0):
             judge(f"flow_{flag}_{args.level}", True, f"check_setup: {summary['setup'][flag]} {flag.replace('_', ' ')}")

@@ -17,14 +17,23 @@ proc record {args} {
     puts $::summary [join $args \t]
 }
 set block [ord::get_db_block]
-
 # constraints
+# An input port that drives nothing has no path through it, yet check_setup lists it as an unconstrained
+# endpoint. Such ports are counted apart, and the judge holds them to the inputs that the design leaves unread.
+set unread {}
 foreach flag {unconstrained_endpoints no_input_delay no_output_delay no_clock loops} {
     with_output_to_variable text { check_setup -verbose -$flag }
     set count 0
     foreach line [split $text \n] {
         if {[regexp {There (?:are|is) (\d+) } $line -> found]} {
             incr count $found
+        } elseif {$flag eq "unconstrained_endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+            set port [$block findBTerm $name]
+            if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                    && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+                lappend unread $name
+                incr count -1
+            }
         } elseif {[string trim $line] ne "" && ![string is space [string index $line 0]] && ![string match {\[*\]*} $line]} {
             error "check_setup -$flag printed what this script cannot read: $line"
         }
@@ -36,6 +45,7 @@ foreach flag {unconstrained_endpoints no_input_delay no_output_delay no_clock lo
         close $listing
     }
 }
+record unread_inputs [llength $unread] {*}$unread
 
 # placement
 if {[catch {check_placement -verbose -report_file_name $out/placement.txt} message]} {

@@ -51,6 +51,9 @@ flow_rld_tile_fast_LIBS = $(fast_CORNER_LIB)
 flow_rld_top_slow_LIBS = $(slow_CORNER_LIB) $(LAYOUT_SRAM_LIB)_slow_1p08V_125C.lib $(TILE_VIEWS)/rld_tile_slow.lib
 flow_rld_top_fast_LIBS = $(fast_CORNER_LIB) $(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rld_tile_fast.lib
 
+# write data above bit 11, which no register holds (interface, register map)
+flow_rld_top_UNREAD := pwdata[31:12]
+
 check-flow:
 	@failed=""; \
 	$(foreach level,$(FLOW_LEVELS),python3 checks/flow_check.py --level $(level) \
@@ -58,7 +61,7 @@ check-flow:
 	    --results $(call results,$(level)) \
 	    --session "$(call pnr_script,checks/flow_stage.tcl)" --platform-dir $(PLATFORM_DIR) \
 	    --slow-libs "$(flow_$(level)_slow_LIBS)" --fast-libs "$(flow_$(level)_fast_LIBS)" \
-	    --pending $(FLOW_PENDING) --out $(LAYOUT_CHECKS)/flow/$(level) || failed="$$failed $(level)";) \
+	    --unread-inputs "$(flow_$(level)_UNREAD)" --pending $(FLOW_PENDING) --out $(LAYOUT_CHECKS)/flow/$(level) || failed="$$failed $(level)";) \
 	if [ -z "$$failed" ]; then echo "PASS flow: $(FLOW_LEVELS)"; else echo "FAIL flow:$$failed"; exit 1; fi
 
 # floorplan and scan targets of both placed levels

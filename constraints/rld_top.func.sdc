@@ -55,6 +55,8 @@ set_output_delay {*}$apb -min 0.0 -add_delay [get_ports {scan_out[*]}]
 # presetn asserts asynchronously and is released through a two-flop synchronizer, so only a bound on its
 # spread is needed; one core clock period keeps the assertion well inside the minimum reset length
 set_max_delay -ignore_clock_latency 6.666 -from [get_ports presetn]
+# its arrival is counted from the mean pclk arrival like the APB inputs, which the bound above overrides
+set_input_delay {*}$apb 0.0 [get_ports presetn]
 # the synchronizer takes the release, so the hold check from presetn has no meaning
 set_false_path -hold -from [get_ports presetn]
 # rst_n comes from the chip's reset controller, which releases it from a register on clk, so the port is

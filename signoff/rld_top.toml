@@ -164,6 +164,13 @@ command = "make check-ir-split IR_TOP_REPORT=tests/faults/ir_split/top_report.js
 says = "FAIL IR drop split"
 
 [[fault]]
+name = "flow_unconstrained_output"
+build = "sh tests/faults/flow_unconstrained_output.sh build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.sdc"
+command = "make check-flow FLOW_LEVELS=rld_top"
+says = "unconstrained endpoints"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.odb", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.sdc", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/abstract/rld_tile_slow.lib", "build/rld_tile/abstract/rld_tile_fast.lib"]
+
+[[fault]]
 name = "tile_out_of_row"
 build = "python3 tests/faults/tile_out_of_row.py build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def"
 command = "make check-floorplan"
