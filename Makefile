@@ -277,12 +277,72 @@ $(TILE_VIEWS)/rld_tile_%.spef: $(TILE_VIEWS)/rld_tile.spef scripts/scale_spef.py
 
 $(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc \
     $(if $(TILE_FINAL),$(TILE_VIEWS)/rld_tile_%.spef)
-	CORNER=$* CORNER_LIB=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
+	CORNER=$* CORNER_LIBS=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
 	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TILE_VIEWS)/rld_tile.lef) \
 	    $(call pnr_script,scripts/abstract.tcl) > $(TILE_VIEWS)/$*.log
 
 abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib
+
+# the top's views for the chip, from its final layout, one corner a session like the tile's
+TOP_VIEWS := $(BUILD)/rld_top/abstract
+slow_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+typ_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+fast_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+$(TOP_VIEWS)/abstract.sdc: constraints/rld_top.func.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/rld_top.spef: $(BUILD)/rld_top/stamps/final.done scripts/extract.tcl scripts/kit_resistances.tcl
+	@mkdir -p $(dir $@)
+	ODB_FILE=$(call results,rld_top)/6_final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TOP_VIEWS)/extract.log
+
+$(TOP_VIEWS)/rld_top_%.spef: $(TOP_VIEWS)/rld_top.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $($*_SPEF_SCALE) $< $@
+
+$(TOP_VIEWS)/rld_top_%.lib: $(BUILD)/rld_top/stamps/final.done $(TOP_VIEWS)/abstract.sdc $(TOP_VIEWS)/rld_top_%.spef \
+    $(TILE_VIEWS)/rld_tile_%.lib scripts/abstract.tcl
+	CORNER=$* CORNER_LIBS="$($*_CORNER_LIB) $($*_SRAM_LIB) $(TILE_VIEWS)/rld_tile_$*.lib" \
+	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(TOP_VIEWS)/rld_top_$*.spef \
+	    ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
+	    $(if $(filter slow,$*),LEF_FILE=$(TOP_VIEWS)/rld_top.lef) \
+	    $(call pnr_script,scripts/abstract.tcl) > $(TOP_VIEWS)/$*.log
+
+abstract-top: $(TOP_VIEWS)/rld_top_slow.lib $(TOP_VIEWS)/rld_top_typ.lib $(TOP_VIEWS)/rld_top_fast.lib
+
+# hand-off: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both modes, for each level
+# The constraints are written out on the final netlist, so that the port budgets hold the register clock pin
+# that the mean clock arrival picked and read without the sign-off command's helpers.
+HANDOFF := $(BUILD)/handoff
+rld_tile_HANDOFF_LIBS = $(slow_CORNER_LIB)
+rld_top_HANDOFF_LIBS = $(slow_CORNER_LIB) $(slow_SRAM_LIB) $(TILE_VIEWS)/rld_tile_slow.lib
+
+# $(1) level, $(2) mode
+define handoff_constraints
+$(HANDOFF)/$(1).$(2).sdc: $(BUILD)/$(1)/stamps/final.done constraints/$(1).$(2).sdc scripts/write_constraints.tcl \
+    $(BUILD)/$(1)/abstract/$(1).spef $(TILE_VIEWS)/rld_tile_slow.lib
+	@mkdir -p $(HANDOFF)
+	CORNER_LIBS="$$($(1)_HANDOFF_LIBS)" ODB_FILE=$(call results,$(1))/6_final.odb \
+	    SPEF_FILE=$(BUILD)/$(1)/abstract/$(1).spef CONSTRAINTS=constraints/$(1).$(2).sdc OUT_FILE=$$@ \
+	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
+endef
+$(foreach level,rld_tile rld_top,$(foreach mode,func shift,$(eval $(call handoff_constraints,$(level),$(mode)))))
+
+handoff_files = $(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc
+
+handoff: abstract-tile abstract-top $(foreach level,rld_tile rld_top,$(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
+	$(foreach level,rld_tile rld_top,\
+	    cp $(call results,$(level))/6_final.gds $(HANDOFF)/$(level).gds; \
+	    cp $(call results,$(level))/6_final.v $(HANDOFF)/$(level).v; \
+	    cp $(BUILD)/$(level)/abstract/$(level).lef $(BUILD)/$(level)/abstract/$(level).spef \
+	        $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_typ.lib \
+	        $(BUILD)/$(level)/abstract/$(level)_fast.lib $(HANDOFF)/;)
+	cd $(HANDOFF) && sha256sum $(foreach level,rld_tile rld_top,$(call handoff_files,$(level))) > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
+
+.PHONY: abstract-top handoff
 
 # equivalence of the final netlist with the RTL
 # The scan enable and test mode are held low, and the scan outputs, which the layout rewires to the

@@ -1,5 +1,7 @@
 # one corner a session, so that each view gets its own corner's delays
-read_liberty $::env(CORNER_LIB)
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(ODB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
