@@ -167,7 +167,7 @@ says = "FAIL IR drop split"
 name = "flow_unconstrained_output"
 build = "sh tests/faults/flow_unconstrained_output.sh build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.sdc"
 command = "make check-flow FLOW_LEVELS=rld_top"
-says = "unconstrained endpoints"
+says = "check_setup: 1 unconstrained endpoints"
 needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.odb", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.sdc", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/abstract/rld_tile_slow.lib", "build/rld_tile/abstract/rld_tile_fast.lib"]
 
 [[fault]]
