@@ -166,6 +166,51 @@ and takes the file as its argument.
        netlists
      - idle ratio over the limit
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check runs the testbench on mutants of each level's
+synthesized netlist, the tile's under the top's testbench, where it stands.
+The top's testbench catches 29 of 30 mutants and 19 of 20 control mutants,
+and the tile's 30 of 30 and 16 of 20 (CI's mutant report). The survivors
+below change no result that the ports can show, for the reasons given. None
+was removed by a change to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - mutant
+     - why the ports cannot show it
+     - what catches it
+   * - top: ``u_control.clock_enable`` stuck at 1 at the ``GATE`` pin of
+       the root clock gate
+     - The root clock gate stays open between bricks. Every gated register
+       still loads only on its own enable, so each result, flag and
+       handshake is unchanged, and only the clock toggles through the idle
+       interval.
+     - ``check-idle``, whose fault ``idle_root_gate_open.sh`` plants this
+       change in the top's netlists and takes the idle ratio over 15%
+   * - top: the second stage of the start request synchronizer
+       (``u_control.u_start_sync``) without its reset
+     - Its input, the first stage, is held at the reset value 1 while
+       ``rst_n`` is low, and ``clk`` runs during the reset (specification,
+       Minimum reset lengths). The second stage has therefore taken 1 after
+       the first clock edge of any reset that meets the minimum of 12 cycles.
+     - none; equivalent for every reset of the specified length
+   * - tile: ``cfg_load`` stuck at 1, or inverted, as the load condition of
+       the tile's copy of the coefficients (two mutants) and of the sweep
+       mode (two mutants)
+     - The copy then follows ``cfg_coef`` and ``cfg_mode`` in every cycle,
+       or in every cycle but the load pulse. The top's shadow registers
+       drive these ports and change only in the cycle before the pulse,
+       when a start is accepted. The first slot whose result leaves the
+       engine is slot 1049 of the brick, and slots issue at most one a
+       cycle, so the copy holds the new values long before any result
+       depends on them.
+     - none at the ports of the top; the copy exists for timing, so that
+       the top's registers drive four loads
+
 Results
 -------
 

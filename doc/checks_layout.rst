@@ -41,6 +41,11 @@ a failure, never a pass. Output goes to ``build/checks-layout``.
 
 ``make -k layout-checks`` runs all five, past any that fails.
 
+The constraints limit the slew of data paths only
+(``set_max_transition -data_path``), and the slew on the clock tree is held
+by the library's limits, which sign-off judges. The project therefore runs no
+clock slew check of its own.
+
 Flat timing
 -----------
 
@@ -152,6 +157,12 @@ reads:
      - ``check_setup`` on the step's database and constraints, which also
        fails on input and output ports without delay and on unclocked
        registers
+   * - unread inputs
+     - input ports that drive no pin, which ``check_setup`` lists as
+       unconstrained endpoints although no path passes them. They are
+       counted apart and must equal the level's declared unread inputs
+       (``pwdata[31:12]`` at the top, none in the tile), so a port that
+       drives nothing unexpectedly, or a declared one that is read, fails
    * - placement
      - ``check_placement``
    * - macros
@@ -210,6 +221,10 @@ Each check is seen to fail on a damaged input. The faults stand in
    * - ``flow_unmatched_constraint.sh``
      - a warning of a missing port added to the floorplan log of a level
      - ``check-flow``, ``match nothing``
+   * - ``flow_unconstrained_output.sh``
+     - the output delay of ``out_tvalid`` taken out of the top's final
+       constraints
+     - ``check-flow``, ``unconstrained endpoints``
    * - ``tile_out_of_row.py``
      - lane tile 1 moved 20 um south in the top's placed DEF
      - ``check-floorplan``, ``FAIL floorplan``

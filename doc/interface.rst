@@ -717,3 +717,40 @@ The result on ``out_pixel`` belongs to output group m = s - OFFSET of the
 slot s that the tile received at E3. ``out_valid`` is high for each valid
 slot, and the top uses only the output slots (s >= OFFSET) and ignores the
 others.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff`` from
+their final layouts, with a SHA-256 list of the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - final layout with fill; the top's holds the tile's layout and the
+       SRAMs'
+   * - ``LEVEL.lef``
+     - abstract with pins and routing obstructions, supply pins on Metal5
+       (tile) or TopMetal2 (top)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the routed level at each corner, each written in a
+       session with only that corner loaded, from the functional
+       constraints without the driving cells of the ports
+   * - ``LEVEL.v``
+     - final netlist, with scan chains, clock tree and repair cells
+   * - ``LEVEL.spef``
+     - parasitics of the final layout, extracted with the kit's layer and
+       via resistances at nominal capacitance
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written out on the final netlist, so
+       that every port budget names the register clock pin from which it is
+       counted
+
+The top's timing models and extracted wires are built the same way as the
+tile's, which the top's sign-off reads. The top's own views are read by no
+check of this project. Their timing model leaves out exceptions given with
+``-through`` or ``-to``, so it can be tighter than the block at its ports.

@@ -802,7 +802,7 @@ at the fast corner.
        synchronizer still takes a release that comes without one
    * - ``presetn``
      - asynchronous, at most one core clock period of spread
-       (6.666 ns), no removal check
+       (6.666 ns) from the mean ``pclk`` arrival, no removal check
    * - data slew at the top
      - 1.0 ns (15% of the period) at every corner; long wires driven by
        small cells otherwise reach 2.3 ns, where their delay depends on
