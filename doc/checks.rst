@@ -214,7 +214,7 @@ was removed by a change to the design.
 Results
 -------
 
-Run on the RTL and on the final netlists of top run 13 and tile run 3.
+Run on the RTL and on the final netlists of top run 14 and tile run 3.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +233,11 @@ Run on the RTL and on the final netlists of top run 13 and tile run 3.
      - chains of 667, 668, 667 and 668 flops, all 2,670 flops of the tile
    * - ``check-scan-top``
      - pass
-     - 22 chains through the final netlists of top run 13 and tile run 3: the
+     - 22 chains through the final netlists of top run 14 and tile run 3: the
        16 tile chains of 667 and 668 flops and the top's chains 16 to 21 of
        216 to 925 flops, 1,025 shift cycles
    * - ``check-idle``
      - pass
-     - final netlists and parasitics of top run 13 and tile run 3: 4.804 mW
+     - final netlists and parasitics of top run 14 and tile run 3: 4.804 mW
        idle (0.016 mW in SRAMs), 171.915 mW busy in cells (234.600 mW with
        the SRAMs), 2.79%

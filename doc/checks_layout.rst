@@ -235,8 +235,9 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-The checks were run on the final layouts of tile run 3 and top run 13, and
-on the whole sign-off reports of both levels (tile run 3, top run 13). Flat
+The checks were run on the final layouts of tile run 3 and top run 14, and
+on the whole sign-off reports of both levels (tile run 3, top run 14). Top
+run 14 has the layout of run 13, so the figures below equal run 13's. Flat
 timing reads the top's parasitics from the ECO stage's last extraction and
 the tile's from the extraction beside its timing views, both with the kit's
 layer resistances.
@@ -257,18 +258,18 @@ layer resistances.
      - no unconstrained endpoint, unrouted net or router DRC marker, setup
        WNS +0.467 ns (slow), hold WNS +0.049 ns (fast)
    * - ``check-flow``, top
-     - pass with two listed items
-     - ``pwdata[12]`` to ``pwdata[31]`` are unconstrained endpoints and
-       ``presetn`` has no input delay, both in ``signoff/pending``. No unrouted
-       net and no router marker. Setup WNS +0.525 ns (slow), hold WNS
-       +0.136 ns (fast), by the flow's own final report
+     - pass
+     - no unconstrained endpoint and every input delayed; 20 input ports
+       drive nothing, ``pwdata[12]`` to ``pwdata[31]`` as declared. No
+       unrouted net and no router marker. Setup WNS +0.525 ns (slow), hold
+       WNS +0.136 ns (fast), by the flow's own final report
    * - ``check-tm2``
      - pass
      - 788 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-ir-split``
      - pass
      - top 0.5453% (VDD) and tile 0.0403%, 0.5856% together, from the whole
-       sign-off reports of top run 13 and tile run 3
+       sign-off reports of top run 14 and tile run 3
    * - ``check-flat-timing``
      - pass
      - setup and hold met in both modes at both corners
@@ -314,8 +315,9 @@ of their read registers (0.87).
 
 Each fault was seen to fail: the slowed exchange took ``func`` setup to
 -89.187 ns, the close lines gave one violation in a copy of the final GDS,
-the raised top drop exceeded its share, the log gained one unmatched port, and
-the moved tile failed the tile row and keep-out checks. The flat timing fault
+the raised top drop exceeded its share, the log gained one unmatched port, the
+removed output delay left one unconstrained endpoint and one output without
+delay, and the moved tile failed the tile row and keep-out checks. The flat timing fault
 is shown on ``func`` mode alone (``FLAT_MODES=func``), which passes without
 it.
 

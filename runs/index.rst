@@ -154,3 +154,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 539,633 (46.4% at the floorplan)
      - :doc:`top_08_gatesim`
+   * - top 14
+     - GDS, whole sign-off (PASS)
+     - +0.411
+     - 0
+     - +0.139
+     - 563
+     - 0 / 0
+     - 539,633 (46.4% at the floorplan)
+     - :doc:`top_14_flow_check`

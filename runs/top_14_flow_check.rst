@@ -1,0 +1,73 @@
+Top run 14: the flow check without listed items
+===============================================
+
+Run 13 signed off, but the project's flow check still listed two items of
+the top in ``signoff/pending``. ``check_setup`` named ``pwdata[12]`` to
+``pwdata[31]`` as unconstrained endpoints and ``presetn`` as an input without
+delay::
+
+   Warning: There are 20 unconstrained endpoints.
+     pwdata[12]
+     ...
+   Warning: There is 1 input port missing set_input_delay.
+     presetn
+
+The 20 write data bits connect to nothing in the synthesized or the final
+netlist, since no register of the APB map is wider than 12 bits. No path
+passes them, and ``check_setup`` lists them only because their ports have no
+fanout. The check now counts input ports that drive no pin apart, and holds
+them to the level's declared unread inputs (``pwdata[31:12]`` at the top),
+so that a port left without loads by mistake, or a declared one that becomes
+read, still fails. A new fault, the output delay of ``out_tvalid`` taken out
+of the final constraints, shows that a real unconstrained endpoint fails it.
+
+``presetn`` was bounded only by ``set_max_delay -ignore_clock_latency
+6.666``. It now also has an input delay of 0 ns from the mean ``pclk``
+arrival, like the APB inputs, and the bound still sets the requirement. On the
+layout of run 13 the worst path from it, to the recovery check of the APB
+reset synchronizer, went from +6.031 ns to +4.849 ns of slack, since its
+arrival now counts from the mean ``pclk`` arrival of 1.189 ns. Sign-off's
+constraint check still notes ``presetn`` as timed by ``set_max_delay``
+alone, which is how the bound acts.
+
+The constraints feed synthesis, so the top was rebuilt from synthesis. The
+netlist and layout came out as in run 13, with the same sign-off figures
+(``runs/signoff.csv`` was recorded again and did not change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14
+   * - flow check, top
+     - pass with two listed items
+     - pass, nothing listed
+   * - setup slack, slow (sign-off)
+     - +0.411 ns
+     - +0.411 ns
+   * - hold slack (sign-off)
+     - +0.139 ns
+     - +0.139 ns
+   * - cell area
+     - 539,633 um2
+     - 539,633 um2
+
+The first whole sign-off of run 14 failed one item of its fault check::
+
+   error flow_unconstrained_output: the command prints 'unconstrained endpoints' without the fault too
+   SIGNOFF FAIL rld_top (not signed off): 30 passed; failed: faults
+
+The fault's expected text matched the clean check's own count line. It now
+names the failure line, ``check_setup: 1 unconstrained endpoints``, and the
+fault check passed 8 of 8 alone. The second whole run passed
+(``runs/excerpts/rld_top_signoff.txt``)::
+
+   PASS  faults       8 of 8 items passed, 298 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rld_top: 32 passed; not applicable: frozen, rebuilt
+
+The project's own checks passed on it: flat timing, TopMetal2 spacing, flow,
+floorplan, scan flush, latency, four-state and idle power, and the IR drop
+split read 0.5856% for both levels together. CI on the same commit, from a
+clean clone with an empty ``HOME``, passed in 8 min 40 s.

@@ -13,13 +13,12 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 <img src="doc/images/rld_top.png" width="480" alt="routed rld_top: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
 
 **Status: signed off at both levels.** The tile (tile run 3) and the top (top
-run 13) each pass their whole sign-off run: SIGNOFF PASS, with timing in both
+run 14) each pass their whole sign-off run: SIGNOFF PASS, with timing in both
 modes at every corner, the simulation on the synthesized and final netlists,
 equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
-checks. Two items of the project's own flow check stay open and are listed in
-`signoff/pending`: 20 unread `pwdata` inputs whose port buffers leave
-endpoints without timing, and `presetn`, which is bounded by a delay limit
-rather than an input delay.
+checks. Every check of the project's own passes on the same layouts, and
+`signoff/pending` is empty. `make handoff` writes the views for chip
+integration (interface, *Hand-off views*).
 
 **RTL freeze** is declared on the RTL of commit `a9040a6`, the last change to
 `rtl/`. The outline is fixed with it (specification, *Outline at RTL freeze*):
@@ -30,27 +29,28 @@ change to the RTL needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`):
-tile run 3 (commit `1130b40`) and top run 13 (commit `fac5df5`, the layout that
-the whole sign-off of the top judged).
+tile run 3 (commit `1130b40`) and top run 14 (commit `4dc6fe8`, the layout that
+the whole sign-off of the top judged, equal to that of run 13 with presetn's
+input delay added to the constraints).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, tile | 6.666 ns, setup slack >= 0 | +0.423 ns (sign-off) | tile 3 |
 | hold, fast corner, tile | >= 0 | +0.058 ns (sign-off) | tile 3 |
-| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | +0.411 ns (sign-off), both modes | top 13 |
-| hold, top | >= 0 | +0.139 ns (sign-off), both modes | top 13 |
-| flat timing across both levels | met at slow and fast, both modes | setup +0.467 ns (slow), hold +0.113 ns (fast) | `make check-flat-timing`, top 13 |
+| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | +0.411 ns (sign-off), both modes | top 14 |
+| hold, top | >= 0 | +0.139 ns (sign-off), both modes | top 14 |
+| flat timing across both levels | met at slow and fast, both modes | setup +0.467 ns (slow), hold +0.113 ns (fast) | `make check-flat-timing`, top 14 |
 | throughput | plane cycles x lanes <= 1024 | 256 x 4 = 1024 | testbench `workload` |
 | lane latency | <= 26 cycles, equal in every lane | 25 a beat in every lane and both sweeps (lane 0's pixels 26) | `make check-latency` |
-| static IR drop | 3% a rail, 1.5% a level | tile 0.040%, top 0.545%, 0.586% together (`make check-ir-split`) | tile 3, top 13 |
-| idle power | <= 15% of full-load cell power | 2.79% (4.804 mW idle against 171.915 mW of cells at full load, final netlists with parasitics) | `make check-idle`, top 13 |
-| outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 13 |
+| static IR drop | 3% a rail, 1.5% a level | tile 0.040%, top 0.545%, 0.586% together (`make check-ir-split`) | tile 3, top 14 |
+| idle power | <= 15% of full-load cell power | 2.79% (4.804 mW idle against 171.915 mW of cells at full load, final netlists with parasitics) | `make check-idle`, top 14 |
+| outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 14 |
 | tile utilization | 68% at the floorplan | 67.6% (600 x 910.98 um) | tile 3 |
 | channels between tiles | <= 40 um, no cells | 30 um, empty | `make check-floorplan` |
 | cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all (synthesis) | `doc/cells.rst` |
-| testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top); 100% lines and branches | CI |
-| netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 13 |
-| antenna | ratio <= 200 | pass (sign-off) | top 13 |
+| testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 16/20 (tile); 100% lines and branches | CI |
+| netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 14 |
+| antenna | ratio <= 200 | pass (sign-off) | top 14 |
 
 ## Known weaknesses
 
@@ -61,8 +61,9 @@ the whole sign-off of the top judged).
 - The tiles' register-level clock gates open with `test_mode`, the top's with
   `scan_en`; in test mode the tiles' gated registers load in every cycle
   (specification, *Test*).
-- Mutant survivors at the top and in the tile are argued equivalent, not
-  killed (`doc/checks.rst`, CI's mutant report).
+- Six mutants survive the testbench: the root clock gate held open, which
+  only the idle power check sees, and five that no port can show, argued in
+  *Chuncheon-RLD simulation checks*, section *Mutant survivors*.
 
 ## Layout of the repository
 
@@ -98,6 +99,7 @@ signed off.
 | `make layout-tile abstract-tile layout-top` | both levels to GDS, with the tile's views for the top |
 | `make sim TEST=name` | one testbench run in the simulator |
 | `make sim-checks layout-checks` | the project's own checks (`doc/checks.rst`, `doc/checks_layout.rst`) |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, the whole sign-off of the tile and then the top, and the project's own checks |
 
 Make `build/` a link to a folder outside the checkout before the first build.
