@@ -813,24 +813,32 @@ at the fast corner.
 Budgets
 -------
 
-These are planned figures. Synthesis will correct them, and ``LANES`` is then
-set by the rule under Lane count.
+The plan's sizes, and what synthesis and layout made of them. The first
+synthesis kept ``LANES`` at 4 by the rule under Lane count (cell counts in
+the document *Cell count*).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
+     - built
    * - tile
      - 27,000 cells, 0.62 mm2 at 68% utilization
+     - 20,155 cells at synthesis, 22,763 routed; 600 x 910.98 um
+       (0.547 mm2) at 67.6%
    * - top logic
      - 22,000 cells, of which the output FIFO is about 5,000
+     - 13,201 cells at synthesis, of which the output FIFO is about 5,000
    * - SRAMs
      - 12 x 0.0932 mm2 = 1.118 mm2
+     - as planned
    * - total cells
      - 4 x 27,000 + 22,000 = 130,000
+     - 4 x 20,155 + 13,201 = 93,821 at synthesis
    * - die
      - about 4.8 mm2 (2.6 x 1.86 mm)
+     - 5.014 mm2 (2,649.4 x 1,892.4 um), see Outline at RTL freeze
 
 Tile port budgets
 -----------------

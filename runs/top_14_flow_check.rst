@@ -69,5 +69,5 @@ fault check passed 8 of 8 alone. The second whole run passed
 
 The project's own checks passed on it: flat timing, TopMetal2 spacing, flow,
 floorplan, scan flush, latency, four-state and idle power, and the IR drop
-split read 0.5856% for both levels together. CI on the same commit, from a
-clean clone with an empty ``HOME``, passed in 8 min 40 s.
+split read 0.5856% for both levels together. CI, from a
+clean clone with an empty ``HOME`` and a bare ``PATH``, passed in 8 min 40 s.
