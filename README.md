@@ -47,7 +47,7 @@ input delay added to the constraints).
 | outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 14 |
 | tile utilization | 68% at the floorplan | 67.6% (600 x 910.98 um) | tile 3 |
 | channels between tiles | <= 40 um, no cells | 30 um, empty | `make check-floorplan` |
-| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all (synthesis) | `doc/cells.rst` |
+| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all (synthesis) | *Cell count* |
 | testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 16/20 (tile); 100% lines and branches | CI |
 | netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 14 |
 | antenna | ratio <= 200 | pass (sign-off) | top 14 |
@@ -57,7 +57,7 @@ input delay added to the constraints).
 - The layout stages before the top's ECO stage estimate wires with the
   platform's via resistance, a tenth of the kit's; the ECO stage and the
   tile's views extract with the kit's, and the ECO stage carries most of the
-  top's repair (`runs/top_08_gatesim.rst`).
+  top's repair (run record *Top runs 8 to 13*).
 - The tiles' register-level clock gates open with `test_mode`, the top's with
   `scan_en`; in test mode the tiles' gated registers load in every cycle
   (specification, *Test*).
@@ -87,7 +87,7 @@ input delay added to the constraints).
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Python 3 with pytest, the tools
-listed in `tools/README.rst` (synthesis, layout, simulation and equivalence,
+listed in the tools' README in `tools/` (synthesis, layout, simulation and equivalence,
 with their versions and the tool of each step), and the installed `signoff`
 command, which is the project's sign-off. Only SIGNOFF PASS from it counts as
 signed off.
@@ -98,7 +98,7 @@ signed off.
 | `make ci` | model tests, testbench with mutants and coverage, both levels through detailed routing, equivalence, early sign-off and the flow and floorplan checks |
 | `make layout-tile abstract-tile layout-top` | both levels to GDS, with the tile's views for the top |
 | `make sim TEST=name` | one testbench run in the simulator |
-| `make sim-checks layout-checks` | the project's own checks (`doc/checks.rst`, `doc/checks_layout.rst`) |
+| `make sim-checks layout-checks` | the project's own checks (*Chuncheon-RLD simulation checks* and *Chuncheon-RLD layout checks*) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, the whole sign-off of the tile and then the top, and the project's own checks |
 
