@@ -403,6 +403,34 @@ $(BUILD)/sim/files.f: FORCE
 sim: $(BUILD)/sim/files.f
 	$(call simulate,rld_top_tb,$(BUILD)/sim/files.f,$(TEST),$(SEED))
 
+# the other lane counts: every run at two lanes, and three lanes refused at elaboration
+BENCH_TESTS := workload forward back gaps tlast abort core_reset apb_reset resets registers vectors
+REFUSED_LANES ?= 3
+
+$(BUILD)/sim/lanes%.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' +define+FUNCTIONAL +define+RLD_LANES=$* $(RTL) $(KIT_MODELS) $(sort $(wildcard tb/*.sv)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+sim-lanes2: $(BUILD)/sim/lanes2.f
+	@$(foreach test,$(BENCH_TESTS),\
+	    if $(call simulate,rld_top_tb,$<,$(test),1) > $(BUILD)/sim/lanes2_$(test).log 2>&1 \
+	        && grep -q '^BENCH PASS' $(BUILD)/sim/lanes2_$(test).log; then \
+	        echo "lanes 2: $(test) passes"; \
+	    else echo "lanes 2: $(test) FAILS, see $(BUILD)/sim/lanes2_$(test).log"; exit 1; fi;)
+	@echo "PASS lanes 2: every run"
+
+check-lanes-refused: $(BUILD)/sim/lanes$(REFUSED_LANES).f
+	@if $(call elaborate,rld_top_tb,$<) > $(BUILD)/sim/lanes$(REFUSED_LANES)_elab.log 2>&1; then \
+	    echo "FAIL lanes $(REFUSED_LANES): elaboration accepted it"; exit 1; fi
+	@for level in rld_tile rld_top; do \
+	    if ! grep -q "$$level supports 2 or 4 lanes, not $(REFUSED_LANES)" $(BUILD)/sim/lanes$(REFUSED_LANES)_elab.log; then \
+	        echo "FAIL lanes $(REFUSED_LANES): no refusal from $$level (log $(BUILD)/sim/lanes$(REFUSED_LANES)_elab.log)"; \
+	        exit 1; fi; done
+	@echo "PASS lanes $(REFUSED_LANES): refused by both levels at elaboration"
+
+.PHONY: sim-lanes2 check-lanes-refused
+
 model-test:
 	python3 -m pytest model -q
 

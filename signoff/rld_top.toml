@@ -171,6 +171,33 @@ says = "check_setup: 1 unconstrained endpoints"
 needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.odb", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.sdc", "build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/abstract/rld_tile_slow.lib", "build/rld_tile/abstract/rld_tile_fast.lib"]
 
 [[fault]]
+name = "pin_on_wrong_edge"
+build = "sh tests/faults/pin_on_wrong_edge.sh build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def"
+command = "make check-floorplan"
+says = "FAIL pin sides"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]
+
+[[fault]]
+name = "xprop_unreset_netlist"
+build = "python3 tests/faults/xprop_unreset_netlist.py build/rld_top/synth/synth.v"
+command = "make check-xprop-synth"
+says = "xprop: synth: FAIL"
+needs = ["build/rld_top/synth/synth.v", "build/rld_tile/synth/synth.v"]
+
+[[fault]]
+name = "scan_enable_cut_top"
+build = "sh tests/faults/scan_enable_cut.sh build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v"
+command = "make check-scan-top"
+says = "scan: rld_top: FAIL"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v"]
+
+[[fault]]
+name = "lanes3_accepted"
+patch = "tests/faults/lanes3_accepted.patch"
+command = "make check-lanes-refused"
+says = "FAIL lanes 3: elaboration accepted it"
+
+[[fault]]
 name = "tile_out_of_row"
 build = "python3 tests/faults/tile_out_of_row.py build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def"
 command = "make check-floorplan"

@@ -1,25 +1,20 @@
-# Deliberate test fault: a top DEF with win_tdata[5] moved to the north edge, which the floorplan check must reject.
-# usage: sh tests/faults/pin_on_wrong_edge.sh PLACED_TOP_DEF [VARIABLE=value ...]
+# Deliberate test fault: win_tdata[5] moved to the north edge in the top's placed DEF, which the floorplan
+# check must reject.
+# usage: sh tests/faults/pin_on_wrong_edge.sh PLACED_TOP_DEF
 set -eu
-placed=$1
-shift
-work=${FAULT_DIR:-build/faults}
-mkdir -p $work
-
-python3 - "$placed" $work/pin_on_wrong_edge.def <<'PYTHON'
+python3 - "$1" <<'PYTHON'
 import re
 import sys
 
-text = open(sys.argv[1]).read()
+path = sys.argv[1]
+text = open(path).read()
 top = int(re.search(r"DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+(-?\d+)\s*\)", text).group(1))
 pin = re.search(r"- win_tdata\\?\[5\\?\] .*?;", text, re.S)
+if pin is None:
+    sys.exit(f"no pin win_tdata[5] in {path}")
 moved = re.sub(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N", rf"\1 ( \2 {top} ) S", pin.group(0))
-open(sys.argv[2], "w").write(text[:pin.start()] + moved + text[pin.end():])
+if moved == pin.group(0):
+    sys.exit(f"win_tdata[5] in {path} is not placed on the south edge")
+open(path, "w").write(text[:pin.start()] + moved + text[pin.end():])
+print(f"win_tdata[5] moved to the north edge in {path}")
 PYTHON
-
-if python3 scripts/check_floorplan.py --level top --def $work/pin_on_wrong_edge.def \
-    --config flow/rld_top/config.mk "$@" > $work/pin_on_wrong_edge.log; then
-  echo "the floorplan check passed a pin on the wrong edge"
-  exit 1
-fi
-grep "^FAIL pin sides" $work/pin_on_wrong_edge.log

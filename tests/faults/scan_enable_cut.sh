@@ -1,6 +1,7 @@
-# Deliberate test fault: the first scan flop of the routed tile gets its scan enable tied low, so that it
-# captures its functional input during shift and breaks its chain, which the scan check must report.
-# usage: sh tests/faults/scan_enable_cut.sh [TILE_FINAL_NETLIST]
+# Deliberate test fault: the first scan flop of a routed netlist, the tile's unless another is named, gets its
+# scan enable tied low, so that it captures its functional input during shift and breaks its chain, which the
+# scan check must report.
+# usage: sh tests/faults/scan_enable_cut.sh [FINAL_NETLIST]
 set -eu
 netlist=${1:-build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v}
 
