@@ -158,12 +158,11 @@ def main():
     for (mode, corner), result in results.items():
         by_tile = {}
         for kind, name, *spread in result["clocks"]:
+            if kind == "top":
+                print(f"  {mode}/{corner} top registers on {name}: {' '.join(spread)}")
+                continue
             by_tile.setdefault(name, {})[kind] = spread
         for name, kinds in by_tile.items():
-            if name == "-":
-                top = kinds["top"]
-                print(f"  {mode}/{corner} top registers: {' '.join(top)}")
-                continue
             tile, launch, capture = kinds["tile"], kinds["launch"], kinds["capture"]
             print(f"  {mode}/{corner} {name}: tile {' '.join(tile)}; top launching {' '.join(launch)} "
                   f"(tile {difference(tile[1], launch[1])}); top capturing {' '.join(capture)} "

@@ -236,7 +236,15 @@ foreach tile $tiles name $tile_names {
     record clock launch $name {*}[spread [clock_pins [top_registers $inputs in]]]
     record clock capture $name {*}[spread [clock_pins [top_registers $outputs out]]]
 }
-record clock top - {*}[spread [dict get $register_clocks ""]]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[inside_tile [get_full_name $pin]] eq "" && [get_property [$pin instance] ref_name] ne $::env(SRAM_MASTER)} {
+            lappend pins $pin
+        }
+    }
+    record clock top $clock {*}[spread $pins]
+}
 
 # SRAM clock pins against the registers on their inputs and outputs
 foreach sram_name [lsort [lmap sram [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] { get_full_name $sram }]] {
