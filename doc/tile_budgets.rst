@@ -65,7 +65,7 @@ Functional mode
      - output 3.466
 
 Feeder inputs
-   The feeder band (about 80 um) lies directly south of the tile row, and each tile pin sits over
+   The feeder band (171 um in the built top) lies directly south of the tile row, and each tile pin sits over
    its own logic, so a feeder register is at most about 0.4 mm of wire from the pin. The top keeps
    3.0 ns for the feeder register's clock-to-output, that wire and the clock skew between the
    feeder and the tile. The tile keeps 3.466 ns to reach its input register, which may be placed
@@ -109,13 +109,14 @@ therefore gets:
 ==================================  ===========  ============  ===========
 Ports                               Port delay   Outside (ns)  Inside (ns)
 ==================================  ===========  ============  ===========
-``scan_in``, ``scan_en``            input 15.0   15.0          24.8
+``scan_in``                         input 15.0   15.0          24.8
 ``scan_out``                        output 15.0  15.0          24.8
 ==================================  ===========  ============  ===========
 
-``scan_en`` is timed in shift mode rather than held at 1. Both shift and capture paths are then
-checked, and the enable does not keep one value in every mode. The functional ports keep their
-functional delays in nanoseconds, which leaves the capture cycle ample margin at 40 ns.
+``scan_en`` is held at 1 by case analysis in shift mode, so every flop takes its scan input and
+only the chains are timed there. The functional ports keep their functional delays in
+nanoseconds. No mode times a capture cycle with ``test_mode`` at 1. The functional mode times the
+same data paths at six times the shift clock's rate.
 
 The layout is timed in functional mode with ``scan_en`` free and an input delay of 4.0 ns
 (``flow/rld_tile/layout.sdc``), so that hold repair covers the shift paths and ``scan_en`` gets a

@@ -55,7 +55,7 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en", "scan_out*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 15.0]
 output_ns = [0.0, 15.0]
