@@ -38,6 +38,12 @@ options of each run are set in ``tools/``.
 
 ``make sim-checks`` runs all four.
 
+Two more targets cover the lane counts other than 4, and both run in CI.
+``sim-lanes2`` runs every testbench run with ``LANES`` = 2 and fails unless
+each ends with its pass line. ``check-lanes-refused`` elaborates the
+testbench with ``LANES`` = 3 and fails unless elaboration stops with the
+refusal of both ``rld_tile`` and ``rld_top``.
+
 Lane latency
 ------------
 
@@ -161,10 +167,22 @@ and takes the file as its argument.
      - ``scan_enable_cut.sh``: one scan flop of the tile with its scan
        enable tied low
      - chain 1 returns wrong bits
+   * - ``check-xprop-synth``
+     - ``xprop_unreset_netlist.py``: the ABORTED register loses its reset in
+       the synthesized top
+     - ``irq`` and STATUS read unknown on the netlists
+   * - ``check-scan-top``
+     - ``scan_enable_cut.sh`` on the top's final netlist: its first scan flop
+       with the scan enable tied low
+     - one chain of 22 returns wrong bits
    * - ``check-idle``
      - ``idle_root_gate_open.sh``: the root clock gate held open in the top
        netlists
      - idle ratio over the limit
+   * - ``check-lanes-refused``
+     - ``lanes3_accepted.patch``: both levels let three lanes through their
+       elaboration check
+     - elaboration accepts three lanes
 
 Mutant survivors
 ----------------

@@ -82,6 +82,8 @@ The check reports, for each mode and corner:
    * - SRAM clocks
      - arrival at each SRAM clock pin, against the registers that drive its
        inputs and the read registers on its outputs
+   * - top clocks
+     - clock arrival at the top's own registers on each clock, SRAMs aside
    * - parasitics
      - driven nets without parasitics, tie cells and unloaded ports aside
 
@@ -228,6 +230,9 @@ Each check is seen to fail on a damaged input. The faults stand in
    * - ``tile_out_of_row.py``
      - lane tile 1 moved 20 um south in the top's placed DEF
      - ``check-floorplan``, ``FAIL floorplan``
+   * - ``pin_on_wrong_edge.sh``
+     - ``win_tdata[5]`` moved to the north edge in the top's placed DEF
+     - ``check-floorplan``, ``FAIL pin sides``
 
 The IR drop fault works on two small reports of its own, since the sign-off
 run that judges the faults empties its own report folder.

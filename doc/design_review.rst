@@ -30,7 +30,7 @@ table.
      - The ring is addressed in words. Its read address is the output beat
        number carried with the slot's valid bit, 538 to about 553 words behind
        the write.
-     - testbench runs gaps and sweeps
+     - testbench runs gaps, forward and back
    * - R2
      - Latency was defined per pixel. Lane 0 reads its last tap one slot
        before the other lanes, and each beat queued in the FIFO after
@@ -108,7 +108,7 @@ table.
      - serious
      - The SRAM clock pins are clocked about 0.8 ns ahead of their registers,
        which covers the hold and adds to the read path's margin.
-     - sign-off hold at every corner (top run 13, +0.139 ns), flat timing
+     - sign-off hold at every corner (top run 14, +0.139 ns), flat timing
        check with the SRAM clock arrivals
    * - M1
      - If all slots took an output credit, slots 0 to 1048 would never
@@ -123,7 +123,7 @@ table.
      - minor
      - Each slot carries its position, and the y and x arrays zero the taps
        outside the brick by it.
-     - testbench runs vectors and sweeps, with nonzero brick edges
+     - testbench runs vectors, forward and back, with nonzero brick edges
    * - M3
      - A source that alternates window and companion planes, or keeps them in
        step, deadlocks against a companion taken two planes behind.
@@ -136,25 +136,26 @@ table.
      - minor
      - Kept, because a 32-pixel row does not divide into three lanes. Listed
        as a deviation in the specification.
-     - testbench run sweeps at ``LANES`` = 4 and 2
+     - every testbench run at ``LANES`` = 4 and at 2 (``sim-lanes2``),
+       and ``check-lanes-refused`` for 3, all in CI
    * - M5
      - At two lanes the line buffer needs 1,536 bits, not 768.
      - minor
      - Corrected.
-     - testbench run sweeps at ``LANES`` = 2
+     - every testbench run at ``LANES`` = 2 (``sim-lanes2``, in CI)
    * - M6
      - The SRAM read path's margin is about 0.64 ns after uncertainty,
        derating and the scan flop's setup, not 1.2 ns.
      - minor
      - Corrected. The clock advance of R9 adds to it.
-     - sign-off slack (top run 13, +0.411 ns)
+     - sign-off slack (top run 14, +0.411 ns)
    * - M7
      - The drafted limits held a shift-mode port budget that the
        requirements do not state.
      - minor
      - Removed. The shift-mode port budgets are set in the project's
        constraints.
-     - sign-off timing in mode shift (top run 13)
+     - sign-off timing in mode shift (top run 14)
    * - M8
      - Scan ports on the north edge had no row for their port buffers, which
        would sit over the tile row.

@@ -134,7 +134,7 @@ feeders, the x-tap exchange and the coefficients run east and west in it,
 and the read data of rows 2 and 3 arrive from below. At 140 um the global
 route of the placed top overflowed by 3,100 on the horizontal layers of the
 band and above the SRAM rows. At 170 um (171.18 after rounding), with the
-power grid changes below, it overflowed by 587 (see :doc:`../runs/top_01_route`).
+power grid changes below, it overflowed by 587 (run record *Top run 1: scan, clock tree and first route*).
 
 SRAM band
 ---------
@@ -197,6 +197,11 @@ master name and ordered by the index in their names. They are placed at x
 band. The channels between them are 30.24, 29.76 and 30.24 um. A placement
 blockage covers the whole tile row from the keep-out below the tiles to the
 core edge, so the channels and the ends of the row hold no cells.
+
+.. figure:: images/rld_tile.png
+   :width: 300
+
+   The routed lane tile of tile run 3, signal pins on its south edge.
 
 Pins
 ----
@@ -309,28 +314,38 @@ target by more than 0.1 ns. The advance covers the SRAMs' input hold of up to
 1.05 ns at the slow corner and adds to the read path's margin, at the cost of
 the input setup, which has about 4 ns to spare.
 
-.. list-table:: Clock arrival at the slow corner, after the tree and its repair (ns)
+The insertion delay at each group of sinks, from the flat timing check on
+top run 14 (mean of the early and late arrival, in ns, with the spread from
+the earliest to the latest sink):
+
+.. list-table:: Clock insertion delay, top run 14
    :header-rows: 1
 
    * - sinks
-     - arrival
-   * - top's registers on ``clk`` (4,627 sinks with the tiles and gates)
-     - mean 2.82
-   * - SRAM clock pins
-     - 1.90 to 2.63, each 0.58 to 1.04 before its read registers
-   * - tile clock pins
-     - 1.85 to 1.90
-   * - tile registers (pin and view)
-     - 2.98 to 3.05
-   * - ``pclk`` registers (216)
-     - mean 1.14, skew 0.12
+     - slow corner
+     - fast corner
+   * - top registers on ``clk`` (4,623)
+     - mean 2.940, 2.762 to 3.342 (0.580)
+     - mean 1.290, 1.169 to 1.453 (0.284)
+   * - tile registers, four tiles (4 x 2,670)
+     - mean 2.752, 2.676 to 2.861 (0.185)
+     - mean 1.227, 1.190 to 1.274 (0.084)
+   * - SRAM clock pins (12)
+     - 1.980 to 2.220, each 0.66 to 0.99 ahead of its registers
+     - 0.868 to 0.989, each 0.28 to 0.44 ahead
+   * - top registers on ``pclk`` (216)
+     - mean 1.153, 1.129 to 1.166 (0.037)
+     - mean 0.506, 0.498 to 0.510 (0.012)
+
+The top's ``clk`` registers include both branches of the root gate, the
+free-running one and the gated one.
 
 Scan
 ----
 
 After the floorplan every flop of the top is swapped for its scan twin, with
 ``SCE`` on ``scan_en`` (``flow/rld_top/scan_replace.tcl``), and the test enable
-of every clock gate that synthesis added is tied to ``test_mode``. After the
+of every clock gate that synthesis added is tied to ``scan_en``. After the
 first global placement the top's flops are stitched by location onto chains
 16 to 21 (``flow/rld_top/scan_stitch.tcl``). Chain 16 holds the 216 ``pclk``
 flops. The five core chains take the 513 flops of the free-running branch
@@ -368,12 +383,12 @@ because the tile's abstract carries no antenna figures.
 Results
 -------
 
-The figures below are those of the run recorded in :doc:`../runs/top_02_eco`,
-with the tile views of ``build/rld_tile/abstract`` from the routed tile.
-Slack from the flow is at nominal extraction, and sign-off's at its own
-extraction with the capacitance 12% higher at the slow corner.
+The figures below are those of top run 14 (run record *Top run 14: the
+flow check without listed items*), with the tile views of tile run 3. Slack
+from the flow is at the kit's extraction after the ECO stage, and sign-off's
+at its own extraction with the capacitance 12% higher at the slow corner.
 
-.. list-table:: Top layout
+.. list-table:: Top layout, run 14
    :header-rows: 1
 
    * - figure
@@ -381,20 +396,19 @@ extraction with the capacitance 12% higher at the slow corner.
    * - die
      - 2649.415 x 1892.44 um, 1.4000:1
    * - placed setup, ``clk`` (ideal clocks)
-     - WNS +0.42 ns
+     - WNS +0.544 ns
    * - global route overflow
-     - 534 (Metal2 237, TopMetal1 210), of 1,931,103 tracks
+     - 563 (TopMetal1 254, Metal2 216), of 2,001,078 tracks
    * - router markers
-     - 2 after detailed routing, 0 after the ECO stage
+     - 0 after detailed routing, 0 after the ECO stage
    * - setup, functional mode, slow corner
-     - flow +0.612 ns, sign-off -0.017 ns (one endpoint)
-   * - hold, functional mode, fast corner
-     - flow +0.138 ns, sign-off +0.222 ns
+     - flow +0.525 ns, sign-off +0.411 ns
+   * - hold, fast corner
+     - flow +0.136 ns, sign-off +0.139 ns
    * - cells, area
-     - 25,072 cells, 505,272 um2 without fill
+     - 27,302 cells, 539,633 um2 without fill (sign-off)
    * - static drop
-     - within the top's share of 1.5% in sign-off; VDD 0.86% and VSS 0.74%
-       vectorless in the flow
+     - top 0.545% (VDD) in sign-off, within its share of 1.5%
    * - equivalence with the RTL
      - proved, macros compared at their pins
 
@@ -424,5 +438,6 @@ own index and hold at most 1,000 flops of one clock. Chains whose
        --floorplan-def build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def \
        --config flow/rld_tile/config.mk
 
-``tests/faults/pin_on_wrong_edge.sh`` moves ``win_tdata[5]`` of a placed top
-DEF to the north edge and expects the check to reject it.
+``tests/faults/pin_on_wrong_edge.sh`` moves ``win_tdata[5]`` of the placed top
+DEF to the north edge, and the check rejects it (a fault of the top's
+sign-off configuration).

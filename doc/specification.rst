@@ -808,7 +808,11 @@ at the fast corner.
        small cells otherwise reach 2.3 ns, where their delay depends on
        the extraction
    * - shift-mode port budgets
-     - set in the project's constraints for mode ``shift``
+     - 10 ns in and out at the top's scan ports, against the clock of each
+       chain's flops, a quarter of the 40 ns shift period for the tester;
+       the functional ports keep their functional budgets, and both resets
+       are bounded by 20 ns, half the period, since the tester changes them
+       only with the clocks stopped
 
 Budgets
 -------

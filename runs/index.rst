@@ -19,7 +19,7 @@ with the utilization of the tile's core or of the top's fullest band.
      - DRC
      - Area (um2)
      - Record
-   * - 1
+   * - tile 1
      - GDS, sign-off
      - +0.529
      - 0
@@ -28,7 +28,7 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 364,194 (72.9%)
      - :doc:`tile_01_route`
-   * - 2
+   * - tile 2
      - GDS, sign-off
      - +0.612
      - 0

@@ -92,7 +92,7 @@ With ``power`` unable to run, the routed tile was checked with a vectorless powe
 (108 mW at the slow corner) fed over the whole of its Metal5 supply pins
 (``make tile-final-report``). That gave 2.40% on VDD and 1.23% on VSS, against the tile's share
 of 1.5%. The worst points lay on the Metal1 rails at the east edge of the core, which led to
-:doc:`tile_02_grid`.
+tile run 2 (*Run 2: Metal4 columns at half the pitch*).
 
 Reproduce with ``make layout-tile equiv-tile`` and the Metal4 columns of ``flow/rld_tile/pdn.tcl``
 set to a pitch of 50.4 um and an offset of 12.6 um.

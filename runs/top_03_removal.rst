@@ -38,5 +38,5 @@ time left. The settings of run 2 were restored for the committed flow:
 run 2 remains the best routed top. No sign-off ran on runs 3 and 4.
 
 Top run 5 later showed the likely cause: a clock tree with inverters, under which the SRAM clock
-hookup hung all twelve SRAMs on the root clock gate's own net (see :doc:`top_05_clock_root`).
+hookup hung all twelve SRAMs on the root clock gate's own net (run record *Top runs 5 to 7: the root gate's net, an inverting tree and slew*).
 Runs 3 and 4 have the same signature in their logs.

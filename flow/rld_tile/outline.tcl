@@ -1,5 +1,5 @@
-# The tile row is 2.6 mm wide and holds four tiles and three channels of 40 um inside the top's
-# own edge margins, so each tile is 600 um wide and takes its height from its area.
+# Each tile is 600 um wide, so that four tiles and three channels of at most 40 um fit the tile row
+# inside the top's edge margins, and takes its height from its area.
 source [file join [file dirname [info script]] scan_cells.tcl]
 
 set block [ord::get_db_block]

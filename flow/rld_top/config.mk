@@ -25,7 +25,7 @@ export ADDITIONAL_FAST_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_fast_1p32
 export ADDITIONAL_TYP_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_typ_1p20V_25C.lib $(RLD_TILE_TYP_LIB)
 export CORNERS = slow fast
 
-# floorplan: bands from south to north, sizes in um (doc/floorplan.rst)
+# floorplan: bands from south to north, sizes in um (top floorplan document, section Band heights)
 export RLD_ASPECT = 1.4
 export RLD_CORE_MARGIN = 10
 export RLD_SOUTH_BAND = 160

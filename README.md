@@ -12,6 +12,8 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 
 <img src="doc/images/rld_top.png" width="480" alt="routed rld_top: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
 
+*The routed top of run 14: four tiles in the north row, twelve SRAMs in three columns below.*
+
 **Status: signed off at both levels.** The tile (tile run 3) and the top (top
 run 14) each pass their whole sign-off run: SIGNOFF PASS, with timing in both
 modes at every corner, the simulation on the synthesized and final netlists,
