@@ -71,3 +71,24 @@ The project's own checks passed on it: flat timing, TopMetal2 spacing, flow,
 floorplan, scan flush, latency, four-state and idle power, and the IR drop
 split read 0.5856% for both levels together. CI, from a
 clean clone with an empty ``HOME`` and a bare ``PATH``, passed in 8 min 40 s.
+
+Placed timing
+-------------
+
+The placed databases of tile run 3 and top run 14 were reported again with
+``make tile-report top-report`` (slow corner, wires estimated from placement,
+ideal clocks, the layout's constraints). Worst setup endpoints::
+
+   tile  clk   scan_en (input)                -> group[5][1]$_DFF_P_                  +0.379
+   tile  clk   scan_en (input)                -> z_taps[51]$_DFF_P_                   +0.472
+   top   clk   u_core_reset.second$_DFF_PN0_  -> g_lane[3].u_tile                     +0.544
+   top   clk   u_output.read_slot[0]$_DFFE_PP1P_ -> u_output.out_tdata[52]$_DFFE_PP_ +0.575
+   top   clk   u_output.read_slot[5]$_DFFE_PP0P_ -> u_output.out_tdata[9]$_DFFE_PP_  +0.604
+
+In the tile the 20 worst endpoints of ``clk`` all start at ``scan_en``, which
+the layout times with 4.0 ns of input delay so that it gets a buffer tree,
+and the 20th has +0.539 ns. No functional path of the placed tile is worse
+than +0.379 ns, and none ending elsewhere is worse than +0.539 ns. The top's worst paths are the core reset's release into the
+tile views and the output FIFO's read select into the output port register.
+The placed hold figure of the top (-0.515 ns at the slow corner) is from
+ideal clocks, before the SRAM clocks are advanced and hold is repaired.
