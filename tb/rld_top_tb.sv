@@ -27,6 +27,7 @@ module rld_top_tb;
   localparam int LOCK_ERR = 5;
   localparam int CORE_RESET = 6;
   localparam logic [31:0] FLAGS = 32'h3E;
+  localparam logic [31:0] IRQ_FLAGS = 32'h1E;
 
   // data styles of random streams
   localparam int WIDE = 0;
@@ -131,6 +132,12 @@ module rld_top_tb;
   bit random_inputs = 1'b0;
   bit random_apb = 1'b0;
   bit random_apb_idle = 1'b1;
+  bit random_start = 1'b1;
+
+  // register contents under random APB traffic
+  logic [31:0] held_ctrl;
+  int held_depth;
+  int unsigned held_coef[12];
 
   // expected output
   typedef struct {
@@ -324,17 +331,34 @@ module rld_top_tb;
 
     static task automatic random_apb_traffic();
       logic [31:0] data;
+      logic [31:0] value;
       logic error;
       logic [11:0] address;
+      bit write;
 
       forever begin
         wait (random_apb);
         random_apb_idle = 1'b0;
         address = 12'($urandom_range(20)) << 2;
-        apb_access($urandom_range(1), address, $urandom, data, error);
+        write = $urandom_range(1);
+        value = $urandom;
+        if (!random_start && address == CTRL)
+          value[START] = 1'b0;
+        apb_access(write, address, value, data, error);
+        if (write && error === 1'b0)
+          follow_write(address, value);
         random_apb_idle = 1'b1;
       end
     endtask
+
+    static function automatic void follow_write(logic [11:0] address, logic [31:0] value);
+      if (address == CTRL)
+        held_ctrl = value & 32'h7;
+      else if (address == DEPTH)
+        held_depth = int'(value[10:0]);
+      else if (address >= COEF && address < COEF + 48)
+        held_coef[(address - COEF) / 4] = value[11:0];
+    endfunction
 
     static task automatic core_reset(real length_ns);
       rst_n = 1'b0;
@@ -835,6 +859,92 @@ module rld_top_tb;
       clean_brick("abort at tlast");
     endtask
 
+    // rst_n falls at points from two pclk cycles before a START write to just before the edge that ends
+    // its access. An OKAY start must then be reported as aborted, since a lost one would leave software
+    // waiting for DONE.
+    static task automatic core_reset_in_start_access();
+      localparam int POINTS = 7;
+      localparam int CYCLES = 4;
+      string cycle_names[CYCLES] = '{"second cycle before the setup", "cycle before the setup", "setup cycle",
+                                     "access cycle"};
+      realtime setup_edge;
+      real into_cycle;
+      int phase;
+      int refused;
+      logic [31:0] kept;
+      logic [31:0] written;
+      logic [31:0] data;
+      logic [31:0] status;
+      logic error;
+      string what;
+
+      refused = 0;
+      cfg_depth = 1;
+      program_config();
+      for (int k = 0; k < CYCLES * POINTS; k++) begin
+        phase = k / POINTS - 2;
+        into_cycle = 0.05 + (k % POINTS) * (pclk_period - 0.1) / (POINTS - 1);
+        what = $sformatf("core reset %0.2f ns into the %s of START", into_cycle, cycle_names[phase + 2]);
+
+        // MODE and IRQ_EN change with START, so a refused write shows in CTRL
+        cfg_mode = k % 2;
+        cfg_irq = 1'b0;
+        kept = ctrl_value(1'b0, 1'b0);
+        write_register(CTRL, kept);
+        written = ctrl_value(1'b1, 1'b0);
+        written[MODE] = !cfg_mode;
+        written[IRQ_EN] = (k / 2) % 2;
+
+        // access and reset timed from the setup edge
+        @(posedge pclk);
+        #(1.0);
+        setup_edge = next_pclk_edge($realtime) + 2 * pclk_period;
+        fork
+          begin
+            #(setup_edge - pclk_period + 1.0 - $realtime);
+            apb_access(1'b1, CTRL, written, data, error);
+          end
+          begin
+            #(setup_edge + phase * pclk_period + into_cycle - $realtime);
+            if (psel !== (phase >= 0) || penable !== (phase == 1))
+              fail($sformatf("%s: psel %b penable %b as the reset asserts", what, psel, penable));
+            core_reset(core_reset_ns);
+          end
+        join
+        if ($isunknown(error))
+          fail($sformatf("%s: pslverr %b", what, error));
+
+        // refused and unchanged, or accepted and aborted
+        after_core_reset(what);
+        read_status(status);
+        if (error) begin
+          refused++;
+          if ((status & FLAGS) !== 0)
+            fail($sformatf("%s: START refused, status %h, expected no flags", what, status));
+          check_register(CTRL, kept, {what, ", CTRL after the refused START"});
+        end else begin
+          if ((status & FLAGS) !== (32'd1 << ABORTED))
+            fail($sformatf("%s: START answered OKAY, status %h, expected ABORTED alone", what, status));
+          check_register(CTRL, written & ~(32'd1 << START), {what, ", CTRL after the accepted START"});
+        end
+        if (irq !== (!error && written[IRQ_EN]))
+          fail($sformatf("%s: irq %b with status %h and CTRL %h", what, irq, status,
+                         error ? kept : written));
+
+        repeat (40) begin
+          @(posedge clk);
+          if (win_tready !== 1'b0 || cmp_tready !== 1'b0)
+            fail($sformatf("%s: a brick started after the release", what));
+        end
+        write_register(STATUS, FLAGS);
+        check_register(STATUS, 0, {what, ", posted again"});
+        $display("%0.3f ns: %s: %s", $realtime, what, error ? "PSLVERR" : "OKAY, then ABORTED");
+      end
+      $display("%0.3f ns: core resets in a START access: %0d refused, %0d accepted and aborted", $realtime,
+               refused, CYCLES * POINTS - refused);
+      clean_brick("core resets in a START access");
+    endtask
+
     static task automatic test_core_reset();
       logic [31:0] status;
       logic [31:0] flags;
@@ -862,6 +972,8 @@ module rld_top_tb;
         fail($sformatf("core reset in mid-traffic: status %h, expected ABORTED alone", status));
       write_register(STATUS, FLAGS);
       clean_brick("core reset in mid-traffic");
+
+      core_reset_in_start_access();
 
       // in every cycle of the start handshake
       cfg_depth = 1;
@@ -1083,6 +1195,104 @@ module rld_top_tb;
       clean_brick("APB resets in the abort phases");
     endtask
 
+    // a one-plane brick with random gaps, stopped anywhere from its START to past its end, with random
+    // APB accesses leading up to that point
+    static task automatic random_point_in_brick(bit allow_start);
+      set_gaps($urandom_range(30), $urandom_range(30), $urandom_range(30));
+      prepare_brick($urandom_range(1), 1);
+      program_config();
+      held_ctrl = ctrl_value(1'b0, 1'b0);
+      held_depth = cfg_depth;
+      held_coef = cfg_coef;
+      random_start = allow_start;
+      start_brick(1'b1);
+      repeat ($urandom_range(1700)) @(posedge clk);
+      random_apb = 1'b1;
+      repeat ($urandom_range(120)) @(posedge clk);
+      #($urandom_range(6000) / 1000.0);
+      $display("%0.3f ns: random point after %0d result beats", $realtime, beats_taken - brick_first_beat);
+    endtask
+
+    // the configuration stays as the random writes left it, and no brick starts after the release
+    static task automatic core_reset_from_random_state();
+      logic [31:0] status;
+
+      random_point_in_brick(1'b1);
+      fork
+        core_reset(core_reset_ns);
+        begin
+          random_apb = 1'b0;
+          wait (random_apb_idle);
+        end
+      join
+      after_core_reset("core reset from a random state");
+
+      // registers as the random writes left them
+      check_register(CTRL, held_ctrl, "CTRL after a core reset from a random state");
+      check_register(DEPTH, held_depth, "DEPTH after a core reset from a random state");
+      for (int k = 0; k < 12; k++)
+        check_register(COEF + 12'(4 * k), held_coef[k], "COEF after a core reset from a random state");
+      read_status(status);
+      if (irq !== (held_ctrl[IRQ_EN] && (status & IRQ_FLAGS) != 0))
+        fail($sformatf("core reset from a random state: irq %b with status %h and CTRL %h", irq, status,
+                       held_ctrl));
+
+      repeat (40) begin
+        @(posedge clk);
+        if (win_tready !== 1'b0 || cmp_tready !== 1'b0)
+          fail("core reset from a random state: a brick started after the release");
+      end
+      $display("%0.3f ns: core reset from a random state, status %h", $realtime, status);
+      write_register(STATUS, FLAGS);
+      clean_brick("core reset from a random state");
+    endtask
+
+    // the brick runs to its end and is reported complete, aborted or not at all. A random START is
+    // kept out, because a brick started without inputs would hold BUSY until a core reset.
+    static task automatic apb_reset_from_random_state();
+      logic [31:0] status;
+      logic [31:0] flags;
+      longint sent;
+
+      random_point_in_brick(1'b0);
+      fork
+        apb_reset(apb_reset_ns);
+        begin
+          random_apb = 1'b0;
+          wait (random_apb_idle);
+        end
+      join
+      random_start = 1'b1;
+      after_apb_reset("APB reset from a random state");
+
+      // reset values while the brick runs on
+      check_register(CTRL, 0, "CTRL after an APB reset from a random state");
+      for (int k = 0; k < 12; k++)
+        check_register(COEF + 12'(4 * k), 0, "COEF after an APB reset from a random state");
+
+      // flags and output once the core is idle
+      wait_status(BUSY, 1'b0, brick_limit_ns(), "APB reset from a random state", status);
+      sent = beats_taken - brick_first_beat;
+      flags = status & FLAGS;
+      $display("%0.3f ns: APB reset from a random state, status %h, %0d result beats", $realtime, status, sent);
+      if (flags !== 0 && flags !== (32'd1 << DONE) && flags !== ((32'd1 << DONE) | (32'd1 << ABORTED)))
+        fail($sformatf("APB reset from a random state: status %h, expected DONE, DONE and ABORTED, or neither",
+                       status));
+      if (flags === (32'd1 << DONE) && (sent != cfg_depth * 256 || packet_open))
+        fail($sformatf("APB reset from a random state: DONE alone after %0d result beats", sent));
+
+      while (expected.size() != 0 && expected[0].loose)
+        void'(expected.pop_front());
+      if (mismatches != 0 || expected.size() != 0 || packet_open)
+        fail("APB reset from a random state: output wrong");
+      if (window_queue.size() != 0 || win_tvalid || companion_queue.size() != 0 || cmp_tvalid)
+        fail("APB reset from a random state: inputs not drained when BUSY fell");
+      if (irq !== 1'b0)
+        fail("APB reset from a random state: irq high with IRQ_EN reset");
+      write_register(STATUS, FLAGS);
+      clean_brick("APB reset from a random state");
+    endtask
+
     static task automatic test_resets();
       logic [31:0] status;
       realtime core_offset;
@@ -1123,6 +1333,7 @@ module rld_top_tb;
       after_core_reset("minimum core reset");
       write_register(STATUS, FLAGS);
       clean_brick("minimum core reset");
+      core_reset_from_random_state();
 
       // APB reset alone
       set_gaps(10, 10, 10);
@@ -1136,6 +1347,7 @@ module rld_top_tb;
       cfg_irq = 1'b0;
       finish_brick(0, "minimum APB reset");
       clean_brick("minimum APB reset");
+      apb_reset_from_random_state();
 
       // both in mid-traffic, then both from idle with the core reset first
       for (int i = 0; i < 2; i++) begin
