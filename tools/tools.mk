@@ -13,7 +13,7 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 pnr_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(1)
 
 # one run of a testbench: $(call simulate,TOP,FILE_LIST,TEST,SEED)
-simulate = $(SIM_EXE) sim -f $(2) --top $(1) --seed $(4) --threads $(NUM_CORES) +test=$(3)
+simulate = $(SIM_EXE) sim -f $(2) --top $(1) --seed $(4) --threads $(NUM_CORES) +test=$(3) +seed=$(4)
 
 # elaboration alone: $(call elaborate,TOP,FILE_LIST)
 elaborate = $(SIM_EXE) elab -f $(2) --top $(1)
