@@ -200,4 +200,7 @@ table.
      - The flag passes two ``pclk`` flops before any use, one registered
        accept-or-reject decision drives PSLVERR and START, and an accepted
        start cancelled by a core reset is reported as ABORTED.
-     - testbench runs core_reset and registers
+     - testbench run core_reset, which asserts the core reset at seven
+       points in each of the two ``pclk`` cycles ahead of a START write and
+       in its setup and access cycles: the write is refused with PSLVERR,
+       or answered OKAY and reported as ABORTED, and never lost
