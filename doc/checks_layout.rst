@@ -327,7 +327,6 @@ is shown on ``func`` mode alone (``FLAT_MODES=func``), which passes without
 it.
 
 Run times: a flat timing session took 2 to 4 s with the router's timer (four
-sessions a run) and about 45 s in OpenSTA. OpenSTA gave the same hold WNS in
-every session, and setup WNS 0.033 ns better at the slow corner of ``func``
-mode (+0.110 ns) and 0.094 ns better at the fast one. The flow check took
+sessions a run) and 60 to 65 s in OpenSTA. On top run 14 OpenSTA gave the
+same setup and hold WNS in every session, within 1 ps. The flow check took
 about 1 s a level, and each of the other checks under 3 s.
