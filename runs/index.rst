@@ -163,3 +163,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 539,633 (46.4% at the floorplan)
      - :doc:`top_14_flow_check`
+   * - tile 3 and top 14, ``make signoff``
+     - GDS, whole sign-off of both (PASS)
+     - +0.423 / +0.411
+     - 0
+     - +0.058 / +0.139
+     - 1 / 563
+     - 0 / 0
+     - 361,628 / 539,633
+     - :doc:`top_14_flow_check`

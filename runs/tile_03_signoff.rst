@@ -37,7 +37,7 @@ The shift mode now holds ``scan_en`` at 1 by case analysis, so that only the
 chains are timed in it. A whole sign-off run of the tile with ``--record`` then
 gave SIGNOFF PASS (27 checks passed; frozen, macros, rebuilt, levels, goals and
 faults had nothing to judge). The report's lines are in
-``runs/excerpts/rld_tile_signoff.txt``. The four mutant survivors of the tile
+``runs/excerpts/rld_tile_run3_signoff.txt``. The four mutant survivors of the tile
 all sit on the tile's load of its coefficient copy, which the top's shadow
 registers hold steady for a whole brick, so no test at the ports can see them.
 The run listed no ``[[fault]]`` of the project's own checks yet.

@@ -136,7 +136,7 @@ The whole sign-off of top run 12
 --------------------------------
 
 The tile's whole sign-off was run again first (its GDS had been rewritten, see tile run 3), and
-passed. The top's then passed 30 checks and failed one (``runs/excerpts/rld_top_signoff.txt``)::
+passed. The top's then passed 30 checks and failed one (``runs/excerpts/rld_top_run12_signoff.txt``)::
 
    FAIL  antenna      0 of 1 items passed
            fail nets: 1 nets break an antenna rule: net8787 on Metal3 at g_lane[0].u_tile/y_lanes[34] (ratio 578.89, at most 200.00)
@@ -166,7 +166,7 @@ on the pin. On the routed top of run 12 that took 157 inputs, in one pass::
 Sign-off's antenna check, its timing groups (+0.411 ns setup, +0.139 ns hold) and the simulation on
 the netlists passed, and the final netlist was proved equal to the RTL.
 
-The whole sign-off of top run 13 passed (``runs/excerpts/rld_top_signoff.txt``), and its figures
+The whole sign-off of top run 13 passed (``runs/excerpts/rld_top_run13_signoff.txt``), and its figures
 stand in ``runs/signoff.csv``::
 
    PASS  antenna      1 of 1 items passed

@@ -61,7 +61,7 @@ The first whole sign-off of run 14 failed one item of its fault check::
 The fault's expected text matched the clean check's own count line. It now
 names the failure line, ``check_setup: 1 unconstrained endpoints``, and the
 fault check passed 8 of 8 alone. The second whole run passed
-(``runs/excerpts/rld_top_signoff.txt``)::
+(``runs/excerpts/rld_top_run14_signoff.txt``)::
 
    PASS  faults       8 of 8 items passed, 298 s
    PASS  record       23 of 23 items passed, 0 s
@@ -92,3 +92,24 @@ than +0.379 ns, and none ending elsewhere is worse than +0.539 ns. The top's wor
 tile views and the output FIFO's read select into the output port register.
 The placed hold figure of the top (-0.515 ns at the slow corner) is from
 ideal clocks, before the SRAM clocks are advanced and hold is repaired.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` was then run on a fresh clone of commit ``0734836`` with an
+empty build folder. It rebuilt both levels from the RTL to GDS, ran the whole
+sign-off of the tile and then of the top, and ran every check of the
+project's own, in 45 min 51 s on four threads a stage
+(``runs/excerpts/rld_tile_signoff.txt``, ``runs/excerpts/rld_top_signoff.txt``)::
+
+   SIGNOFF PASS rld_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, goals
+   SIGNOFF PASS rld_top: 32 passed; not applicable: frozen, rebuilt
+   PASS flow: rld_tile rld_top
+   PASS flat timing: setup and hold met in every mode and corner
+   PASS IR drop split: top 0.5453% and tile 0.0403% of the supply, 0.5856% together
+
+The latency, four-state, scan flush, idle power, floorplan and TopMetal2
+checks passed too. Both levels came out with the figures of tile run 3 and
+top run 14 (tile setup +0.423 ns and hold +0.058 ns, top setup +0.411 ns and
+hold +0.139 ns), and both record checks passed against ``runs/signoff.csv``.
+The top's fault check held twelve faults and the tile's two, all caught.

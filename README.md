@@ -19,7 +19,9 @@ run 14) each pass their whole sign-off run: SIGNOFF PASS, with timing in both
 modes at every corner, the simulation on the synthesized and final netlists,
 equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
 checks. Every check of the project's own passes on the same layouts, and
-`signoff/pending` is empty. `make handoff` writes the views for chip
+`signoff/pending` is empty. `make signoff` on a clean clone of commit
+`0734836` rebuilt both levels and gave SIGNOFF PASS at both, with every
+check of the project's own passing. `make handoff` writes the views for chip
 integration (interface, *Hand-off views*).
 
 **RTL freeze** is declared on the RTL of commit `a9040a6`, the last change to
