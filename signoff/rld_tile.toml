@@ -78,3 +78,10 @@ build = "sh tests/faults/scan_enable_cut.sh"
 command = "make check-scan-tile"
 says = "scan: rld_tile: FAIL"
 needs = ["build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v"]
+
+[[fault]]
+name = "tile_pin_on_wrong_edge"
+build = "sh tests/faults/pin_on_wrong_edge.sh build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def out_valid"
+command = "make check-floorplan"
+says = "FAIL tile pin side"
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]
