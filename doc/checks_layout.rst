@@ -231,8 +231,9 @@ Each check is seen to fail on a damaged input. The faults stand in
      - lane tile 1 moved 20 um south in the top's placed DEF
      - ``check-floorplan``, ``FAIL floorplan``
    * - ``pin_on_wrong_edge.sh``
-     - ``win_tdata[5]`` moved to the north edge in the top's placed DEF
-     - ``check-floorplan``, ``FAIL pin sides``
+     - ``win_tdata[5]`` moved to the north edge in the top's placed DEF,
+       and ``out_valid`` in the tile's
+     - ``check-floorplan``, ``FAIL pin sides`` and ``FAIL tile pin side``
 
 The IR drop fault works on two small reports of its own, since the sign-off
 run that judges the faults empties its own report folder.

@@ -113,3 +113,6 @@ checks passed too. Both levels came out with the figures of tile run 3 and
 top run 14 (tile setup +0.423 ns and hold +0.058 ns, top setup +0.411 ns and
 hold +0.139 ns), and both record checks passed against ``runs/signoff.csv``.
 The top's fault check held twelve faults and the tile's two, all caught.
+A third fault of the tile, a tile pin moved to the north edge for its
+floorplan check, was added afterwards and judged by a run of the tile's fault
+check alone on the same build (3 of 3 caught).
