@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                 # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.2]
+
+# outline fixed at RTL freeze: 600 x 910.98 um, from the tiles' 68% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 546700

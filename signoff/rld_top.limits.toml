@@ -64,3 +64,8 @@ load_ff = 10.0
 figure = "plane_lane_cycles"
 value = "bench_plane_cycles * bench_lanes"   # FIGURE plane_cycles and FIGURE lanes from the sustained workload
 max = 1024
+
+# outline fixed at RTL freeze: a 1.4:1 die of 2,649.4 x 1,892.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 5015000
