@@ -1,4 +1,4 @@
-# continuous integration: the model, the testbench with mutants and coverage and at two lanes, both layouts through
+# continuous integration: the model, the testbenches with mutants and coverage and at two lanes, both layouts through
 # detailed routing, equivalence, the early sign-off of each placed level and the flow and floorplan checks
 CI_OUT := $(BUILD)/signoff/ci
 CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
@@ -8,7 +8,7 @@ CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory ci-bench
-	$(MAKE) --no-print-directory sim-lanes2 check-lanes-refused
+	$(MAKE) --no-print-directory sim-lanes2 check-lanes-refused check-tile-bench
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory abstract-tile equiv-tile
 	$(MAKE) --no-print-directory layout-top

@@ -187,12 +187,17 @@ and takes the file as its argument.
 Mutant survivors
 ----------------
 
-Sign-off's mutant check runs the testbench on mutants of each level's
-synthesized netlist, the tile's under the top's testbench, where it stands.
-The top's testbench catches 29 of 30 mutants and 19 of 20 control mutants,
-and the tile's 30 of 30 and 16 of 20 (CI's mutant report). The survivors
-below change no result that the ports can show, for the reasons given. None
-was removed by a change to the design.
+Sign-off's mutant check runs the testbenches on mutants of each level's
+RTL. The top's mutants run under the top-level testbench. The tile's run
+under the top-level testbench, where the tile stands, and under the tile's
+own configuration testbench (``tb/rld_tile_cfg_tb.sv``, an extra bench of
+the tile's sign-off), which drives the tile's ports as its contract allows
+(interface, Lane tile integration). The top's testbench catches 29 of 30
+mutants and 19 of 20 control mutants. The tile's benches together catch 30
+of 30 and 20 of 20. The top-level testbench alone catches 16 of the tile's
+20 control mutants, which is what counts at a release, since an extra bench
+does not. The survivors below change no result that the top's ports can
+show, for the reasons given. None was removed by a change to the design.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +231,11 @@ was removed by a change to the design.
        engine is slot 1049 of the brick, and slots issue at most one a
        cycle, so the copy holds the new values long before any result
        depends on them.
-     - none at the ports of the top; the copy exists for timing, so that
-       the top's registers drive four loads
+     - the tile's configuration testbench, whose ``change``, ``gaps`` and
+       ``reset`` runs change ``cfg_coef`` and ``cfg_mode`` away from
+       ``cfg_load`` and fail on each of the four; none at the ports of the
+       top, where the copy exists for timing, so that the top's registers
+       drive four loads
 
 Results
 -------

@@ -578,8 +578,11 @@ Lane tile integration
 The lane tile ``rld_tile`` is placed ``LANES`` times (four in the planned
 build) in a row, west to east in lane order. All its signal ports are on its south side, facing the feeder
 band, and its supply pins are Metal5 straps. Every port is synchronous to
-``clk``. The tile has no separate testbench. It is tested where it stands,
-through the top, by the top-level testbench.
+``clk``. The tile is tested where it stands, through the top, by the
+top-level testbench, and alone by its configuration testbench
+(``tb/rld_tile_cfg_tb.sv``, ``make check-tile-bench``), which drives these
+ports as this section allows and changes ``cfg_coef`` and ``cfg_mode`` away
+from ``cfg_load``.
 
 .. list-table::
    :header-rows: 1
@@ -603,12 +606,12 @@ through the top, by the top-level testbench.
      - in
      - 1
      -
-     - test mode
+     - test mode, read nowhere in the tile
    * - ``scan_en``
      - in
      - 1
      -
-     - scan enable
+     - scan enable, which also opens every clock gate of the tile
    * - ``scan_in``
      - in
      - 4
@@ -706,7 +709,10 @@ The top connects the tile ports as follows:
   see the same delay.
 * ``cfg_load`` is pulsed by the sequencer when the core accepts a start.
   ``cfg_coef`` and ``cfg_mode`` come from the core's shadow registers, which
-  hold from that pulse to the end of the brick.
+  hold from that pulse to the end of the brick. The tile copies both ports
+  on the pulse alone and uses only its copy, so they may change in any other
+  cycle, in mid-brick too, without effect on any result. ``cfg_load`` must
+  not be pulsed while a slot of a brick is in the tile.
 * ``cmp_pixel`` carries the companion pixel at the lane's x position. At
   four lanes this is pixel i of the beat for lane i, and at two lanes the
   lane select picks it from the beat by the slot's group.
