@@ -7,10 +7,12 @@ LAYOUT_SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(SRAM)
 layout-checks: check-floorplan check-flow check-tm2 check-flat-timing check-ir-split
 
 # flat timing of the top with its tiles' netlists and parasitics
+# Each corner reads the extracted wires with that corner's capacitance scale, as sign-off does: the
+# top's copies from its ECO stage, the tile's from its views.
 FLAT_TOP_NETLIST ?= $(call results,rld_top)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_FINAL_SPEF)
+FLAT_TOP_SPEF ?= $(call results,rld_top)/5_route_{corner}.spef
 FLAT_TILE_NETLIST ?= $(call results,rld_tile)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_FINAL_SPEF)
+FLAT_TILE_SPEF ?= $(TILE_VIEWS)/rld_tile_{corner}.spef
 FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_MODES ?= func shift
 FLAT_OUT ?= $(LAYOUT_CHECKS)/flat_timing
@@ -56,7 +58,7 @@ flow_rld_top_UNREAD := pwdata[31:12]
 
 check-flow:
 	@failed=""; \
-	$(foreach level,$(FLOW_LEVELS),python3 checks/flow_check.py --level $(level) \
+	$(foreach level,$(FLOW_LEVELS),$(call rc_settings,$(level)) python3 checks/flow_check.py --level $(level) \
 	    --logs $(or $(FLOW_$(level)_LOGS),$(call flow_logs,$(level))) --reports $(call flow_reports,$(level)) \
 	    --results $(call results,$(level)) \
 	    --session "$(call pnr_script,checks/flow_stage.tcl)" --platform-dir $(PLATFORM_DIR) \

@@ -9,7 +9,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: test mode opens every clock gate and bypasses the reset synchronizers in the top
+# shift mode: scan_en opens every clock gate, and test_mode bypasses the reset synchronizers in the top
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is held at 1, so every flop takes its scan input and only the chains are timed
 set_case_analysis 1 [get_ports scan_en]
@@ -29,7 +29,10 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 15.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# functional ports keep their functional budgets for the capture cycle
+# functional ports keep their functional budgets
+# The scan flops' setup and hold checks on D carry no condition on SCE in the kit's Liberty, so with
+# scan_en held at 1 the paths into D are still timed, at the test clock's 40 ns. The capture cycle is
+# timed so, with every clock gate open.
 set feeder [get_ports {rst_n cfg_load cfg_mode cfg_coef[*] in_valid in_row[*] in_group[*] in_taps[*]}]
 set_input_delay {*}$outside -max 3.0 $feeder
 set_input_delay {*}$outside -min 0.0 $feeder

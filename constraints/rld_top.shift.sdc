@@ -40,7 +40,10 @@ set_input_delay {*}$apb -min 0.0 $pclk_chain_in
 set_output_delay {*}$apb -max 10.0 $pclk_chain_out
 set_output_delay {*}$apb -min 0.0 $pclk_chain_out
 
-# functional ports keep their functional budgets for the capture cycle
+# functional ports keep their functional budgets
+# The scan flops' setup and hold checks on D carry no condition on SCE in the kit's Liberty, so with
+# scan_en held at 1 the paths into D are still timed, at the test clock's 40 ns. The capture cycle is
+# timed so, with every clock gate open.
 set stream_inputs [get_ports {win_tdata[*] win_tvalid win_tlast cmp_tdata[*] cmp_tvalid cmp_tlast out_tready}]
 set stream_outputs [get_ports {win_tready cmp_tready out_tdata[*] out_tvalid out_tlast}]
 set_input_delay {*}$core -max 2.7 $stream_inputs
@@ -66,8 +69,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_transition 1.0 -data_path [all_clocks]
 
 # crossings between clk and pclk
-# With scan_en held the scan flops take their scan inputs, and their functional data pins see the
-# crossings only in the capture cycle, so those paths keep the functional bound of one core period.
+# The paths into the flops' functional inputs are timed here too, since the kit's scan flops check D
+# whatever SCE holds, and the crossings among them keep the functional bound of one core period.
 set_max_delay -ignore_clock_latency 6.666 -from [get_clocks pclk] -to [get_clocks clk]
 # the crossings end in synchronizers or in registers that a synchronized handshake enables, so no hold relation exists
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -573,10 +573,10 @@ register is empty. Synthesis adds register-level clock gates below it.
 The clock tree is balanced against the tiles' insertion delay, so the
 top's registers at the tile ports see the clock of the tile registers. The
 SRAM clock pins are the exception described under Read path and SRAM clocks.
-``test_mode`` opens the root clock gate and the tiles' clock gates through
-their test enable. The register-level clock gates that synthesis adds at the
-top open with ``scan_en``, so that with ``test_mode`` high and ``scan_en`` low
-the top works as in functional mode, as the RTL does.
+``test_mode`` opens the root clock gate through its test enable. The
+register-level clock gates that synthesis adds at both levels open with
+``scan_en``, so that with ``test_mode`` high and ``scan_en`` low both levels
+work as in functional mode, as the RTL does.
 
 Idle power
 ~~~~~~~~~~
@@ -599,16 +599,31 @@ ports (``TOP_SCAN_CHAINS``). Top chains 0 to 15 run through tile i / 4, chain
 i mod 4, and chains 16 to 21 belong to the top logic.
 
 When ``test_mode`` is high, the reset synchronizers pass the port resets
-straight through, the root clock gate and the tiles' clock gates are open,
-and the SRAM enables are held low. The top's register-level clock gates open
-while ``scan_en`` is high, for the shift. Outside the shift the top then keeps
-its function in test mode. The tiles' registers behind their gates load in
-every cycle of test mode; the testbench's test-mode reset run, with a clean
-brick after it, passed on the tile's final netlist in the tile's whole
-sign-off (tile run 3). No chain ends on the first stage of a synchronizer. Scan shift runs both
-clocks at 25 MHz (mode ``shift``). The scan ports are on the west edge, north
-of the APB pins, with their port buffers in a strip along that edge, and the
-tile chains reach them through the feeder band.
+straight through, the root clock gate is open and the SRAM enables are held
+low. The register-level clock gates of both levels open while ``scan_en`` is
+high, for the shift. Outside the shift both levels keep their function in
+test mode, so a capture cycle loads a gated register only on its own enable,
+and the enables and the logic in front of them can be tested. A tile has 129
+register-level clock gates in front of 1,025 of its 2,670 registers, and
+reads ``test_mode`` nowhere. No chain ends on the first stage of a
+synchronizer. Scan shift runs both clocks at 25 MHz (mode ``shift``). The
+scan ports are on the west edge, north of the APB pins, with their port
+buffers in a strip along that edge, and the tile chains reach them through
+the feeder band.
+
+The shift mode holds ``test_mode`` and ``scan_en`` at 1 and times the chains
+from the scan ports through the scan inputs of every flop at 40 ns. The
+kit's scan flops check setup and hold on their functional input whatever
+their scan enable holds, so the same mode also times every path into a
+functional input, with the functional ports at their functional budgets and
+every clock gate open. This covers the capture cycle at the test clock. The
+following are not timed in test mode:
+
+* a capture at the functional clock, since no at-speed test is planned;
+* the enables of the register-level clock gates with ``scan_en`` low, which
+  only the functional mode times;
+* hold from the reset ports, which the tester changes only with both clocks
+  stopped (their spread is bounded at 20 ns).
 
 Lane count
 ----------

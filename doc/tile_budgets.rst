@@ -114,9 +114,10 @@ Ports                               Port delay   Outside (ns)  Inside (ns)
 ==================================  ===========  ============  ===========
 
 ``scan_en`` is held at 1 by case analysis in shift mode, so every flop takes its scan input and
-only the chains are timed there. The functional ports keep their functional delays in
-nanoseconds. No mode times a capture cycle with ``test_mode`` at 1. The functional mode times the
-same data paths at six times the shift clock's rate.
+every clock gate is open. The kit's scan flops still check setup and hold on their functional
+input, so the functional ports keep their functional delays in nanoseconds and the paths into the
+functional inputs are timed at the shift clock, which covers the capture cycle at that clock. The
+functional mode times the same data paths at six times the shift clock's rate.
 
 The layout is timed in functional mode with ``scan_en`` free and an input delay of 4.0 ns
 (``flow/rld_tile/layout.sdc``), so that hold repair covers the shift paths and ``scan_en`` gets a

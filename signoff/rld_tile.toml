@@ -26,7 +26,18 @@ to_ns = "busy_end_ns"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin, stitches four chains by location to the scan ports, and ties the test enable of every clock gate to test_mode"
+reason = "the layout swaps every flop for its scan twin, stitches four chains by location to the scan ports, and ties the test enable of every clock gate to scan_en, as at the top"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or SRAM of its own, and its clock gates open with scan_en, so test mode needs nothing inside the tile; the port stays so that every tile pin of the top keeps its place"
+
+# the tile's own testbench, with the configuration ports changed away from the load pulse
+[[extra_bench]]
+top = "rld_tile_cfg_tb"
+files = ["tb/rld_ref_pkg.sv", "tb/rld_tile_cfg_tb.sv"]
+plusargs = ["+test=hold +seed=1", "+test=change +seed=2", "+test=gaps +seed=3", "+test=reset +seed=4"]
 
 # port budgets, derived from the top's in the tile budget table
 [[timing.port]]

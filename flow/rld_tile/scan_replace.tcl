@@ -17,7 +17,6 @@ proc port_net {block name} {
 }
 
 set scan_enable [port_net $block scan_en]
-set test_mode [port_net $block test_mode]
 
 # swap each flop for its scan twin
 # swapMaster refuses masters with more pins, so the twin is created beside the flop, takes over its
@@ -43,8 +42,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
-# test_mode opens every clock gate that synthesis added
-# Synthesis ties their SCE pins low. The loose tie cells are removed afterwards.
+# scan_en opens every clock gate that synthesis added, as at the top
+# Synthesis ties their SCE pins low. The loose tie cells are removed afterwards. With the gates
+# opened by scan_en alone, a capture cycle loads a gated register only on its own enable, so the
+# enables and their logic stay testable.
 set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -56,11 +57,11 @@ set opened 0
 foreach inst $gates {
     set enable [$inst findITerm SCE]
     set net [$enable getNet]
-    if {$net eq $test_mode} {
+    if {$net eq $scan_enable} {
         continue
     }
     $enable disconnect
-    $enable connect $test_mode
+    $enable connect $scan_enable
     incr opened
     if {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
         lappend loose $net
@@ -73,4 +74,4 @@ foreach net [lsort -unique $loose] {
         odb::dbNet_destroy $net
     }
 }
-puts "scan: $opened clock gates opened by test_mode"
+puts "scan: $opened clock gates opened by scan_en"
