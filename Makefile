@@ -116,11 +116,11 @@ rld_top_VIEWS = $(wildcard $(TILE_VIEWS)/rld_tile.lef $(TILE_VIEWS)/rld_tile_*.l
 cts_STEPS := do-4_1_cts do-4_cts
 cts_ODB := 4_cts
 cts_HOOKS := PRE_CTS_TCL POST_CTS_TCL
-cts_SETTINGS := CTS_% SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN CLONE_%
+cts_SETTINGS := CTS_% SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CLONE_%
 grt_STEPS := do-5_1_grt
 grt_ODB := 5_1_grt
 grt_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
-grt_SETTINGS := GLOBAL_ROUTE_ARGS GRT_% SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN %ANTENNA%
+grt_SETTINGS := GLOBAL_ROUTE_ARGS GRT_% SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN %ANTENNA%
 route_STEPS := do-5_2_route
 route_ODB := 5_2_route
 route_HOOKS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
@@ -133,8 +133,6 @@ eco_STEPS := do-6_1_fill do-6_1_fill.sdc
 eco_ODB := 6_1_fill
 eco_HOOKS := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL
 eco_SETTINGS := ECO_%
-# scripts that the ECO hooks read beside themselves
-eco_FILES := scripts/scale_spef.py scripts/kit_resistances.tcl
 final_STEPS := do-6_final.sdc do-6_report do-gds
 final_ODB := 6_final
 final_HOOKS := PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
@@ -145,6 +143,10 @@ final_FLOW_DEF := 1
 LATER_HOOKS := $(foreach stage,$(STAGES) $(BACKEND_STAGES),$($(stage)_HOOKS))
 BACKEND_SETTINGS := $(sort $(foreach stage,$(BACKEND_STAGES),$($(stage)_SETTINGS) $($(stage)_HOOKS)))
 hooks = $(shell python3 scripts/stage_files.py flow/$(1) $(2))
+# wire parasitics, which every stage loads with the design and the ECO stage uses to read extracted wires
+RC_FILES := scripts/set_rc.tcl scripts/scale_spef.py
+rc_settings = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) $(shell python3 scripts/stage_settings.py flow/$(1)/config.mk %_ROUTING_LAYER RLD_LAYER_CAPACITANCE RLD_ESTIMATE_LAYERS RLD_WIRE_VIAS_PER_MM \
+    | sed 's/^export //; s/ = \(.*\)/="\1"/')
 level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/*)))
 settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 
@@ -154,7 +156,7 @@ settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 # later setting restarts the layout at the stage that reads it.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
-	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) \
+	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) $(RC_FILES) \
 	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)) $($(2)_FILES),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
 	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 
@@ -198,16 +200,15 @@ layout-tile: $(BUILD)/rld_tile/stamps/final.done
 # placed timing, paths and congestion of the tile
 tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
 	ODB_FILE=$(call results,rld_tile)/3_place.odb SDC_FILE=$(BUILD)/rld_tile/flow.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/rld_tile/placed \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/rld_tile/placed \
 	    $(call pnr_script,flow/rld_tile/report_placed.tcl) > $(BUILD)/rld_tile/placed.log
 	@cat $(BUILD)/rld_tile/placed/summary.txt
 
 # placed timing, paths and congestion of the top, with the tiles and SRAMs by their slow views
-layers = $(shell python3 scripts/stage_settings.py flow/$(1)/config.mk %_ROUTING_LAYER | sed 's/^export //; s/ = /=/')
 TOP_SLOW_LIBS = $(slow_CORNER_LIB) $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
 top-report: $(BUILD)/rld_top/stamps/place_dp.done
 	ODB_FILE=$(call results,rld_top)/3_place.odb SDC_FILE=$(BUILD)/rld_top/flow.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_top/fastroute.tcl $(call layers,rld_top) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_top/fastroute.tcl $(call rc_settings,rld_top) \
 	    REPORT_DIR=$(BUILD)/rld_top/placed \
 	    $(call pnr_script,flow/rld_top/report_placed.tcl) > $(BUILD)/rld_top/placed.log
 	@cat $(BUILD)/rld_top/placed/summary.txt
@@ -220,7 +221,7 @@ tile-final-report: $(BUILD)/rld_tile/stamps/final.done
 	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) \
 	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
 	    ODB_FILE=$(call results,rld_tile)/6_final.odb SPEF_FILE=$(call results,rld_tile)/6_final.spef \
-	    SDC_FILE=constraints/rld_tile.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(TILE_FINAL_REPORT) \
+	    SDC_FILE=constraints/rld_tile.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) REPORT_DIR=$(TILE_FINAL_REPORT) \
 	    $(call pnr_script,scripts/report_routed.tcl) > $(TILE_FINAL_REPORT)/$(corner).log;)
 	@cat $(TILE_FINAL_REPORT)/summary_slow.txt $(TILE_FINAL_REPORT)/summary_fast.txt
 	@grep -A9 GRT-0096 $(call flow_logs,rld_tile)/5_1_grt.log | grep '^Total'
@@ -236,7 +237,7 @@ top-final-report: $(BUILD)/rld_top/stamps/final.done
 	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
 	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
 	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(call results,rld_top)/6_final.spef \
-	    SDC_FILE=constraints/rld_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(TOP_FINAL_REPORT) \
+	    SDC_FILE=constraints/rld_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) REPORT_DIR=$(TOP_FINAL_REPORT) \
 	    $(call pnr_script,scripts/report_routed.tcl) > $(TOP_FINAL_REPORT)/$(corner).log;)
 	@cat $(TOP_FINAL_REPORT)/summary_slow.txt $(TOP_FINAL_REPORT)/summary_fast.txt
 	@grep -A11 GRT-0096 $(call flow_logs,rld_top)/5_1_grt.log | grep '^Total' | tail -1
@@ -265,9 +266,9 @@ TILE_VIEW_SOURCE = $(if $(TILE_FINAL),ODB_FILE=$(call results,rld_tile)/6_final.
 # The routed tile extracted with the kit's layer resistances (the flow's own 6_final.spef takes the
 # platform's via resistance, a tenth of the kit's), and a copy for each corner with the capacitance
 # that sign-off takes there: 1.12 times nominal at the slow corner and 0.88 at the fast one.
-$(TILE_VIEWS)/rld_tile.spef: $(BUILD)/rld_tile/stamps/final.done scripts/extract.tcl scripts/kit_resistances.tcl
+$(TILE_VIEWS)/rld_tile.spef: $(BUILD)/rld_tile/stamps/final.done scripts/extract.tcl $(RC_FILES)
 	@mkdir -p $(dir $@)
-	ODB_FILE=$(call results,rld_tile)/6_final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ODB_FILE=$(call results,rld_tile)/6_final.odb $(call rc_settings,rld_tile) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TILE_VIEWS)/extract.log
 slow_SPEF_SCALE := 1.12
 typ_SPEF_SCALE := 1.0
@@ -278,7 +279,7 @@ $(TILE_VIEWS)/rld_tile_%.spef: $(TILE_VIEWS)/rld_tile.spef scripts/scale_spef.py
 $(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc \
     $(if $(TILE_FINAL),$(TILE_VIEWS)/rld_tile_%.spef)
 	CORNER=$* CORNER_LIBS=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
-	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
+	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TILE_VIEWS)/rld_tile.lef) \
 	    $(call pnr_script,scripts/abstract.tcl) > $(TILE_VIEWS)/$*.log
 
@@ -294,9 +295,9 @@ $(TOP_VIEWS)/abstract.sdc: constraints/rld_top.func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/rld_top.spef: $(BUILD)/rld_top/stamps/final.done scripts/extract.tcl scripts/kit_resistances.tcl
+$(TOP_VIEWS)/rld_top.spef: $(BUILD)/rld_top/stamps/final.done scripts/extract.tcl $(RC_FILES)
 	@mkdir -p $(dir $@)
-	ODB_FILE=$(call results,rld_top)/6_final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ODB_FILE=$(call results,rld_top)/6_final.odb $(call rc_settings,rld_top) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TOP_VIEWS)/extract.log
 
 $(TOP_VIEWS)/rld_top_%.spef: $(TOP_VIEWS)/rld_top.spef scripts/scale_spef.py
@@ -306,11 +307,17 @@ $(TOP_VIEWS)/rld_top_%.lib: $(BUILD)/rld_top/stamps/final.done $(TOP_VIEWS)/abst
     $(TILE_VIEWS)/rld_tile_%.lib scripts/abstract.tcl
 	CORNER=$* CORNER_LIBS="$($*_CORNER_LIB) $($*_SRAM_LIB) $(TILE_VIEWS)/rld_tile_$*.lib" \
 	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(TOP_VIEWS)/rld_top_$*.spef \
-	    ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILE=$@ \
+	    ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TOP_VIEWS)/rld_top.lef) \
 	    $(call pnr_script,scripts/abstract.tcl) > $(TOP_VIEWS)/$*.log
 
 abstract-top: $(TOP_VIEWS)/rld_top_slow.lib $(TOP_VIEWS)/rld_top_typ.lib $(TOP_VIEWS)/rld_top_fast.lib
+
+# capacitance per um of each layer, fitted to the extraction of each routed level, for the levels'
+# RLD_LAYER_CAPACITANCE settings
+layer-capacitance: $(TILE_VIEWS)/rld_tile.spef $(TOP_VIEWS)/rld_top.spef
+	python3 scripts/layer_capacitance.py $(call results,rld_tile)/6_final.def $(TILE_VIEWS)/rld_tile.spef
+	python3 scripts/layer_capacitance.py $(call results,rld_top)/6_final.def $(TOP_VIEWS)/rld_top.spef
 
 # hand-off: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both modes, for each level
 # The constraints are written out on the final netlist, so that the port budgets hold the register clock pin
@@ -342,7 +349,7 @@ handoff: abstract-tile abstract-top $(foreach level,rld_tile rld_top,$(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(foreach level,rld_tile rld_top,$(call handoff_files,$(level))) > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
-.PHONY: abstract-top handoff
+.PHONY: abstract-top handoff layer-capacitance
 
 # equivalence of the final netlist with the RTL
 # The scan enable and test mode are held low, and the scan outputs, which the layout rewires to the

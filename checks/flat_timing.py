@@ -70,9 +70,9 @@ def main():
     parser.add_argument("--tile-master", default="rld_tile")
     parser.add_argument("--sram-master", required=True)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--top-spef", required=True, help="parasitics; {corner} stands for the corner's name")
     parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--tile-spef", required=True)
+    parser.add_argument("--tile-spef", required=True, help="parasitics; {corner} stands for the corner's name")
     parser.add_argument("--clock-tree-built", choices=["0", "1"], default="1")
     parser.add_argument("--mode", action="append", default=[], help="MODE=SDC")
     parser.add_argument("--corner", action="append", default=[], help="CORNER=LIBERTY FILES")
@@ -85,7 +85,11 @@ def main():
         print("FAIL flat timing: no mode or no corner given")
         return 1
 
-    inputs = [args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef, *modes.values()]
+    def at_corner(path, corner):
+        return path.replace("{corner}", corner)
+
+    inputs = [args.top_netlist, args.tile_netlist, *modes.values()]
+    inputs += [at_corner(spef, corner) for spef in (args.top_spef, args.tile_spef) for corner in corners]
     inputs += [lib for libs in corners.values() for lib in libs.split()]
     print(f"flat timing of {args.design} with its {args.tile_master} instances")
     for label, path in (("top netlist", args.top_netlist), ("top parasitics", args.top_spef),
@@ -110,8 +114,9 @@ def main():
                 os.unlink(summary_file)
             environment = dict(os.environ, DESIGN=args.design, TILE_MASTER=args.tile_master,
                                SRAM_MASTER=args.sram_master, MODE=mode, CORNER=corner, LIB_FILES=libs,
-                               TOP_NETLIST=args.top_netlist, TOP_SPEF=args.top_spef,
-                               TILE_NETLIST=args.tile_netlist, TILE_SPEF=args.tile_spef, SDC_FILE=sdc,
+                               TOP_NETLIST=args.top_netlist, TOP_SPEF=at_corner(args.top_spef, corner),
+                               TILE_NETLIST=args.tile_netlist, TILE_SPEF=at_corner(args.tile_spef, corner),
+                               SDC_FILE=sdc,
                                CLOCK_TREE_BUILT=args.clock_tree_built, REPORT_DIR=folder)
             log = os.path.join(args.out, f"{mode}_{corner}.log")
             start = time.time()

@@ -8,7 +8,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. scripts set_rc.tcl]
 
 set out $::env(REPORT_DIR)
 file mkdir $out

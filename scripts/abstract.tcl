@@ -3,7 +3,7 @@ foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 
 # a routed layout is timed from its extracted wires and its built tree
 if {[info exists ::env(SPEF_FILE)]} {

@@ -6,7 +6,7 @@ if {[info exists ::env(MACRO_LIBS)]} {
     }
 }
 read_db $::env(ODB_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

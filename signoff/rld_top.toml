@@ -145,10 +145,10 @@ needs = ["build/rld_top/synth/synth.v", "build/rld_tile/results/ihp-sg13g2/rld_t
 
 [[fault]]
 name = "slow_exchange"
-build = "python3 tests/faults/slow_exchange.py build/rld_tile/abstract/rld_tile.spef"
+build = "python3 tests/faults/slow_exchange.py build/rld_tile/abstract/rld_tile_slow.spef"
 command = "make check-flat-timing FLAT_MODES=func"
 says = "FAIL flat timing"
-needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top/results/ihp-sg13g2/rld_top/base/5_route.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/abstract/rld_tile.spef"]
+needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top/results/ihp-sg13g2/rld_top/base/5_route_slow.spef", "build/rld_top/results/ihp-sg13g2/rld_top/base/5_route_fast.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/abstract/rld_tile_slow.spef", "build/rld_tile/abstract/rld_tile_fast.spef"]
 
 [[fault]]
 name = "tm2_close_lines"

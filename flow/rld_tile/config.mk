@@ -13,6 +13,20 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+# wire parasitics of every stage: the kit's layer and via resistances, and each layer's
+# capacitance as extraction reads it
+# Detailed placement loads the platform's own settings after its first hook, so the second loads
+# these again before the database is written. Routed wires of the tile take 126 vias a mm (global
+# route of tile run 3: 140,237 vias on 1,114,279 um), which the estimates before routing add to
+# the wires' own resistance.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/../../scripts/set_rc.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYER_PARASITICS_FILE)
+# capacitance per um of each layer as the kit's extraction rules read the level's routed nets
+# (tile run 4, from make layer-capacitance)
+export RLD_LAYER_CAPACITANCE = Metal2 0.151 Metal3 0.138 Metal4 0.141 Metal5 0.103
+export RLD_ESTIMATE_LAYERS = Metal2 Metal3 Metal4 Metal5
+export RLD_WIRE_VIAS_PER_MM = 126
+
 # floorplan: 600 um wide, height from the area at 68% utilization
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

@@ -4,11 +4,9 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
 
-# the timer sees extracted wires only once they are read back as SPEF
+# the timer sees extracted wires only once they are read back, each corner from its own scaled copy
 proc extract {spef_file} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef_file
-    read_spef $spef_file
+    rld_read_extracted $spef_file
 }
 extract $spef_file
 

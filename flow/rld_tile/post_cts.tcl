@@ -25,3 +25,7 @@ foreach clock [all_clocks] {
 with_output_to_variable text [list report_clock_skew -digits 3]
 puts $report $text
 close $report
+
+# slack after the repair, from placement estimates
+puts [format "cts: setup WNS %.3f ns, hold WNS %.3f ns after repair" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -1,7 +1,7 @@
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. .. scripts set_rc.tcl]
 estimate_parasitics -placement
 
 set out $::env(REPORT_DIR)

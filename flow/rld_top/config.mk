@@ -25,6 +25,21 @@ export ADDITIONAL_FAST_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_fast_1p32
 export ADDITIONAL_TYP_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_typ_1p20V_25C.lib $(RLD_TILE_TYP_LIB)
 export CORNERS = slow fast
 
+# wire parasitics of every stage: the kit's layer and via resistances, and each layer's
+# capacitance as extraction reads it
+# Detailed placement loads the platform's own settings after its first hook, so the second loads
+# these again before the database is written. Routed wires of the top take 43 vias a mm (global
+# route of top run 14: 210,202 vias on 4,844,630 um), which the estimates before routing add to
+# the wires' own resistance. The TopMetal layers carry a twentieth of the top's wire (top run 14),
+# so they are left out of the mean.
+export LAYER_PARASITICS_FILE = $(RLD_ROOT)/scripts/set_rc.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYER_PARASITICS_FILE)
+# capacitance per um of each layer as the kit's extraction rules read the level's routed nets
+# (top run 15, from make layer-capacitance)
+export RLD_LAYER_CAPACITANCE = Metal2 0.152 Metal3 0.243 Metal4 0.168 Metal5 0.193 TopMetal1 0.144 TopMetal2 0.142
+export RLD_ESTIMATE_LAYERS = Metal2 Metal3 Metal4 Metal5
+export RLD_WIRE_VIAS_PER_MM = 43
+
 # floorplan: bands from south to north, sizes in um (top floorplan document, section Band heights)
 export RLD_ASPECT = 1.4
 export RLD_CORE_MARGIN = 10
@@ -85,8 +100,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM clock pins ahead of the registers around them, for the SRAMs' input hold
 export CTS_SRAM_ADVANCE = 0.8
-# hold into the SRAM inputs needs this margin on this kit
+# hold into the SRAM inputs needs this margin before routing on this kit
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired before routing with the ECO stage's margin (ECO_SETUP_MARGIN), so that the
+# routed top starts where that stage would end. Global-route estimates came within 0.014 ns of
+# the routed top's extracted slack once every stage took the kit's resistances (top run 15).
+export SETUP_SLACK_MARGIN = 0.15
 # Repairs keep slew and capacitance 10% inside their limits, the constraints' 1.0 ns data slew
 # included, since sign-off extracts the wires apart from the layout (one pin ended at 1.00 ns in top run 6).
 export SLEW_MARGIN = 10
@@ -94,6 +113,11 @@ export CAP_MARGIN = 10
 # The router's timer reads the slew at the far end of a long wire far below sign-off's (0.40 against
 # 1.18 ns on 1.4 mm, top run 8), so repairs after the tree cut every wire at 1,000 um.
 export RLD_MAX_WIRE_LENGTH = 1000
+# A tile input that shares its net with another tile's and lies farther than this from the driver
+# gets a buffer beside the pin (top run 12: antenna ratio 578.89 on such a net at sign-off).
+export RLD_TILE_INPUT_REACH = 300
+# a port buffer farther than this from its port is moved back beside it before repair
+export RLD_PORT_BUFFER_REACH = 50
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
@@ -105,7 +129,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # repair of the routed top where extracted timing still fails
 # The flow clears the repair settings before this stage, so they are passed under names of its own.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The routed top's extraction reads as sign-off's (top run 14: nets' resistance within 0.5% and
+# capacitance within 2% at the median), so the ECO stage keeps a smaller hold margin than the
+# estimates before routing. At 0.1 it padded 1,262 ends to lift 42 (top run 16).
+export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)
 export ECO_MAX_WIRE_LENGTH = $(RLD_MAX_WIRE_LENGTH)
@@ -117,9 +144,7 @@ export ECO_ROUTE_ITERATIONS = 64
 # Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
 # 17 slew misses and 0.064 ns of setup (top run 9).
 export ECO_PASSES = 4
-# A tile input that shares its net with another tile's and lies farther than this from the driver
-# gets a buffer beside the pin (top run 12: antenna ratio 578.89 on such a net at sign-off).
-export ECO_TILE_INPUT_REACH = 300
+
 
 # GDS: the SRAMs' own and the routed tile's
 export RLD_TILE_GDS ?= $(RLD_ROOT)/build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds

@@ -1,31 +1,12 @@
 set block [ord::get_db_block]
-set ::rld_scale_spef [file normalize [file join [file dirname [info script]] .. .. scripts scale_spef.py]]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
 
-# The timer sees extracted wires only once they are read back. The kit's rules are nominal, and
-# sign-off takes their capacitance 12% higher at the slow corner and 12% lower at the fast one, so
-# each corner reads a scaled copy.
-# The platform's wire settings lower the database's via resistance tenfold (2 ohms where the
-# technology LEF gives 20), and extraction takes it from the database: a 1.4 mm net read 781 ohms
-# here and 2,198 at sign-off, and its far-end slew 0.67 ns against 1.05 (top run 9). Extraction
-# here takes every layer's resistance from the technology LEF.
-source [file normalize [file join [file dirname [info script]] .. .. scripts kit_resistances.tcl]]
-
-proc rld_extract { spef_file } {
-  rld_kit_resistances $::env(TECH_LEF)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_file
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
-    set factor [expr { [string match *fast* $corner] ? 0.88 : 1.12 }]
-    set copy [file rootname $spef_file]_$corner.spef
-    exec python3 $::rld_scale_spef $factor $spef_file $copy
-    read_spef -corner $corner $copy
-  }
-}
-rld_extract $spef_file
+# The timer sees extracted wires only once they are read back, each corner from its own scaled copy
+# (set_rc.tcl, which the flow loaded with the design).
+rld_read_extracted $spef_file
+source [file join [file dirname [info script]] edge_buffers.tcl]
 
 proc rld_worst { side } {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -70,37 +51,6 @@ proc rld_net_pins { net } {
   return [lsort $pins]
 }
 
-# every input port keeps a buffer of its own
-proc rld_unbuffered_inputs { block } {
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set iterms {}
-    foreach iterm [$net getITerms] {
-      if { [[[$iterm getInst] getMaster] getName] != "sg13g2_antennanp" } {
-        lappend iterms $iterm
-      }
-    }
-    if { $iterms == {} || ([llength $iterms] == 1
-         && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]) } {
-      continue
-    }
-    lappend nets [$net getName]
-  }
-  return $nets
-}
-
-proc rld_port_buffers { block } {
-  set nets [rld_unbuffered_inputs $block]
-  foreach name $nets {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name port_buffer -net_name port_net
-  }
-  return [llength $nets]
-}
-
 # nets that the router left with a marker, and nets over the antenna ratio
 proc rld_marker_nets { drc_file } {
   set nets {}
@@ -135,65 +85,6 @@ proc rld_move_loads { block net microns } {
   return $moved
 }
 
-# tile inputs that share a net with another tile's input and lie far from its driver
-# The tile's abstract has no antenna figures, so neither the layout's antenna check nor its repair
-# sees the gates behind a tile input. A long wire that runs to the inputs of two tiles broke the
-# antenna rule at sign-off beside its diode (ratio 578.89 on Metal3, top run 12). Each such input
-# gets a buffer of its own beside the pin, which leaves only a short wire on the pin.
-proc rld_far_tile_inputs { block } {
-  set dbu [$block getDefUnits]
-  set found {}
-  foreach tile [$block getInsts] {
-    if { [[$tile getMaster] getName] != $::env(RLD_TILE_MASTER) } {
-      continue
-    }
-    foreach iterm [$tile getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
-        continue
-      }
-      set tiles 0
-      set driver ""
-      foreach other [$net getITerms] {
-        if { [[[$other getInst] getMaster] getName] == $::env(RLD_TILE_MASTER) && [$other isInputSignal] } {
-          incr tiles
-        } elseif { [$other isOutputSignal] } {
-          set driver $other
-        }
-      }
-      if { $tiles < 2 || $driver == "" } {
-        continue
-      }
-      lassign [rld_centre $iterm] pin_x pin_y
-      lassign [rld_centre $driver] driver_x driver_y
-      if { (abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu) > $::env(ECO_TILE_INPUT_REACH) } {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
-proc rld_centre { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc rld_buffer_tile_inputs { block } {
-  set dbu [$block getDefUnits]
-  set count 0
-  foreach iterm [rld_far_tile_inputs $block] {
-    set tile [$iterm getInst]
-    lassign [rld_centre $iterm] pin_x pin_y
-    set y [expr { ([[$tile getBBox] yMin] - 6 * $dbu) / double($dbu) }]
-    set pin [get_pins "[$tile getName]/[string map {\[ \\\[ \] \\\]} [[$iterm getMTerm] getName]]"]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr { $pin_x / double($dbu) }] $y] \
-      -buffer_name tile_input_buffer -net_name tile_input
-    incr count
-  }
-  return $count
-}
-
 proc rld_antenna_nets { report_file } {
   check_antennas -report_file $report_file
   set nets {}
@@ -217,8 +108,9 @@ set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas
 puts $report [format "routed: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations, %d nets with router markers, %d over the antenna ratio" \
   [rld_worst max] [rld_worst min] [rld_limit_violations] [llength $marker_nets] [llength $antenna_nets]]
 
-if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld_limit_violations] == 0 && $marker_nets == {}
-     && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} && [rld_far_tile_inputs $block] == {} } {
+if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(ECO_HOLD_MARGIN) && [rld_limit_violations] == 0 && $marker_nets == {}
+     && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} && [rld_far_tile_inputs $block] == {}
+     && [rld_far_outputs $block $::env(ECO_MAX_WIRE_LENGTH)] == {} } {
   puts $report "nothing to repair"
   close $report
   return
@@ -242,10 +134,17 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
   global_route -start_incremental
   puts $report "pass $pass: [rld_port_buffers $block] input ports given a buffer"
   puts $report "pass $pass: [rld_buffer_tile_inputs $block] tile inputs given a buffer beside the pin"
-  if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) || [rld_worst min] < 0 || [rld_limit_violations] > 0 } {
+  puts $report "pass $pass: [rld_buffer_far_outputs $block $::env(ECO_MAX_WIRE_LENGTH)] far output ports given a buffer half way"
+  # each repair runs only where its own check misses, so that a clean side is left as routed
+  if { [rld_limit_violations] > 0 } {
     repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) \
       -cap_margin $::env(ECO_CAP_MARGIN)
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  if { [rld_worst max] < $::env(ECO_SETUP_MARGIN) } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if { [rld_worst min] < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   if { $antenna_nets != {} } {
     repair_antennas -diode_only
@@ -321,10 +220,10 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
     detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
 
-  rld_extract $spef_file
+  rld_read_extracted $spef_file
   puts $report [format "pass %d: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations" $pass \
     [rld_worst max] [rld_worst min] [rld_limit_violations]]
-  if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= 0 && [rld_limit_violations] == 0 } {
+  if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(ECO_HOLD_MARGIN) && [rld_limit_violations] == 0 } {
     break
   }
 }
@@ -333,7 +232,7 @@ global_connect
 check_placement
 
 set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
-rld_extract $spef_file
+rld_read_extracted $spef_file
 puts $report [format "after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations, %d nets routed again, %d router markers, %d over the antenna ratio" \
   [rld_worst max] [rld_worst min] [rld_limit_violations] $rerouted \
   [llength [rld_marker_nets [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]]] [llength $antenna_nets]]

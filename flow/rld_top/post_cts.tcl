@@ -4,6 +4,7 @@ set scene [lindex [sta::scenes] 0]
 set corner [$scene name]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] edge_buffers.tcl]
 
 # late arrival of a rising clock edge at a pin, at the slow corner
 proc rld_arrival { pin scene } {
@@ -12,11 +13,6 @@ proc rld_arrival { pin scene } {
     return $late
   }
   return ""
-}
-
-proc rld_centre { iterm } {
-  set box [$iterm getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # SRAM clocks ahead of their registers
@@ -163,21 +159,44 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the port buffers stay through repair, since sign-off wants a buffer at every port
+# A port buffer that placement drew away from its port goes back beside it first, so that repair
+# can cut the long wire in front of it. The buffer of scan_out[12] stood 1.56 mm away beside tile
+# 3, and its port saw 1.041 ns of slew at sign-off's corner (top run 15).
+set core [$block getCoreArea]
+set returned 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
     continue
   }
   set cell [[lindex [$net getITerms] 0] getInst]
-  if { [string match sg13g2_buf_* [[$cell getMaster] getName]] } {
-    set_dont_touch [get_cells [$cell getName]]
+  if { ![string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+    continue
   }
+  set box [$bterm getBBox]
+  set port_x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth]) }]
+  set port_y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight]) }]
+  lassign [$cell getLocation] x y
+  if { abs($x - $port_x) + abs($y - $port_y) > $::env(RLD_PORT_BUFFER_REACH) * $dbu } {
+    $cell setLocation $port_x $port_y
+    incr returned
+  }
+  set_dont_touch [get_cells [$cell getName]]
 }
+puts "cts: $returned port buffers returned beside their ports"
 # Long wires are cut first: the router's timer read 0.40 ns of slew at the end of a 1.4 mm net that
 # sign-off read at 1.18 ns (top run 8), so no wire is left longer than RLD_MAX_WIRE_LENGTH.
 repair_design -max_wire_length $::env(RLD_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
+
+# buffers beside far tile inputs, kept through later repairs
+set tile_buffers [rld_buffer_tile_inputs $block]
+set cells [get_cells -quiet tile_input_buffer*]
+if { [llength $cells] } {
+  set_dont_touch $cells
+}
+puts "cts: $tile_buffers tile inputs given a buffer beside the pin"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -272,3 +291,7 @@ foreach inst [$block getInsts] {
 with_output_to_variable text [list report_clock_skew -digits 3]
 puts $report $text
 close $report
+
+# slack after the repair, from placement estimates
+puts [format "cts: setup WNS %.3f ns, hold WNS %.3f ns after repair" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -3,7 +3,7 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. .. scripts set_rc.tcl]
 if { [info exists ::env(CLOCK_TREE_BUILT)] } {
   set_propagated_clock [all_clocks]
 }
