@@ -33,3 +33,9 @@ signoff:
 	signoff run signoff/rld_tile.toml
 	signoff run signoff/rld_top.toml
 	$(MAKE) --no-print-directory -k sim-checks layout-checks
+
+# the release bars on both levels, where nothing may stay open and extra benches do not count
+.PHONY: release
+release:
+	signoff run signoff/rld_tile.toml --release --out $(BUILD)/signoff/release/rld_tile
+	signoff run signoff/rld_top.toml --release --out $(BUILD)/signoff/release/rld_top

@@ -35,7 +35,7 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(RLD_ROOT)/scripts/set_rc.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYER_PARASITICS_FILE)
 # capacitance per um of each layer as the kit's extraction rules read the level's routed nets
-# (top run 15, from make layer-capacitance)
+# (top run 18, from make layer-capacitance)
 export RLD_LAYER_CAPACITANCE = Metal2 0.152 Metal3 0.243 Metal4 0.168 Metal5 0.193 TopMetal1 0.144 TopMetal2 0.142
 export RLD_ESTIMATE_LAYERS = Metal2 Metal3 Metal4 Metal5
 export RLD_WIRE_VIAS_PER_MM = 43
@@ -103,8 +103,9 @@ export CTS_SRAM_ADVANCE = 0.8
 # hold into the SRAM inputs needs this margin before routing on this kit
 export HOLD_SLACK_MARGIN = 0.1
 # Setup is repaired before routing with the ECO stage's margin (ECO_SETUP_MARGIN), so that the
-# routed top starts where that stage would end. Global-route estimates came within 0.014 ns of
-# the routed top's extracted slack once every stage took the kit's resistances (top run 15).
+# routed top starts where that stage would end. Repaired to 0 ns, the top was routed at +0.042 ns
+# and the ECO stage carried the setup repair; with the margin it was routed at +0.160 ns and left
+# setup alone (top runs 16 and 17).
 export SETUP_SLACK_MARGIN = 0.15
 # Repairs keep slew and capacitance 10% inside their limits, the constraints' 1.0 ns data slew
 # included, since sign-off extracts the wires apart from the layout (one pin ended at 1.00 ns in top run 6).
@@ -131,7 +132,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 # The routed top's extraction reads as sign-off's (top run 14: nets' resistance within 0.5% and
 # capacitance within 2% at the median), so the ECO stage keeps a smaller hold margin than the
-# estimates before routing. At 0.1 it padded 1,262 ends to lift 42 (top run 16).
+# estimates before routing. At 0.1 it padded 1,262 ends to lift 42 (top run 19).
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)

@@ -31,7 +31,7 @@ proc rld_port_buffers { block } {
 
 # output ports farther from their driver than the longest wire that repair allows
 # Repair leaves the wire from a rebuffered driver to its port uncut: scan_out[12] ran 1.56 mm from
-# a buffer beside tile 3 to the west edge, with a slew of 1.041 ns at the port (top run 15). Such a
+# a buffer beside tile 3 to the west edge, with a slew of 1.041 ns at the port (top run 16). Such a
 # port gets a buffer half way along.
 proc rld_far_outputs { block reach } {
   set dbu [$block getDefUnits]

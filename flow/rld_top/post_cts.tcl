@@ -161,7 +161,7 @@ estimate_parasitics -placement
 # the port buffers stay through repair, since sign-off wants a buffer at every port
 # A port buffer that placement drew away from its port goes back beside it first, so that repair
 # can cut the long wire in front of it. The buffer of scan_out[12] stood 1.56 mm away beside tile
-# 3, and its port saw 1.041 ns of slew at sign-off's corner (top run 15).
+# 3, and its port saw 1.041 ns of slew at sign-off's corner (top run 16).
 set core [$block getCoreArea]
 set returned 0
 foreach bterm [$block getBTerms] {
