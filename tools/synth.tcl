@@ -47,9 +47,9 @@ if {[llength $root_gates]} {
 }
 
 # register-level clock gates
-# sg13g2_slgcp_1 is taken over sg13g2_lgcp_1 for its SCE pin: the scan step ties it to scan_en at
-# the top and to test_mode in the tile, which opens every gate in shift mode. Eight registers a gate
-# keep the gate within the fanout limit.
+# sg13g2_slgcp_1 is taken over sg13g2_lgcp_1 for its SCE pin: the scan step of each level ties it
+# to scan_en, which opens every gate in shift mode. Eight registers a gate keep the gate within the
+# fanout limit.
 set gated {}
 if {[llength $root_gates]} {
     set behind [get_fanout -from [get_pins -of_objects $root_gates -filter "direction == output"] -endpoints_only -only_cells]
