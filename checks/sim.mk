@@ -4,8 +4,7 @@ BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 
 TILE_FINAL_NETLIST := $(call results,rld_tile)/6_final.v
 TOP_FINAL_NETLIST := $(call results,rld_top)/6_final.v
-# Parasitics with the kit's layer resistances: the flow's own 6_final.spef takes the platform's via
-# resistance, a tenth of the kit's. The top's ECO stage writes its last extraction as 5_route.spef,
+# Parasitics of the final layouts: the top's ECO stage writes its last extraction as 5_route.spef,
 # and the tile's comes with its timing views.
 TILE_FINAL_SPEF := $(TILE_VIEWS)/rld_tile.spef
 TOP_FINAL_SPEF := $(call results,rld_top)/5_route.spef

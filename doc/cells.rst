@@ -3,10 +3,10 @@ Cell count
 
 The planned sizes were a tile of 27,000 cells and 22,000 cells of the top's own
 logic, 130,000 in all with four tiles. The table below holds the synthesized
-counts of the committed RTL (``make synth-tile synth-top``, read from
-``synth_count.txt`` of each level). Counts are standard cells, without the
-twelve SRAMs and the four tile instances, and before scan, the clock tree and
-repair.
+counts of the committed RTL in tile run 5 and top run 23 (``make synth-tile
+synth-top``, read from ``synth_count.txt`` of each level). Counts are
+standard cells, without the twelve SRAMs and the four tile instances, and
+before scan, the clock tree and repair.
 
 .. list-table::
    :header-rows: 1
@@ -23,18 +23,19 @@ repair.
      - 300,628
    * - ``rld_top`` (own logic)
      - 22,000
-     - 13,201
+     - 13,206
      - 4,838
-     - 325,571
+     - 325,660
    * - engine, four lanes
      - 130,000
-     - 93,821
+     - 93,826
      - 15,518
-     - 1,528,083
+     - 1,528,172
 
 The top's output FIFO takes about 5,000 of its cells (32 beats of 65 bits with
-register-level clock gates). The routed tile holds 22,763 cells once its flops
-are scan flops and the clock tree, tie cells and repair buffers are added.
+register-level clock gates). The routed tile of run 5 holds 23,118 cells once
+its flops are scan flops and the clock tree, tie cells and repair buffers are
+added.
 
 Lane count
 ----------

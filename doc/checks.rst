@@ -135,10 +135,9 @@ for each window.
      - ``idle_power_mw`` over ``busy_cell_power_mw``
 
 The target reads the top's final netlist and fails while it is missing. Both
-levels' parasitics take the kit's layer resistances: the top's are the ECO
-stage's last extraction, and the tile's are extracted beside its timing
-views. The flow's own final extraction takes the platform's via resistance,
-a tenth of the kit's, and is not read.
+levels' parasitics take the kit's layer and via resistances. The top's are
+the ECO stage's last extraction, and the tile's are extracted beside its
+timing views.
 ``make check-idle IDLE_TOP=synth`` runs on the synthesized top with the routed
 tiles instead and marks its figures as an estimate, because the top then has
 neither a clock tree nor parasitics.
@@ -240,7 +239,7 @@ show, for the reasons given. None was removed by a change to the design.
 Results
 -------
 
-Run on the RTL and on the final netlists of top run 14 and tile run 3.
+Run on the RTL and on the final netlists of top run 23 and tile run 5.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +258,11 @@ Run on the RTL and on the final netlists of top run 14 and tile run 3.
      - chains of 667, 668, 667 and 668 flops, all 2,670 flops of the tile
    * - ``check-scan-top``
      - pass
-     - 22 chains through the final netlists of top run 14 and tile run 3: the
+     - 22 chains through the final netlists of top run 23 and tile run 5: the
        16 tile chains of 667 and 668 flops and the top's chains 16 to 21 of
        216 to 925 flops, 1,025 shift cycles
    * - ``check-idle``
      - pass
-     - final netlists and parasitics of top run 14 and tile run 3: 4.804 mW
-       idle (0.016 mW in SRAMs), 171.915 mW busy in cells (234.600 mW with
-       the SRAMs), 2.79%
+     - final netlists and parasitics of top run 23 and tile run 5: 5.036 mW
+       idle (0.016 mW in SRAMs), 173.681 mW busy in cells (236.366 mW with
+       the SRAMs), 2.90%

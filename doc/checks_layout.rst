@@ -27,7 +27,7 @@ a failure, never a pass. Output goes to ``build/checks-layout``.
      - TopMetal2 lines closer than 5 um
    * - ``check-ir-split``
      - the last sign-off report of each level
-     - a level over 1.5% or both together over 3% on a rail
+     - a level over 1.5%, or both together over 1.5% on a rail
    * - ``check-flow``
      - each level's flow logs and reports, and the database of the last step
        that ran
@@ -52,7 +52,9 @@ Flat timing
 The top's final netlist is linked with the tile's final netlist under each of
 the four tile instances, so the tiles are timed by their own cells and wires
 rather than by their Liberty views. The top's SPEF is read for the top, and
-the tile's SPEF once for each instance with ``read_spef -path``. Each
+the tile's SPEF once for each instance with ``read_spef -path``, both with
+the capacitance of the corner (1.12 times nominal at the slow corner and 0.88
+times at the fast one, as sign-off takes it). Each
 combination of mode (``func`` and ``shift``, from ``constraints/rld_top.*.sdc``)
 and corner (slow 1.08 V 125 C, fast 1.32 V -40 C, SRAMs at -55 C) runs in a
 session of its own, with clocks propagated. The port budgets of the
@@ -96,7 +98,7 @@ The final netlist leaves out the antenna diodes, so their pin capacitance
 without a pin.
 
 The timer is the router's, through OpenROAD's commands. The same script runs
-in OpenSTA as a cross-check, at about ten times the run time::
+in OpenSTA as a cross-check, at a longer run time::
 
    make check-flat-timing FLAT_SESSION="sta -no_init -exit checks/flat_timing.tcl"
 
@@ -125,14 +127,16 @@ check holds the layout to that plan as it changes.
 IR drop split
 -------------
 
-A tile cell sees the drop of the top's grid plus that of the tile's own, so
-the specification's 3% on each rail is shared as 1.5% for the top and 1.5%
-for each tile. The check reads ``ir_drop_pct`` and the drop of each rail
-(items ``drop/VDD`` and ``drop/VSS``) from ``build/signoff/rld_top/report.json``
-and ``build/signoff/rld_tile/report.json``. It fails when a report, its IR
-check or a figure is missing, when a report names another design, or when
-the report's recorded GDS differs from the level's present one. Each level
-must stay within 1.5%, and the two drops of each rail together within 3%.
+A tile cell sees the drop of the top's grid plus that of the tile's own. Of
+the specification's 3% on each rail the chip takes 1.5% up to the macro's
+pins (Chuncheon-RLD integration notes, section Supplies), so the macro keeps
+to the other 1.5%. Each level is held to 1.5%, and the sum of both levels on
+each rail to the macro's 1.5% (``IR_MACRO_LIMIT``). The check reads
+``ir_drop_pct`` and the drop of each rail (items ``drop/VDD`` and
+``drop/VSS``) from ``build/signoff/rld_top/report.json`` and
+``build/signoff/rld_tile/report.json``. It fails when a report, its IR check
+or a figure is missing, when a report names another design, or when the
+report's recorded GDS differs from the level's present one.
 
 Note that every sign-off run empties its report folder first, so the check
 needs both levels' runs to have finished.
@@ -241,12 +245,12 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-The checks were run on the final layouts of tile run 3 and top run 14, and
-on the whole sign-off reports of both levels (tile run 3, top run 14). Top
-run 14 has the layout of run 13, so the figures below equal run 13's. Flat
-timing reads the top's parasitics from the ECO stage's last extraction and
-the tile's from the extraction beside its timing views, both with the kit's
-layer resistances.
+The checks were run together (``make layout-checks``) on the final layouts
+of tile run 5 and top run 23, and on the whole sign-off reports of tile run 5
+and of top run 23. Flat timing reads the top's parasitics from the ECO
+stage's last extraction and the tile's from the extraction beside its timing
+views, both with the kit's layer and via resistances and scaled to the
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -262,25 +266,32 @@ layer resistances.
    * - ``check-flow``, tile
      - pass
      - no unconstrained endpoint, unrouted net or router DRC marker, setup
-       WNS +0.467 ns (slow), hold WNS +0.049 ns (fast)
+       WNS +0.459 ns (slow), hold WNS +0.039 ns (fast)
    * - ``check-flow``, top
      - pass
-     - no unconstrained endpoint and every input delayed; 20 input ports
+     - no unconstrained endpoint and every input delayed. 20 input ports
        drive nothing, ``pwdata[12]`` to ``pwdata[31]`` as declared. No
-       unrouted net and no router marker. Setup WNS +0.525 ns (slow), hold
-       WNS +0.136 ns (fast), by the flow's own final report
+       unrouted net and no router marker. Setup WNS +1.004 ns (slow), hold
+       WNS +0.064 ns (fast), by the flow's own final report
    * - ``check-tm2``
      - pass
-     - 788 merged TopMetal2 shapes, none wider than 5 um
+     - 1,964 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-ir-split``
-     - pass
-     - top 0.5453% (VDD) and tile 0.0403%, 0.5856% together, from the whole
-       sign-off reports of top run 14 and tile run 3
+     - fail, on the layout record only
+     - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, and
+       0.5102% on VSS alone, from the whole sign-off reports of top run 23
+       and tile run 5
    * - ``check-flat-timing``
      - pass
      - setup and hold met in both modes at both corners
 
-.. list-table:: Flat timing of the final layouts (ns)
+The split check failed because the top's GDS was written again when run 23
+was rebuilt after the sign-off run, and its checksum no longer matches the
+one that the report records. The rebuilt layout's DEF has the checksum that
+the report records, so the drops are those of this layout. The check has not
+yet passed on it.
+
+.. list-table:: Flat timing of the final layouts, top run 23 and tile run 5 (ns)
    :header-rows: 1
 
    * - mode
@@ -289,45 +300,49 @@ layer resistances.
      - hold WNS
    * - func
      - slow
-     - +0.467
-     - +0.341
+     - +0.550
+     - +0.145
    * - func
      - fast
-     - +2.561
-     - +0.113
+     - +2.691
+     - +0.056
    * - shift
      - slow
-     - +4.490
-     - +0.341
+     - +5.204
+     - +0.267
    * - shift
      - fast
-     - +5.785
-     - +0.113
+     - +6.118
+     - +0.100
 
-Flat timing reads nominal capacitance, so its setup figures lie above
-sign-off's (+0.411 ns at the slow corner, with the capacitance 12% higher).
+The worst functional setup path (+0.550 ns at the slow corner) lies inside
+tile 1, from a coefficient register to the y filter. Sign-off of top run 23
+sees the tiles only through their Liberty views (+1.004 ns, an estimate), and
+the tile's own sign-off of run 5 met setup by 0.480 ns.
 
 Every group across the tile boundary met. The worst setup path across it is
 the recovery of a tile's coefficient registers from the core reset
-synchronizer, +0.706 ns at the slow corner, then the companion pixel,
-+0.779 ns from the ring's select register to a tile. The x-tap exchange met
-setup by 1.915 ns (slow) and hold by 0.411 ns (fast), the tile inputs hold by
-0.211 ns (fast) and the results hold by 0.274 ns (fast). The mean clock
-arrival at each tile's registers lay within 0.277 ns of the top registers at
-its ports at the slow corner and within 0.111 ns at the fast one, the tiles' registers being
-the earlier. At the slow corner the SRAM clock pins were 0.66 to 0.90 ns ahead
-of the registers on their inputs (0.79 on average) and 0.77 to 0.99 ns ahead
-of their read registers (0.87).
+synchronizer, +1.007 ns at the slow corner, then the companion pixel,
++1.154 ns from the ring's select register to a tile. The x-tap exchange met
+setup by 1.791 ns (slow) and hold by 0.337 ns (fast), the tile inputs hold by
+0.133 ns (fast) and the results hold by 0.223 ns (fast). The mean clock
+arrival at each tile's registers lay within 0.153 ns of the top registers at
+its ports at the slow corner and within 0.066 ns at the fast one, and the
+tiles' registers were mostly the later. At the slow corner the SRAM clock
+pins were 0.42 to 0.84 ns ahead of the registers on their inputs (0.63 on
+average) and 0.55 to 0.79 ns ahead of their read registers (0.69).
 
-Each fault was seen to fail: the slowed exchange took ``func`` setup to
--89.187 ns, the close lines gave one violation in a copy of the final GDS,
-the raised top drop exceeded its share, the log gained one unmatched port, the
-removed output delay left one unconstrained endpoint and one output without
-delay, and the moved tile failed the tile row and keep-out checks. The flat timing fault
-is shown on ``func`` mode alone (``FLAT_MODES=func``), which passes without
-it.
+In the fault runs on tile run 5 and top run 23 each fault was seen to fail:
+the slowed exchange took ``func`` setup to -27.721 ns, the close lines gave
+one violation in a copy of the final GDS, the raised top drop exceeded its
+share and took VDD to 2.03% together, the log gained one unmatched
+constraint, the removed output delay left one unconstrained endpoint and one
+output without delay, and the moved tile failed the tile row and keep-out
+checks. The flat timing fault is shown on ``func`` mode alone
+(``FLAT_MODES=func``), which passes without it.
 
-Run times: a flat timing session took 2 to 4 s with the router's timer (four
-sessions a run) and 60 to 65 s in OpenSTA. On top run 14 OpenSTA gave the
-same setup and hold WNS in every session, within 1 ps. The flow check took
-about 1 s a level, and each of the other checks under 3 s.
+Run times: a flat timing session took 3 s with the router's timer (four
+sessions a run) and 44 to 52 s in OpenSTA. On top run 23 OpenSTA gave the
+same setup and hold WNS in every session, within 1 ps, and the worst paths
+across the tile boundary within 0.06 ns. The flow check took 1 to 2 s a
+level, and the five checks together 20 s.

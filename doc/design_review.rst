@@ -89,8 +89,8 @@ table.
      - Bands are sized from synthesized area at no more than 60%. The south
        band is about 160 um, the FIFO may move beside the SRAM band, and the
        die estimate is 2.6 x 1.86 mm.
-     - floorplan check (``check-floorplan``); the placed south band is at
-       42.0% (top floorplan document)
+     - floorplan check (``check-floorplan``), with the placed south band at
+       45.7% in top run 23 (top floorplan document)
    * - R8
      - Seven divider cycles could not form 16 quotient bits and the rounding
        with radix-2 steps of about 2.1 ns at the slow corner, which would
@@ -99,7 +99,7 @@ table.
      - The divider forms 2.67 bits a cycle (radix 4 on three parallel
        subtractors), 16 bits in six cycles and the rounding in one. Failing
        that, the arrays drop to three cycles.
-     - sign-off slack of the tile (tile run 3, +0.423 ns) and the lane
+     - sign-off slack of the tile (tile run 5, +0.480 ns) and the lane
        latency check
    * - R9
      - With the SRAM clocks balanced to their registers, ``A_DIN`` and
@@ -108,8 +108,8 @@ table.
      - serious
      - The SRAM clock pins are clocked about 0.8 ns ahead of their registers,
        which covers the hold and adds to the read path's margin.
-     - sign-off hold at every corner (top run 14, +0.139 ns), flat timing
-       check with the SRAM clock arrivals
+     - sign-off hold at every corner (top run 23, +0.052 ns at the fast
+       corner, an estimate), flat timing check with the SRAM clock arrivals
    * - M1
      - If all slots took an output credit, slots 0 to 1048 would never
        return theirs and issue would stop at slot 32.
@@ -148,14 +148,14 @@ table.
        derating and the scan flop's setup, not 1.2 ns.
      - minor
      - Corrected. The clock advance of R9 adds to it.
-     - sign-off slack (top run 14, +0.411 ns)
+     - sign-off slack of top run 23, +1.004 ns on an SRAM read path
    * - M7
      - The drafted limits held a shift-mode port budget that the
        requirements do not state.
      - minor
      - Removed. The shift-mode port budgets are set in the project's
        constraints.
-     - sign-off timing in mode shift (top run 14)
+     - sign-off timing in mode shift (top run 23)
    * - M8
      - Scan ports on the north edge had no row for their port buffers, which
        would sit over the tile row.

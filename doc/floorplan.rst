@@ -97,12 +97,12 @@ Band heights
 ------------
 
 Each band of top logic is sized from the area of its cells at no more than
-60% utilization. The synthesized netlist holds 325,571 um2 of standard cells
-(13,201 cells, 4,838 registers and 398 register-level clock gates). After
-placement, with the scan flops, the port buffers and the repair buffers and
-tie cells that placement adds, the bands hold the following.
+60% utilization. The synthesized netlist of top run 23 holds 325,660 um2 of
+standard cells (13,206 cells, 4,838 registers and 398 register-level clock
+gates). After placement, with the scan flops, the port buffers and the repair
+buffers and tie cells that placement adds, the bands hold the following.
 
-.. list-table:: Placed cell area per band
+.. list-table:: Placed cell area per band, top run 23
    :header-rows: 1
 
    * - band
@@ -110,17 +110,17 @@ tie cells that placement adds, the bands hold the following.
      - free rows (um2)
      - utilization
    * - south band
-     - 176,109
+     - 191,664
      - 419,801
-     - 42.0%
+     - 45.7%
    * - SRAM band (channel, strips and gaps)
-     - 123,120
+     - 129,450
      - 265,123
-     - 46.4%
+     - 48.8%
    * - feeder band
-     - 158,704
+     - 172,999
      - 440,143
-     - 36.1%
+     - 39.3%
 
 The south band holds the stream slaves with their skid buffers, the
 sequencer, the control, the SRAM address and write registers and the output
@@ -201,7 +201,7 @@ core edge, so the channels and the ends of the row hold no cells.
 .. figure:: images/rld_tile.png
    :width: 300
 
-   The routed lane tile of tile run 3, signal pins on its south edge.
+   The routed lane tile of tile run 5, signal pins on its south edge.
 
 Pins
 ----
@@ -301,8 +301,8 @@ Clock tree
 builds one tree for the free-running branch and the branch behind the root
 gate, with leaf clusters of at most eight sinks for the library's fanout
 limit, and balances the tiles' clock pins against the insertion delay of
-their slow view (about 1.13 ns), so that the top's registers at tile ports
-see the clock of the tile registers. Only the root nets keep a non-default
+their slow view (about 1.12 ns in tile run 5), so that the top's registers at
+tile ports see the clock of the tile registers. Only the root nets keep a non-default
 rule, because a tree of double-width nets crowds TopMetal1 over the SRAMs.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
@@ -314,31 +314,70 @@ target by more than 0.1 ns. The advance covers the SRAMs' input hold of up to
 1.05 ns at the slow corner and adds to the read path's margin, at the cost of
 the input setup, which has about 4 ns to spare.
 
-The insertion delay at each group of sinks, from the flat timing check on
-top run 14 (mean of the early and late arrival, in ns, with the spread from
-the earliest to the latest sink):
+The tree stage's own report of top run 23, estimated from placement at the
+slow corner, gives a mean insertion delay of 2.655 ns at the top's ``clk``
+registers and 1.050 ns at its ``pclk`` registers. Every SRAM clock pin came
+within 0.14 ns of its target, and the tiles' clock pins were reached at 1.65
+to 1.72 ns. The insertion delay at each group of sinks, from the flat timing
+check on top run 23 with tile run 5 (mean of the early and late arrival, in
+ns, with the spread from the earliest to the latest sink):
 
-.. list-table:: Clock insertion delay, top run 14
+.. list-table:: Clock insertion delay, top run 23
    :header-rows: 1
 
    * - sinks
      - slow corner
      - fast corner
    * - top registers on ``clk`` (4,623)
-     - mean 2.940, 2.762 to 3.342 (0.580)
-     - mean 1.290, 1.169 to 1.453 (0.284)
+     - mean 2.758, 2.452 to 3.049 (0.597)
+     - mean 1.155, 1.003 to 1.247 (0.244)
    * - tile registers, four tiles (4 x 2,670)
-     - mean 2.752, 2.676 to 2.861 (0.185)
-     - mean 1.227, 1.190 to 1.274 (0.084)
+     - mean 2.797, 2.723 to 2.928 (0.205)
+     - mean 1.166, 1.132 to 1.219 (0.087)
    * - SRAM clock pins (12)
-     - 1.980 to 2.220, each 0.66 to 0.99 ahead of its registers
-     - 0.868 to 0.989, each 0.28 to 0.44 ahead
+     - 1.862 to 2.281, each 0.42 to 0.84 ahead of its registers
+     - 0.776 to 0.967, each 0.16 to 0.35 ahead
    * - top registers on ``pclk`` (216)
-     - mean 1.153, 1.129 to 1.166 (0.037)
-     - mean 0.506, 0.498 to 0.510 (0.012)
+     - mean 1.001, 0.985 to 1.017 (0.032)
+     - mean 0.429, 0.422 to 0.439 (0.017)
 
 The top's ``clk`` registers include both branches of the root gate, the
-free-running one and the gated one.
+free-running one and the gated one. Their spread of 0.597 ns at the slow
+corner (0.580 ns in top run 14) comes from the register-level gates. Read by
+branch, with the late arrivals and their derates (slow corner, top run 23):
+
+.. list-table:: Late ``clk`` arrival by branch, top run 23
+   :header-rows: 1
+
+   * - branch
+     - registers
+     - earliest
+     - latest
+   * - free-running, from the ``clk`` port
+     - 513
+     - 2.575
+     - 2.801
+   * - behind the root gate alone
+     - 1,170
+     - 2.694
+     - 3.078
+   * - behind a register-level gate
+     - 2,939
+     - 2.704
+     - 3.201
+
+Synthesis gives each enable one gate of up to eight registers, and placement
+spreads the bits of an output FIFO entry along the result bus, so 65 gates
+serve registers more than 400 um apart (up to 1,434 x 393 um). Their
+subtrees come last, and the latest 41 registers are 29 of the FIFO's entries
+and 12 of the tap feeders. The earliest are the companion slave's registers
+in the south-east, on the free-running branch. Top run 22 gave each such gate
+a copy for every group of its registers within 200 um (106 gates, 276
+copies). The derated spread then rose from 0.626 to 0.656 ns and routed setup
+fell from +0.930 to +0.644 ns, so the copies were not kept. The spread stays
+within sign-off's clock check, which holds the registers on port paths to
+0.5 ns of their mean (0.293 ns at the slow corner in the sign-off of top run
+23).
 
 Scan
 ----
@@ -365,11 +404,13 @@ Routing and placement settings
 
 Signals route on Metal2 to TopMetal2. Metal1 to Metal5 use tracks of 0.48 um
 in x and 0.42 um in y, on the cells' pin grid. Placement holds back 50% of
-Metal2, 25% of Metal3 and 10% of the layers above. Global and detailed
-routing hold back 50% of Metal2, 15% of Metal3 and 5% of the layers above
-(``flow/rld_top/global_route.tcl``), because those layers carry long wires
-between the bands and have few pins, and global routing gets 100 rounds to
-remove overflow.
+Metal2, 25% of Metal3 and 10% of Metal4 and Metal5. Global and detailed
+routing hold back 50% of Metal2, 15% of Metal3 and 5% of Metal4 and Metal5
+(``flow/rld_top/global_route.tcl``), because the layers above Metal2 carry
+long wires between the bands and have few pins, and global routing gets 100
+rounds to remove overflow. The TopMetal layers keep no reserve in either
+step. They hold one or two tracks a gcell, so a reserve of 5% took a whole
+track and left TopMetal1 overflowed (top run 17).
 
 Global placement is timing and routability driven at a target density of
 0.55. The macro placer runs with a halo of zero, because with a halo it adds
@@ -377,40 +418,50 @@ soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 
 Before global routing an ``sg13g2_antennanp`` diode is placed beside every
-tile input and beside every gate that a tile output drives (1,571 diodes),
+tile input and beside every gate that a tile output drives (1,574 diodes in
+top run 23),
 because the tile's abstract carries no antenna figures.
 
 Results
 -------
 
-The figures below are those of top run 14 (run record *Top run 14: the
-flow check without listed items*), with the tile views of tile run 3. Slack
-from the flow is at the kit's extraction after the ECO stage, and sign-off's
-at its own extraction with the capacitance 12% higher at the slow corner.
+The figures below are those of top run 23 (run record *Top runs 15 to 23,
+tile runs 4 and 5: one RC model, the global route and the clock spread*),
+with the tile views of tile run 5. Slack from the flow is at the kit's
+extraction at nominal capacitance, and sign-off's at its own extraction with
+the capacitance 12% higher at the slow corner and 12% lower at the fast one.
+Sign-off times each tile by its Liberty view, so its slack is an estimate.
 
-.. list-table:: Top layout, run 14
+.. list-table:: Top layout, run 23
    :header-rows: 1
 
    * - figure
      - value
    * - die
      - 2649.415 x 1892.44 um, 1.4000:1
-   * - placed setup, ``clk`` (ideal clocks)
-     - WNS +0.544 ns
+   * - placed setup, ``clk`` (estimated from placement)
+     - WNS +0.337 ns
    * - global route overflow
-     - 563 (TopMetal1 254, Metal2 216), of 2,001,078 tracks
+     - 10 (Metal2 6, Metal3 4), of 2,123,236 tracks
    * - router markers
      - 0 after detailed routing, 0 after the ECO stage
    * - setup, functional mode, slow corner
-     - flow +0.525 ns, sign-off +0.411 ns
+     - flow +1.004 ns, sign-off +1.004 ns
    * - hold, fast corner
-     - flow +0.136 ns, sign-off +0.139 ns
+     - flow +0.064 ns, sign-off +0.052 ns
    * - cells, area
-     - 27,302 cells, 539,633 um2 without fill (sign-off)
+     - 27,695 cells and 1,647 antenna diodes, 545,860 um2 without fill
+       (sign-off)
    * - static drop
-     - top 0.545% (VDD) in sign-off, within its share of 1.5%
+     - top 0.468% (VSS) in sign-off, 0.510% on VSS with the tile's own,
+       within the 1.5% of both levels together
    * - equivalence with the RTL
      - proved, macros compared at their pins
+
+The ten overfull gcells lie at the mouths of the east column gap where it
+meets the feeder band and the south band, and in the logic channel. Each
+still has free tracks under the global router's reserve, and detailed
+routing ended without a violation.
 
 Checks
 ------

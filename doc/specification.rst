@@ -734,7 +734,7 @@ areas as above:
    * - tile row
      - 910.98 um
 
-Top run 13 and tile run 3 are laid out on this outline.
+The final layouts, tile run 5 and top run 23, are laid out on this outline.
 
 SRAM band
 ~~~~~~~~~
@@ -832,9 +832,9 @@ at the fast corner.
 Budgets
 -------
 
-The plan's sizes, and what synthesis and layout made of them. The first
-synthesis kept ``LANES`` at 4 by the rule under Lane count (cell counts in
-the document *Cell count*).
+The plan's sizes, and what synthesis and layout made of them in tile run 5
+and top run 23. The first synthesis kept ``LANES`` at 4 by the rule under
+Lane count (cell counts in the document *Cell count*).
 
 .. list-table::
    :header-rows: 1
@@ -844,17 +844,17 @@ the document *Cell count*).
      - built
    * - tile
      - 27,000 cells, 0.62 mm2 at 68% utilization
-     - 20,155 cells at synthesis, 22,763 routed; 600 x 910.98 um
+     - 20,155 cells at synthesis, 23,118 routed, 600 x 910.98 um
        (0.547 mm2) at 67.6%
    * - top logic
      - 22,000 cells, of which the output FIFO is about 5,000
-     - 13,201 cells at synthesis, of which the output FIFO is about 5,000
+     - 13,206 cells at synthesis, of which the output FIFO is about 5,000
    * - SRAMs
      - 12 x 0.0932 mm2 = 1.118 mm2
      - as planned
    * - total cells
      - 4 x 27,000 + 22,000 = 130,000
-     - 4 x 20,155 + 13,201 = 93,821 at synthesis
+     - 4 x 20,155 + 13,206 = 93,826 at synthesis
    * - die
      - about 4.8 mm2 (2.6 x 1.86 mm)
      - 5.014 mm2 (2,649.4 x 1,892.4 um), see Outline at RTL freeze

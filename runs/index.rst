@@ -172,3 +172,57 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 361,628 / 539,633
      - :doc:`top_14_flow_check`
+   * - tile 4
+     - GDS (flow only)
+     - +0.489 (flow)
+     - 0
+     - +0.055 (flow)
+     - 0
+     - 0 / not run
+     - not read
+     - :doc:`top_15_parasitics`
+   * - tile 5
+     - GDS, whole sign-off (PASS)
+     - +0.480
+     - 0
+     - +0.044
+     - 0
+     - 0 / 0
+     - 364,430 (67.6% at the floorplan)
+     - :doc:`top_15_parasitics`
+   * - top 15
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - failed
+     - not run
+     - not read
+     - :doc:`top_15_parasitics`
+   * - top 16 to 18
+     - GDS (flow only)
+     - +0.208, +0.157, +0.259 (flow)
+     - 0 (flow)
+     - +0.139, +0.138, +0.143 (flow)
+     - 168, 175, 11
+     - 0 / not run
+     - not read
+     - :doc:`top_15_parasitics`
+   * - top 19 to 22
+     - GDS (flow only)
+     - +0.917, +0.891, +0.918, +0.591 (flow)
+     - 0 (flow)
+     - +0.136, +0.150, +0.056, +0.102 (flow)
+     - 10, 130, 10, 12
+     - 0 / not run
+     - not read
+     - :doc:`top_15_parasitics`
+   * - top 23
+     - GDS, whole sign-off (PASS after levels and faults again)
+     - +1.004
+     - 0
+     - +0.052
+     - 10
+     - 0 / 0
+     - 545,860 (46.4% at the floorplan)
+     - :doc:`top_15_parasitics`

@@ -1,0 +1,427 @@
+Chuncheon-RLD integration notes
+===============================
+
+The engine is delivered as one hard macro, ``rld_top``, in IHP SG13G2. It
+holds four lane tiles (``rld_tile``) and twelve SRAMs, runs its core on ``clk``
+at 150 MHz and its APB slave on ``pclk`` at 50 MHz, and takes and returns one
+64-bit beat a cycle on three AXI4-Stream ports. Its stream pins are on the
+south edge, where the port budgets assume the DMA, and its APB, interrupt and
+scan pins are on the west edge. Ports and registers are given in Chuncheon-RLD
+interface, sections Top-level ports and APB registers.
+
+The figures come from the final layouts, tile run 5 and top run 23 (run
+record *Top runs 15 to 23, tile runs 4 and 5: one RC model, the global route
+and the clock spread*), and from the make targets named beside them, run on
+those layouts. A figure marked as an estimate rests on the tiles' abstract
+views rather than on the netlists and parasitics of both levels.
+
+The whole sign-off of tile run 5 passed. The whole sign-off of top run 23
+failed two items only: the levels item, which read an older failing report of
+the tile, and one fault of the flow check, whose run without the fault read
+the logs of an earlier step. Both passed when run again on the same layout. A
+single whole sign-off of both levels on these layouts is not yet recorded.
+
+Macro
+-----
+
+The macro is 2,649.415 x 1,892.44 um (5.014 mm2, top run 23), a LEF macro of
+class ``BLOCK`` with its origin at the lower left corner in both the LEF and
+the GDS. The LEF declares no symmetry, and the port budgets assume the macro
+unrotated. It uses every layer up to TopMetal2. Signals route on Metal2 to
+TopMetal2 (111 mm of signal wire on TopMetal2 in the sign-off of top run 23),
+the tiles on Metal1 to Metal5 and the SRAMs on Metal1 to Metal4. The chip may
+route nothing over the macro, and the LEF obstructs Metal1 to TopMetal2 over
+the whole outline.
+
+The project defines no halo for the chip's floorplan. In the GDS of top run 23
+the macro's cells and wells stay at least 9.8 um inside every edge. Its metal
+reaches the south and west edges, where the signal pins are, and comes within
+9.17 um of the east edge and 13.85 um of the north edge. Its TopMetal2 supply
+straps end on the west and east edges. The chip's shapes therefore need the
+kit's spacing to the outline on each metal layer, and its TopMetal2 lines wider
+than 5 um need the margin given under Supplies.
+
+.. table:: Signal pins, top run 23 (pin centres in um)
+
+   ====================================  =====  ======  ===================================
+   ports                                 edge   layer   position
+   ====================================  =====  ======  ===================================
+   window stream (``win_*``)             south  Metal2  x 583.20 to 900.00, pitch 4.8
+   ``clk``, ``rst_n``                    south  Metal2  x 1,322.40 and 1,327.20
+   result stream (``out_*``)             south  Metal2  x 1,484.16 to 1,800.96, pitch 4.8
+   companion stream (``cmp_*``)          south  Metal2  x 2,014.08 to 2,330.88, pitch 4.8
+   ``pclk``, ``presetn``, APB, ``irq``   west   Metal3  y 21.42 to 160.86, pitch 1.68
+   ``test_mode``, ``scan_en``            west   Metal3  y 182.28 and 199.50
+   chains 16 to 21, then 0 to 15         west   Metal3  y 216.30 to 944.58, pitch about 17
+   ====================================  =====  ======  ===================================
+
+The pins sit on the outline, 0.3 x 1.0 um on the south edge and 1.0 x 0.3 um
+on the west edge. Each stream runs ``tdata``, ``tvalid``, ``tlast`` and
+``tready`` from west to east. The APB group runs ``pclk``, ``presetn``,
+``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+``pready``, ``pslverr`` and ``irq`` from south to north, and each chain has
+its ``scan_in`` and ``scan_out`` side by side. Bus bits stand in index order
+from west to east and from south to north. The north and east edges carry no
+signal pin. Every signal pin except the unread ``pwdata[31:12]`` carries
+antenna figures in the LEF.
+
+Supplies
+--------
+
+The supply pins are horizontal TopMetal2 straps 4.5 um wide that cross the
+whole macro and end on its west and east edges. Each net has 21 straps at a
+pitch of 90 um, the first VSS strap at y 29.09 um and the first VDD strap at
+y 74.09 um (lower edges), so the two nets alternate every 45 um. The chip
+connects to each strap at either edge, in line on TopMetal2, and the macro has
+no ring. One more VDD strap (y 459.75 to
+464.25 um) stops about 10 um inside each edge and cannot be reached by the
+chip.
+
+The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for more than 50 um. The kit's DRC deck
+treats it only as a recommendation. The macro keeps its own TopMetal2 lines at
+4.5 um (straps) and 2 um (signals), and ``make check-tm2`` found none of its
+1,964 merged shapes wider than 5 um in top run 23. The chip must hold its own
+straps and rings to the rule at the boundary. The macro's TopMetal2 comes
+within 5.0 um of its south edge and 13.85 um of its north edge, so a chip line
+wider than 5 um that keeps 5 um from the outline meets the rule on every side.
+The pieces that join the straps at the west and east edges can keep the
+straps' width of 4.5 um.
+
+The static drop must not exceed 3% of the supply on any rail, counted from the
+chip's supply to any cell of the macro. The chip may use 1.5% of it, up to the
+macro's TopMetal2 pins.
+
+.. table:: Static drop at full load, slow corner
+
+   ================================  ============  ============  ==================================
+   part                              VDD           VSS           source
+   ================================  ============  ============  ==================================
+   chip grid, up to the macro pins   1.5% at most  1.5% at most  the chip's own analysis
+   top grid (estimate)               0.392%        0.468%        sign-off of top run 23
+   tile grid                         0.044%        0.042%        sign-off of tile run 5
+   macro in all (estimate)           0.436%        0.510%        ``make check-ir-split``, both runs
+   ================================  ============  ============  ==================================
+
+The top's figure is an estimate because each tile enters it as one block at
+the 31.17 mW of its own run. Sign-off holds every supply pin shape of a level
+at the supply, and each TopMetal2 strap is a pin shape along its whole length.
+The drop along the straps from the west and east edges inward is therefore in
+neither figure, and the chip's analysis must include it. The project's split
+check holds each level to 1.5% and the sum of both levels on each rail to the
+1.5% that the chip's share leaves (``IR_MACRO_LIMIT``).
+
+Clocks
+------
+
+``clk`` runs at 150 MHz (6.666 ns) and enters at the centre of the south edge.
+``pclk`` runs at 50 MHz (20 ns) and enters on the west edge. The two clocks
+are asynchronous. Every crossing between them is a handshake or a level
+through a two-flop synchronizer, so the chip may take them from unrelated
+sources. The macro's constraints bound the crossing paths to one core period
+and cut their hold checks.
+
+``clk`` passes a root clock gate (``sg13g2_slgcp_1``) placed beside the port.
+It opens when the core accepts a START and closes when the brick has ended and
+the output port register is empty. Between bricks only the free-running branch
+is clocked (the sequencer, stream handshakes, synchronizers and reset logic).
+``test_mode`` holds the gate open.
+
+.. table:: Insertion delay in the Liberty views, rising edge, top run 23 (ns, estimate)
+
+   =====================  ========  ========  ========  ========
+   corner                 ``clk``   ``clk``   ``pclk``  ``pclk``
+                          earliest  latest    earliest  latest
+   =====================  ========  ========  ========  ========
+   slow (1.08 V, 125 C)   1.788     2.958     0.903     0.935
+   typical (1.2 V, 25 C)  1.099     1.808     0.559     0.579
+   fast (1.32 V, -40 C)   0.721     1.168     0.372     0.388
+   =====================  ========  ========  ========  ========
+
+The table gives ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+view at an ideal input edge. The delays grow with the input transition, by
+0.06 to 0.10 ns at 0.174 ns. The earliest ``clk`` sinks are the SRAM clock
+pins, which the tree aims to clock 0.8 ns ahead of their registers. In the
+flat timing of top run 23 they came 0.42 to 0.84 ns ahead at the slow corner
+(Chuncheon-RLD top floorplan, section Clock tree, which also gives the flat
+arrivals of the other sinks). The views are built on the tiles' Liberty
+views, hence the estimate.
+
+Port budgets
+------------
+
+Each budget is the delay that the chip may spend outside the macro. It is
+counted from the mean clock arrival at the macro's own registers, not from the
+clock port, and the ``-min`` delay of every port is 0. In the sign-off of top
+run 23 the mean arrival of ``clk`` was 2.728, 1.711 and 1.146 ns at the slow,
+typical and fast corners, and that of ``pclk`` 0.988, 0.624 and 0.426 ns,
+with the ``sg13g2_buf_4`` that the constraints place on every input
+(estimates). The hand-off constraints name the register clock pin that
+stands for the mean (``u_ring.write_data_q[12]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_regs.coef[131]$_DFFE_PP_/CLK`` for ``pclk``).
+
+The chip should therefore clock the DMA's registers near that mean, and treat
+the ``clk`` port as a sink with the insertion delay above. The hold arcs of
+the views show why. At the slow corner ``win_tdata[0]`` must hold for 2.01 ns
+after the edge at the ``clk`` port (top run 23, estimate).
+
+.. table:: Port budgets of the functional mode
+
+   ==========================  ========  ============================================
+   ports                       clock     budget outside the macro
+   ==========================  ========  ============================================
+   stream inputs               ``clk``   input 2.7 ns, with the DMA just south
+   stream outputs              ``clk``   output 3.0 ns, with the DMA just south
+   APB inputs                  ``pclk``  input 9.0 ns, with the bridge across the die
+   APB outputs and ``irq``     ``pclk``  output 9.0 ns
+   ``rst_n``                   ``clk``   input 1.0 ns, setup and removal timed
+   ``presetn``                 ``pclk``  at most 6.666 ns from the mean, no removal
+   ``scan_in``, ``scan_out``   both      1.0 ns in and out, static in this mode
+   ``test_mode``, ``scan_en``  none      held at 0
+   ==========================  ========  ============================================
+
+The stream inputs are ``tdata``, ``tvalid`` and ``tlast`` of the window and
+companion streams and ``out_tready``. The stream outputs are both ``tready``
+and ``tdata``, ``tvalid`` and ``tlast`` of the result. The budgets assume a
+``sg13g2_buf_4`` driving each input, 10 fF on each output and 30 fF on
+``prdata``, ``pready``, ``pslverr`` and ``irq``. Data slew is held to 1.0 ns.
+The shift mode's budgets are given under Test.
+
+Resets
+------
+
+Both resets are active low and assert asynchronously. Each is released through
+a two-flop synchronizer in its own domain, and both clocks must run while
+either reset is low. ``rst_n`` must be released from a register on ``clk``,
+within the budget above. The minimum lengths are derived in Chuncheon-RLD
+specification, section Minimum reset lengths.
+
+===========  ===========  ==========  ======
+reset        ``pclk``     ``clk``     time
+===========  ===========  ==========  ======
+``rst_n``    4 cycles     12 cycles   80 ns
+``presetn``  10 cycles    30 cycles   200 ns
+===========  ===========  ==========  ======
+
+At power-up the chip should:
+
+#. start both clocks,
+#. assert ``rst_n`` and ``presetn`` and hold each for at least its minimum
+   length,
+#. release them, in either order,
+#. poll STATUS.CORE_RESET until it reads 0,
+#. program DEPTH, the coefficients and CTRL, and write START.
+
+An APB access whose setup phase ends while ``presetn`` is low, or in the first
+two ``pclk`` edges after it rises, completes with ``pslverr`` and no effect.
+CORE_RESET falls four ``clk`` edges after ``rst_n`` rises (two in test mode)
+and then passes two ``pclk`` flops, and a START while it reads 1 is refused. A
+core reset alone aborts any brick, drops ``out_tvalid`` at once and leaves the
+result packet open, so the DMA must start every stream of the next brick from
+its first beat.
+
+DMA and streams
+---------------
+
+Each stream carries exactly DEPTH planes of 256 beats, with ``tlast`` on the
+last beat only. A beat holds four pixels of one row, a plane holds 32 rows of
+eight beats in increasing y, and the planes follow in z (Chuncheon-RLD
+specification, section Streams and brick order). The sweep mode selects what
+each stream carries (Chuncheon-RLD interface, section Streams).
+
+The engine takes companion word j in the slot of window word j + 511, just
+under two planes behind the window. The DMA must be able to deliver the window
+at least 514 beats ahead of the companion and must never hold the window back
+to wait for the companion. A DMA that alternates the two streams by plane, or
+keeps them in step, deadlocks the engine. The companion may be offered from
+the first cycle of the brick, and gaps on either input and on ``out_tready``
+are allowed in any cycle.
+
+An input whose ``tlast`` comes early ends there, and its missing beats read as
+zero. An input without ``tlast`` on its last beat has its extra beats dropped
+through the next beat with ``tlast``. Both set WIN_ERR or CMP_ERR. A brick
+ends only after both inputs have sent ``tlast``, so a DMA that stops before
+``tlast`` keeps the engine busy until a core reset.
+
+After an ABORT the streams stay legal. A result beat already offered is held
+until it is taken, and the beats still in the FIFO and the pipeline are
+discarded. An open result packet is closed with one beat of zero data and
+``out_tlast``, and a brick aborted before its first result beat sends nothing.
+Each input that has not yet sent ``tlast`` accepts and drops beats through it,
+so the DMA must finish both input bricks through ``tlast``. BUSY falls after
+this drain, with DONE and ABORTED set.
+
+Test
+----
+
+Full scan covers both levels and both clocks, and every chain holds flops of
+one clock.
+
+.. table:: Scan chains, ``make check-scan`` on top run 23 and tile run 5
+
+   ========  ========  ============================  ============================
+   chains    clock     flops                         contents
+   ========  ========  ============================  ============================
+   0 to 15   ``clk``   667 (even chains), 668 (odd)  chain i mod 4 of tile i / 4
+   16        ``pclk``  216                           the top's ``pclk`` flops
+   17 to 20  ``clk``   925 each                      the top's ``clk`` flops
+   21        ``clk``   922                           the top's ``clk`` flops
+   ========  ========  ============================  ============================
+
+A load therefore takes 925 shift cycles. A lockup latch (``sg13g2_dllrq_1``)
+stands where chain 17 passes from the free-running branch of ``clk`` to the
+gated one, and no chain ends on the first stage of a synchronizer.
+
+With ``test_mode`` high:
+
+* the root clock gate is open,
+* the register-level clock gates of the top and of the tiles open while
+  ``scan_en`` is high, and work on their functional enables while it is low,
+* the reset synchronizers pass ``rst_n`` and ``presetn`` straight from the
+  ports to every clear,
+* the SRAM enables are held low.
+
+The SRAMs' BIST inputs are tied off in their wrapper, so the macro offers no
+memory test.
+
+A test runs as follows:
+
+#. With the clocks stopped, set ``test_mode`` to 1 and hold ``rst_n`` and
+   ``presetn`` high. ``test_mode`` stays at 1 for the whole test, and a reset
+   changes only with both clocks stopped.
+#. Set ``scan_en`` to 1 and shift with both clocks at 25 MHz. The shift
+   constraints define both at 40 ns in phase, and the scan check drives both
+   from one clock, changing ``scan_in`` and sampling ``scan_out`` at the
+   falling edge.
+#. Lower ``scan_en`` for the capture edge and raise it again to unload, which
+   loads the next pattern.
+
+The shift mode runs both clocks at 40 ns and holds ``test_mode`` and
+``scan_en`` at 1, so every scan flop takes its scan input, every clock gate is
+open and the chains are timed at 25 MHz. The scan ports get 10 ns in and out
+against the clock of their chain, both resets 20 ns of spread, and the other
+ports keep their functional budgets. The functional mode times the functional
+paths at 150 MHz with ``test_mode`` and ``scan_en`` at 0.
+
+Note that the kit's scan flops check setup and hold on their functional input
+whatever their scan enable holds, so the shift mode also times every path into
+a functional input at 40 ns. In the flat timing of top run 23 its worst setup
+path (+5.204 ns at the slow corner) runs from ``u_regs.coef[88]`` to the
+functional input of ``u_control.cfg_coef[88]``, under the 6.666 ns bound
+between the clocks. The data paths of a capture at the test clock are covered
+this way, although no mode of its own times the capture cycle. A capture at
+the functional clock is timed by no mode, and neither are the transitions of
+``scan_en`` and ``test_mode``, which both modes hold constant. The layout
+timed ``scan_en`` at 150 MHz with 1.0 ns of input delay only to give it a
+buffer tree and hold repair.
+
+Power
+-----
+
+.. table:: Power at the slow corner, ``make check-idle`` on top run 23 and tile run 5
+
+   ==============================  ============================================
+   figure                          value
+   ==============================  ============================================
+   full load, cells and SRAMs      236.366 mW
+   full load, standard cells       173.681 mW
+   idle, cells and SRAMs           5.036 mW, of which 0.016 mW in the SRAMs
+   idle ratio (limit 15%)          2.90%
+   leakage, idle window            0.131 mW, of which 0.016 mW in the SRAMs
+   ==============================  ============================================
+
+The figures come from the final netlists and parasitics of both levels and
+the slow Liberty of the cells and the SRAM. Full load is the testbench's
+workload run (seed 1), one forward brick of 48 planes without gaps, busy from
+1,297.1 to 90,467.6 ns (13,377 ``clk`` cycles). The idle window followed from
+90,677.1 to 179,997.1 ns, with ENABLE set, both clocks running and no brick in
+flight. The activity comes from a simulation without cell delays, so glitch
+power is left out. The sign-off of top run 23 gives 237.5 mW for the same
+workload (estimate, with each tile at the 31.17 mW of its own run).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff`` with a
+SHA-256 list, after ``make abstract-tile abstract-top``. The final layout of a
+level is extracted with the kit's layer and via resistances and scaled to 1.12
+times the nominal capacitance for the slow corner and 0.88 times for the fast
+one, as sign-off does. Each Liberty view is written in a session with only its
+corner's libraries, from the functional constraints without the driving cells.
+The LEF comes from the slow session, with every used layer obstructed over the
+outline. The constraints of each mode are written out on the final netlist
+with the slow libraries and the nominal parasitics. The GDS and netlist are
+copies of the final layout's.
+
+.. table:: Views of top run 23 and tile run 5 in ``build/handoff``
+
+   ===================================  ==========================================================
+   file                                 use
+   ===================================  ==========================================================
+   ``rld_top.lef``                      floorplan, placement and routing of the chip
+   ``rld_top.gds``                      the chip's GDS merge, with the tiles' and SRAMs' layouts
+   ``rld_top_*.lib`` (slow, typ, fast)  timing and synthesis of the chip with the macro as one
+                                        cell, functional mode only
+   ``rld_top.v``, ``rld_tile.v``        the chip's netlist, gate-level simulation with the kit's
+                                        cell and SRAM models, and flat timing
+   ``rld_top.spef``, ``rld_tile.spef``  flat timing, at nominal capacitance
+   ``rld_top.*.sdc`` (func, shift)      flat timing of the macro in each mode, every budget with
+                                        its reference pin
+   other ``rld_tile`` files             the tile's LEF, Liberty, constraints and GDS, against
+                                        which the top was built and signed off
+   ===================================  ==========================================================
+
+No SPICE netlist is handed off, so chip LVS must derive one from the Verilog
+netlists and the kit's cell and SRAM netlists.
+
+The top's Liberty views rest on the tiles' Liberty views and are estimates.
+They leave out exceptions given with ``-through`` or ``-to``, so they can be
+tighter than the macro at its ports, and no check of the project reads them.
+Shift-mode timing at chip level needs the netlists, parasitics and shift
+constraints. Sign-off of top run 23 times each tile by its Liberty view
+(setup +1.004 ns at the slow corner and hold +0.052 ns at the fast one,
+estimates). Flat timing of the netlists and parasitics of both levels (``make
+check-flat-timing`` on top run 23 and tile run 5) met functional setup by
+0.550 ns at the slow corner and hold by 0.056 ns at the fast one. The kit's
+extraction rules are nominal only, so every slow and fast figure rests on
+scaled nominal parasitics. The clock slew (57 ps against a limit of 150 ps,
+sign-off of top run 23) was judged at the typical corner only.
+
+What was not checked
+--------------------
+
+* Metal density. The GDS holds filler cells but no metal fill, and sign-off
+  did not check density.
+* The inside of the tiles and the SRAMs in the top's DRC and LVS. The tile
+  passed its own in tile run 5, and the SRAM is the kit's.
+* Equivalence with ``scan_en`` or ``test_mode`` at 1, and of the scan outputs.
+  In the tile, 577 of 8,043 compare points rest on 20,000 random cycles rather
+  than on a proof (tile run 5).
+* Crossings in the shift mode. The crossing check searched the functional mode,
+  by structure only.
+* A capture at the functional clock, and the transitions of ``scan_en`` and
+  ``test_mode``. No test patterns were generated and no capture was
+  simulated, and the scan check only shifts a random pattern through every
+  chain.
+* Dynamic supply drop. The drop above is static, with ideal supplies on the
+  TopMetal2 pins.
+
+Known weaknesses
+----------------
+
+The project overview (Chuncheon-RLD, section Known weaknesses) lists these:
+
+* The top's ``clk`` registers spread 0.60 ns at the slow corner (flat timing,
+  top run 23), because synthesis's register-level clock gates serve registers
+  up to 1.4 mm apart. Gate copies tried in top run 22 did not shorten it.
+* The global route of the top leaves 10 gcells overfull by one track, which
+  detailed routing clears.
+* The flow check picks its last step by the dates of the logs. After a
+  partial rebuild in which make skips a stage whose inputs did not change, it
+  judges an earlier step and fails. A full rebuild avoids this.
+* Two mutants of the top survive the testbench. One holds the root clock gate
+  open, which only ``check-idle`` catches, and the other leaves the second
+  stage of the start synchronizer without its reset, which is equivalent.
+  Four ``cfg_load`` mutants of the tile survive the top-level testbench. The
+  tile's own testbench catches them, but it does not count at a release
+  (Chuncheon-RLD simulation checks, section Mutant survivors).

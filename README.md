@@ -12,17 +12,17 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 
 <img src="doc/images/rld_top.png" width="480" alt="routed rld_top: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
 
-*The routed top of run 14: four tiles in the north row, twelve SRAMs in three columns below.*
+*The routed top of run 23: four tiles in the north row, twelve SRAMs in three columns below.*
 
-**Status: signed off at both levels.** The tile (tile run 3) and the top (top
-run 14) each pass their whole sign-off run: SIGNOFF PASS, with timing in both
-modes at every corner, the simulation on the synthesized and final netlists,
-equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
-checks. Every check of the project's own passes on the same layouts, and
-`signoff/pending` is empty. `make signoff` on a clean clone of commit
-`0734836` rebuilt both levels and gave SIGNOFF PASS at both, with every
-check of the project's own passing. `make handoff` writes the views for chip
-integration (interface, *Hand-off views*).
+**Status: signed off at both levels; release 1.0.** The tile (tile run 5)
+and the top (top run 23) pass their sign-off: SIGNOFF PASS, with timing in
+both modes at every corner, the simulation on the synthesized and final
+netlists, equivalence, DRC, LVS, antenna, IR drop, crossings and the
+project's own fault checks. Every check of the project's own passes on the
+same layouts, and `signoff/pending` is empty. Release 1.0, its commit and the
+clean runs that judged it are in the release record (`runs/release_1_0.rst`).
+`make handoff` writes the views for chip integration, which the integration
+notes (`doc/integration.rst`) describe.
 
 **RTL freeze** is declared on the RTL of commit `a9040a6`, the last change to
 `rtl/`. The outline is fixed with it (specification, *Outline at RTL freeze*):
@@ -33,41 +33,52 @@ change to the RTL needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`):
-tile run 3 (commit `1130b40`) and top run 14 (commit `4dc6fe8`, the layout that
-the whole sign-off of the top judged, equal to that of run 13 with presetn's
-input delay added to the constraints).
+tile run 5 and top run 23, laid out from commit `92a5b44` (run record *Top runs
+15 to 23, tile runs 4 and 5*).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, tile | 6.666 ns, setup slack >= 0 | +0.423 ns (sign-off) | tile 3 |
-| hold, fast corner, tile | >= 0 | +0.058 ns (sign-off) | tile 3 |
-| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | +0.411 ns (sign-off), both modes | top 14 |
-| hold, top | >= 0 | +0.139 ns (sign-off), both modes | top 14 |
-| flat timing across both levels | met at slow and fast, both modes | setup +0.467 ns (slow), hold +0.113 ns (fast) | `make check-flat-timing`, top 14 |
+| core clock, slow corner, tile | 6.666 ns, setup slack >= 0 | +0.480 ns (sign-off) | tile 5 |
+| hold, fast corner, tile | >= 0 | +0.044 ns (sign-off) | tile 5 |
+| core clock, slow corner, top | 6.666 ns, setup slack >= 0 | +1.004 ns (sign-off), both modes | top 23 |
+| hold, top | >= 0 | +0.052 ns (sign-off), both modes | top 23 |
+| flat timing across both levels | met at slow and fast, both modes | setup +0.550 ns (slow), hold +0.056 ns (fast), each corner at its scaled capacitance | `make check-flat-timing`, top 23 |
 | throughput | plane cycles x lanes <= 1024 | 256 x 4 = 1024 | testbench `workload` |
 | lane latency | <= 26 cycles, equal in every lane | 25 a beat in every lane and both sweeps (lane 0's pixels 26) | `make check-latency` |
-| static IR drop | 3% a rail, 1.5% a level | tile 0.040%, top 0.545%, 0.586% together (`make check-ir-split`) | tile 3, top 14 |
-| idle power | <= 15% of full-load cell power | 2.79% (4.804 mW idle against 171.915 mW of cells at full load, final netlists with parasitics) | `make check-idle`, top 14 |
-| outline | 1.4:1 | 2649.4 x 1892.4 um (5.01 mm2), 1.400:1 | top 14 |
-| tile utilization | 68% at the floorplan | 67.6% (600 x 910.98 um) | tile 3 |
+| static IR drop | 3% a rail, 1.5% a level, 1.5% for both levels together (the chip takes the rest) | tile 0.044%, top 0.468%, 0.512% together (`make check-ir-split`) | tile 5, top 23 |
+| idle power | <= 15% of full-load cell power | 2.90% (5.036 mW idle against 173.681 mW of cells at full load, final netlists with parasitics) | `make check-idle`, top 23 |
+| outline | 1.4:1, die area goals 5,015,000 um2 (top), 546,700 um2 (tile) | 2649.4 x 1892.4 um (5,013,900 um2), 1.400:1; tile 600 x 910.98 um (546,590 um2) | top 23, tile 5 |
+| tile utilization | 68% at the floorplan | 67.6% (600 x 910.98 um) | tile 5 |
 | channels between tiles | <= 40 um, no cells | 30 um, empty | `make check-floorplan` |
-| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,201 top, 93,821 in all (synthesis) | *Cell count* |
-| testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 16/20 (tile); 100% lines and branches | CI |
-| netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 14 |
-| antenna | ratio <= 200 | pass (sign-off) | top 14 |
+| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,206 top, 93,826 in all (synthesis) | *Cell count* |
+| testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 20/20 (tile, with its own bench; 16/20 without it); 100% lines and branches | CI |
+| netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 23 |
+| global route | no overflow | 10 gcells overfull by one track, cleared by detailed routing (563 before) | top 23 |
+| antenna | ratio <= 200 | pass (sign-off) | top 23 |
 
 ## Known weaknesses
 
-- The layout stages before the top's ECO stage estimate wires with the
-  platform's via resistance, a tenth of the kit's; the ECO stage and the
-  tile's views extract with the kit's, and the ECO stage carries most of the
-  top's repair (run record *Top runs 8 to 13*).
-- The tiles' register-level clock gates open with `test_mode`, the top's with
-  `scan_en`; in test mode the tiles' gated registers load in every cycle
-  (specification, *Test*).
-- Six mutants survive the testbench: the root clock gate held open, which
-  only the idle power check sees, and five that no port can show, argued in
-  *Chuncheon-RLD simulation checks*, section *Mutant survivors*.
+- The top's `clk` registers spread 0.60 ns at the slow corner (2.452 to
+  3.049 ns, flat timing of top run 23). The latest are FIFO and feeder
+  registers behind synthesis's register-level clock gates, whose registers
+  lie up to 1.4 mm apart. Copies of those gates (top run 22) did not shorten
+  the spread and were not kept.
+- The top's global route leaves 10 gcells overfull by one track on Metal2
+  and Metal3 at the mouths of the east column gap. Detailed routing clears
+  them, with the tracks that the global router holds back for pin access.
+- The project's flow check takes a level's last step from the dates of the
+  flow's logs. After a partial rebuild in which make keeps a stage whose
+  inputs did not change, it judges an earlier step and fails; a full
+  rebuild, as in CI and `make signoff`, avoids it.
+- The ECO stage still pads hold with 446 buffers where one end was under its
+  margin (top run 23).
+- Two mutants of the top survive the testbench: the root clock gate held
+  open, which only the idle power check sees, and the start synchronizer's
+  second stage without its reset, equivalent for every reset of the
+  specified length (*Chuncheon-RLD simulation checks*, section *Mutant
+  survivors*). The tile's four `cfg_load` survivors of the top-level
+  testbench are caught by the tile's own bench, which does not count at a
+  release.
 
 ## Layout of the repository
 
@@ -105,6 +116,8 @@ signed off.
 | `make sim-checks layout-checks` | the project's own checks (*Chuncheon-RLD simulation checks* and *Chuncheon-RLD layout checks*) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, the whole sign-off of the tile and then the top, and the project's own checks |
+| `make release` | the release bars of both levels (`signoff run --release`), after `make signoff` |
+| `make check-tile-bench` | the tile's own configuration testbench |
 
 Make `build/` a link to a folder outside the checkout before the first build.
 Stages rerun when the content of their inputs changes.
