@@ -277,19 +277,19 @@ corner.
      - pass
      - 1,964 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-ir-split``
-     - fail, on the layout record only
-     - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, and
-       0.5102% on VSS alone, from the whole sign-off reports of top run 23
-       and tile run 5
+     - pass
+     - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, within
+       the 1.5% of both levels together, from the whole sign-off reports of
+       ``make signoff`` on a clean clone of commit ``92a5b44`` (release
+       record)
    * - ``check-flat-timing``
      - pass
      - setup and hold met in both modes at both corners
 
-The split check failed because the top's GDS was written again when run 23
-was rebuilt after the sign-off run, and its checksum no longer matches the
-one that the report records. The rebuilt layout's DEF has the checksum that
-the report records, so the drops are those of this layout. The check has not
-yet passed on it.
+In the working build the split check first failed, because the top's GDS
+had been written again by a rebuild after its sign-off run and no longer
+matched the checksum in the report, although the DEF did. On the clean clone,
+where each report is of its own layout, it passed with the same figures.
 
 .. list-table:: Flat timing of the final layouts, top run 23 and tile run 5 (ns)
    :header-rows: 1

@@ -15,11 +15,9 @@ and the clock spread*), and from the make targets named beside them, run on
 those layouts. A figure marked as an estimate rests on the tiles' abstract
 views rather than on the netlists and parasitics of both levels.
 
-The whole sign-off of tile run 5 passed. The whole sign-off of top run 23
-failed two items only: the levels item, which read an older failing report of
-the tile, and one fault of the flow check, whose run without the fault read
-the logs of an earlier step. Both passed when run again on the same layout. A
-single whole sign-off of both levels on these layouts is not yet recorded.
+Both levels passed their whole sign-off, with every check of the project's
+own, in ``make signoff`` on a clean clone, and the release bars of
+``make release`` (run record *Release 1.0*).
 
 Macro
 -----

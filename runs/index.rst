@@ -226,3 +226,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 545,860 (46.4% at the floorplan)
      - :doc:`top_15_parasitics`
+   * - tile 5 and top 23, release 1.0 (``make signoff``, ``make release``)
+     - GDS, whole sign-off and release bars of both (PASS)
+     - +0.480 / +1.004
+     - 0
+     - +0.044 / +0.052
+     - 0 / 10
+     - 0 / 0
+     - 364,430 / 545,860
+     - :doc:`release_1_0`

@@ -19,8 +19,16 @@ and the top (top run 23) pass their sign-off: SIGNOFF PASS, with timing in
 both modes at every corner, the simulation on the synthesized and final
 netlists, equivalence, DRC, LVS, antenna, IR drop, crossings and the
 project's own fault checks. Every check of the project's own passes on the
-same layouts, and `signoff/pending` is empty. Release 1.0, its commit and the
-clean runs that judged it are in the release record (`runs/release_1_0.rst`).
+same layouts, and `signoff/pending` is empty.
+
+**Release 1.0** is commit `db5ea64`. On a clean clone of it, `make signoff`
+gave SIGNOFF PASS at both levels with every check of the project's own
+passing, `make release` (`signoff run --release`) gave SIGNOFF PASS at both
+levels with nothing open, and `make handoff` wrote every view of both
+levels. The release record (`runs/release_1_0.rst`) gives the runs, their
+times and summaries, and each view with its size and checksum. Closed at the
+release: every target in the table below. Open: the known weaknesses below,
+none of which fails a target.
 `make handoff` writes the views for chip integration, which the integration
 notes (`doc/integration.rst`) describe.
 
