@@ -588,6 +588,36 @@ full-load standard-cell power, both taken at the slow corner. Idle power
 counts the standard cells and the SRAMs. Full load is the sustained workload
 of the testbench.
 
+``make check-idle`` takes both figures from the final netlists and
+parasitics of both levels at the slow corner, with the activity of the
+workload run (``+test=workload``, seed 1). The busy window runs from 1,297.1
+to 90,467.6 ns, while bricks stream, and the idle window from 90,677.1 to
+179,997.1 ns, after the last brick, with the engine enabled and both clocks
+running.
+
+.. list-table:: Idle ratio, top run 23 and tile run 5 (``make signoff`` of release 1.0)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - full-load power, all
+     - 236.366 mW, of which 62.685 mW in the SRAMs and 0.130 mW leakage
+   * - full-load standard-cell power
+     - 173.681 mW
+   * - idle power, cells and SRAMs
+     - 5.036 mW, of which 0.016 mW in the SRAMs
+   * - idle ratio
+     - 2.90% (limit 15%)
+   * - lane latency
+     - 25 cycles a beat in every lane and both sweeps, 26 for lane 0's
+       pixels (``make check-latency``, limit 26)
+   * - registers cloned from placed timing
+     - none: the placed worst setup slack was 0.190 ns at the top and
+       0.611 ns in the tile, above the cloning threshold of 0.150 ns, and the
+       worst path through a configuration or feeder select register had
+       2.028 ns at the top and 0.773 ns in the tile (``clones.txt`` of each
+       level's reports)
+
 Test
 ----
 
