@@ -2,9 +2,9 @@ LAYOUT_CHECKS := $(BUILD)/checks-layout
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(SRAM)
 
-.PHONY: check-flat-timing check-tm2 check-ir-split check-flow check-floorplan layout-checks
+.PHONY: check-flat-timing check-tm2 check-antenna check-ir-split check-flow check-floorplan layout-checks
 
-layout-checks: check-floorplan check-flow check-tm2 check-flat-timing check-ir-split
+layout-checks: check-floorplan check-flow check-tm2 check-antenna check-flat-timing check-ir-split
 
 # flat timing of the top with its tiles' netlists and parasitics
 # Each corner reads the extracted wires with that corner's capacitance scale, as sign-off does: the
@@ -34,6 +34,18 @@ TM2_GDS ?= $(call results,rld_top)/6_final.gds
 
 check-tm2:
 	$(LAYOUT_PYTHON) checks/tm2_spacing.py --gds $(TM2_GDS) --top rld_top --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+# antenna ratios of the merged top, tiles and SRAMs included
+# The kit's deck protects a net at every metal once any diffusion joins it, so a net into a tile or
+# out of one, whose driver only a higher metal reaches, passes it unseen. This reading counts a diode
+# only where it is joined at the metal being judged. It takes about 15 minutes on the top.
+ANTENNA_GDS ?= $(call results,rld_top)/6_final.gds
+ANTENNA_TOP ?= rld_top
+ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+check-antenna:
+	python3 checks/antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --kit-deck $(ANTENNA_DECK) \
+	    --out $(LAYOUT_CHECKS)/antenna
 
 # static IR drop shared between the levels
 IR_TOP_REPORT ?= $(BUILD)/signoff/rld_top/report.json

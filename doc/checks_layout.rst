@@ -2,9 +2,11 @@ Chuncheon-RLD layout checks
 ===========================
 
 The sign-off command times the top with each tile as its Liberty view, judges
-each level's IR drop against one limit, and leaves the spacing between supply
+each level's IR drop against one limit, leaves the spacing between supply
 wires to the kit's DRC deck, whose rule for wide TopMetal2 lines is only a
-recommendation. The checks below cover what it leaves out. Each is a make
+recommendation, and judges antennas with the kit's deck, which takes any
+diffusion on a net as protection at every metal. The checks below cover what
+it leaves out. Each is a make
 target in ``checks/layout.mk``, prints the files it reads and the commands it
 runs, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
 missing input, a tool that stops, or a report line that a check cannot read is
@@ -25,6 +27,10 @@ a failure, never a pass. Output goes to ``build/checks-layout``.
    * - ``check-tm2``
      - the top's final GDS, the kit's layer map
      - TopMetal2 lines closer than 5 um
+   * - ``check-antenna``
+     - the top's final GDS with its tiles and SRAMs, the kit's antenna deck
+     - any antenna marker, with protection counted only where joined at or
+       below the metal being judged
    * - ``check-ir-split``
      - the last sign-off report of each level
      - a level over 1.5%, or both together over 1.5% on a rail
@@ -39,7 +45,7 @@ a failure, never a pass. Output goes to ``build/checks-layout``.
      - any floorplan or scan target (see Chuncheon-RLD top floorplan,
        section Checks)
 
-``make -k layout-checks`` runs all five, past any that fails.
+``make -k layout-checks`` runs all six, past any that fails.
 
 The constraints limit the slew of data paths only
 (``set_max_transition -data_path``), and the slew on the clock tree is held
@@ -123,6 +129,29 @@ length.
 The straps of the top's grid are 4.5 um wide (see Chuncheon-RLD top
 floorplan, section Power grid), so a layout as planned has no wide line. The
 check holds the layout to that plan as it changes.
+
+Antenna ratios
+--------------
+
+The kit's antenna deck evaluates each net once, with all its metals joined,
+and judges it against the limit with a protection diode (a ratio of 20,000)
+as soon as any diffusion touches it. A net whose driver is reached only
+through a higher metal is therefore passed although its lower metals were
+etched with nothing to drain their charge. At the top this is the case for a
+net into a tile input, whose gate lies inside the tile, and for a top gate
+driven from a tile output. The top places a diode beside each of these
+(Chuncheon-RLD top floorplan, section Routing and placement settings), and this check shows that they
+suffice.
+
+The check writes a copy of the kit's deck into ``build/checks-layout/antenna``
+with two changes: at each metal, a net's ratio counts only where no diffusion
+of more than 0.16 um2 is joined by that metal or a lower one, and no net is
+judged against the limit with a diode. Every other rule and limit of the deck
+stays as the kit gives it. The check fails when the kit's deck lacks the text
+that a change replaces, when KLayout stops or writes no report, when the
+report lacks a rule ``Ant.b`` of any metal, and on any marker. It runs on the
+merged GDS of the top, tiles and SRAMs included, and takes about 15 minutes.
+``ANTENNA_GDS`` and ``ANTENNA_TOP`` name another layout.
 
 IR drop split
 -------------
@@ -220,6 +249,10 @@ Each check is seen to fail on a damaged input. The faults stand in
      - two TopMetal2 lines 6 um wide and 100 um long, 3 um apart, in a free
        place of the top's GDS
      - ``check-tm2``, ``FAIL TopMetal2 spacing``
+   * - ``antenna_driver_above.py``
+     - an inverter beside the tile's GDS whose input runs on a 400 um Metal2
+       line that its own output joins only through Metal3
+     - ``check-antenna`` on the tile's GDS, ``FAIL antenna``
    * - ``ir_over_share.patch``
      - the top's VDD drop raised to 1.62% in the test reports of
        ``tests/faults/ir_split``

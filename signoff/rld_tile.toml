@@ -96,3 +96,10 @@ build = "sh tests/faults/pin_on_wrong_edge.sh build/rld_tile/results/ihp-sg13g2/
 command = "make check-floorplan"
 says = "FAIL tile pin side"
 needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]
+
+[[fault]]
+name = "antenna_driver_above"
+build = "python3 tests/faults/antenna_driver_above.py build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds"
+command = "make check-antenna ANTENNA_GDS=build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds ANTENNA_TOP=rld_tile"
+says = "FAIL antenna"
+needs = ["build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.gds"]
