@@ -140,8 +140,8 @@ through a higher metal is therefore passed although its lower metals were
 etched with nothing to drain their charge. At the top this is the case for a
 net into a tile input, whose gate lies inside the tile, and for a top gate
 driven from a tile output. The top places a diode beside each of these
-(Chuncheon-RLD top floorplan, section Routing and placement settings), and this check shows that they
-suffice.
+(Chuncheon-RLD top floorplan, section Routing and placement settings), and
+this check shows that they suffice.
 
 The check writes a copy of the kit's deck into ``build/checks-layout/antenna``
 with two changes: at each metal, a net's ratio counts only where no diffusion
@@ -309,6 +309,12 @@ corner.
    * - ``check-tm2``
      - pass
      - 1,964 merged TopMetal2 shapes, none wider than 5 um
+   * - ``check-antenna``
+     - pass
+     - no marker in any of the 31 rules on the merged GDS of the top, tiles
+       and SRAMs, in 12 minutes, in ``make signoff`` on a clean clone of
+       commit ``14fb56b`` (release record). The same reading of the tile's
+       GDS alone had no marker either
    * - ``check-ir-split``
      - pass
      - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, within

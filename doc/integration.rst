@@ -61,7 +61,10 @@ on the west edge. Each stream runs ``tdata``, ``tvalid``, ``tlast`` and
 its ``scan_in`` and ``scan_out`` side by side. Bus bits stand in index order
 from west to east and from south to north. The north and east edges carry no
 signal pin. Every signal pin except the unread ``pwdata[31:12]`` carries
-antenna figures in the LEF.
+antenna figures in the LEF. Inside the macro, the antenna check of sign-off
+and the stricter one of ``make check-antenna``, which counts a driver as
+protection only at the metals that join it, found no marker on the merged
+GDS of top run 23 (Chuncheon-RLD layout checks, section Antenna ratios).
 
 Supplies
 --------

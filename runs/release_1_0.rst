@@ -1,10 +1,17 @@
 Release 1.0
 ===========
 
-Release 1.0 of Chuncheon-RLD is commit ``db5ea64``: the RTL of the freeze
+Release 1.0 of Chuncheon-RLD is commit ``14fb56b``: the RTL of the freeze
 (commit ``a9040a6``), the layouts of tile run 5 and top run 23, and the
 documents that describe them. Later commits add this record and nothing that
 the build reads.
+
+A first cut on commit ``db5ea64`` passed the same runs. Commit ``14fb56b``
+adds the antenna check of the merged top (Chuncheon-RLD layout checks,
+section Antenna ratios) to ``make signoff``, with a fault for it in the
+tile's sign-off, and changes nothing that the layouts are built from. Its
+clean build gave the DEF, netlists, views and parasitics of both levels
+byte for byte as on ``db5ea64``.
 
 Clean runs
 ----------
@@ -20,31 +27,36 @@ Each clone was fresh, with ``build`` a link to an empty folder, and
      - time
      - result
    * - ``make signoff``
+     - ``14fb56b``
+     - 68 min 37 s
+     - SIGNOFF PASS at both levels, every check of the project's own passes
+   * - ``make release`` (``signoff run --release``), in the same clone
+     - ``14fb56b``
+     - 21 min 28 s
+     - SIGNOFF PASS at both levels, nothing open
+   * - ``make handoff``, in the same clone
+     - ``14fb56b``
+     - 0 min 26 s
+     - every view of both levels
+   * - ``make signoff``, the first cut
      - ``db5ea64``
      - 44 min 50 s
      - SIGNOFF PASS at both levels, every check of the project's own passes
-   * - ``make release`` (``signoff run --release``), in the same clone
+   * - ``make release``, in that clone
      - ``db5ea64``
      - 16 min 39 s
      - SIGNOFF PASS at both levels, nothing open
-   * - ``make handoff``, in the same clone
-     - ``db5ea64``
-     - 0 min 32 s
-     - every view of both levels
    * - ``make signoff``, an earlier clean clone
      - ``92a5b44``
      - 44 min 3 s
      - SIGNOFF PASS at both levels, every check of the project's own passes
-   * - ``make release``, in that clone pulled to ``db5ea64``
-     - ``db5ea64``
-     - 17 min 57 s
-     - SIGNOFF PASS at both levels, nothing open
 
-Commit ``92a5b44`` differs from ``db5ea64`` in documents, run records, the
-README and comments of the synthesis script and of a make include. In the
-clone of ``92a5b44``, pulled to ``db5ea64``, the build found the synthesis
-script's content changed, synthesized both levels again and found every
-later stage's inputs unchanged, so both commits build the same layouts.
+The clean run on ``14fb56b`` took 24 minutes longer than on ``db5ea64``: 12
+for the antenna check of the top and 8 for the antenna fault in the tile's
+sign-off, whose command reads the tile's GDS once clean and once with the
+fault. Commit ``92a5b44`` differs from ``db5ea64`` in documents, run records,
+the README and comments of the synthesis script and of a make include, and
+both built the same layouts.
 
 Sign-off summaries
 ------------------
@@ -75,7 +87,7 @@ The full lines of the clean runs are in ``runs/excerpts/release_1_0_signoff.txt`
 Project checks
 --------------
 
-Run by ``make signoff`` on the clean clone of ``db5ea64``, on the final
+Run by ``make signoff`` on the clean clone of ``14fb56b``, on the final
 netlists and layouts.
 
 .. list-table::
@@ -108,6 +120,10 @@ netlists and layouts.
    * - ``check-tm2``
      - pass
      - no TopMetal2 line wider than 5 um
+   * - ``check-antenna``
+     - pass
+     - no marker on the merged GDS of the top, tiles and SRAMs included,
+       with protection counted only where joined at or below each metal
    * - ``check-flat-timing``
      - pass
      - func slow setup +0.550 ns, func fast hold +0.056 ns, shift slow
@@ -127,7 +143,7 @@ Hand-off views
      - SHA-256
    * - ``rld_tile.gds``
      - 24,215,302
-     - ``2236634483656a7d0538e7b36a6476bde9b1ace13fe703c315eb7a8afcebc9b8``
+     - ``feeb7c967935bb09fc32102b22778b2d1d2ef21a49aabe431f57885c5b44f095``
    * - ``rld_tile.lef``
      - 292,176
      - ``be9b6fec42a02ea5cca36273e27f0a2338030a75d15b7f9346013c01985c8492``
@@ -154,7 +170,7 @@ Hand-off views
      - ``549d88431ce7b67d223fabdcebd530f74d6d15c333cfa6bc6dc5da1ad3ccfe6c``
    * - ``rld_top.gds``
      - 71,024,170
-     - ``873d536a8a22203615f7f546197089356bc70bab07e51d933d94f82f62edab2a``
+     - ``4ae710f52d28ec54739a096e49bae5e71ede975a802bfa892b2612d2131d84df``
    * - ``rld_top.lef``
      - 137,377
      - ``8e960cbd73a9e6bacf3a426370a8f6b64e8b80684f5c37066f7dfd3d192bfd1e``

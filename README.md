@@ -21,12 +21,14 @@ netlists, equivalence, DRC, LVS, antenna, IR drop, crossings and the
 project's own fault checks. Every check of the project's own passes on the
 same layouts, and `signoff/pending` is empty.
 
-**Release 1.0** is commit `db5ea64`. On a clean clone of it, `make signoff`
+**Release 1.0** is commit `14fb56b`. On a clean clone of it, `make signoff`
 gave SIGNOFF PASS at both levels with every check of the project's own
 passing, `make release` (`signoff run --release`) gave SIGNOFF PASS at both
 levels with nothing open, and `make handoff` wrote every view of both
 levels. The release record (`runs/release_1_0.rst`) gives the runs, their
-times and summaries, and each view with its size and checksum. Closed at the
+times and summaries, and each view with its size and checksum. Its layouts
+are those of the first cut on commit `db5ea64`, to the byte in every DEF and
+netlist; `14fb56b` adds the antenna check of the merged top. Closed at the
 release: every target in the table below. Open: the known weaknesses below,
 none of which fails a target.
 `make handoff` writes the views for chip integration, which the integration
@@ -62,7 +64,7 @@ tile run 5 and top run 23, laid out from commit `92a5b44` (run record *Top runs
 | testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 20/20 (tile, with its own bench; 16/20 without it); 100% lines and branches | CI |
 | netlist simulation | every run on the synthesized and final netlists | 22 of 22 (top) | top 23 |
 | global route | no overflow | 10 gcells overfull by one track, cleared by detailed routing (563 before) | top 23 |
-| antenna | ratio <= 200 | pass (sign-off) | top 23 |
+| antenna | ratio <= 200 | pass (sign-off); no marker with protection counted only where joined at or below each metal, tiles and SRAMs included (`make check-antenna`) | top 23 |
 
 ## Known weaknesses
 
