@@ -38,18 +38,40 @@ FIELDS = {"setup", "unread_inputs", "placement", "macros", "supply_pins", "grid"
           "tns"}
 
 
-def last_step(logs):
-    """The last step of an unbroken run: each log at least as new as the one before."""
+# the build's layout stage that runs each step
+STAGE = {"2_1_floorplan": "floorplan", "2_2_floorplan_macro": "floorplan", "2_3_floorplan_tapcell": "floorplan",
+         "2_4_floorplan_pdn": "floorplan", "3_1_place_gp_skip_io": "place_gp_skip_io", "3_2_place_iop": "place_iop",
+         "3_3_place_gp": "place_gp", "3_4_place_resized": "place_resized", "3_5_place_dp": "place_dp",
+         "4_1_cts": "cts", "5_1_grt": "grt", "5_2_route": "route", "5_3_fillcell": "fill", "6_1_fill": "eco",
+         "6_report": "final"}
+
+
+def last_step(logs, stamps=None):
+    """The last step of an unbroken run.
+
+    With the build's stage stamps, a step counts while its stage finished after its inputs last
+    changed, so a stage that make kept because its inputs' content was unchanged still counts, and
+    one whose inputs changed after it ran ends the run. Without them, each log must be at least as
+    new as the one before.
+    """
     found = None
     newest = 0.0
     for step, _ in STEPS:
         log = os.path.join(logs, f"{step}.log")
         if not os.path.isfile(log):
             break
-        stamp = os.path.getmtime(log)
-        if stamp < newest:
-            break
-        newest = stamp
+        if stamps:
+            inputs = os.path.join(stamps, STAGE[step])
+            done = inputs + ".done"
+            if not (os.path.isfile(inputs) and os.path.isfile(done)):
+                break
+            if os.path.getmtime(done) < os.path.getmtime(inputs):
+                break
+        else:
+            stamp = os.path.getmtime(log)
+            if stamp < newest:
+                break
+            newest = stamp
         found = step
     return found
 
@@ -138,6 +160,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--stamps", help="the build's stage stamps; without them the logs' dates order the steps")
     parser.add_argument("--session", required=True, help="command that runs the database script")
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
@@ -150,7 +173,13 @@ def main():
     print(f"flow check of {args.level}")
     print(f"  logs     {args.logs}")
     print(f"  reports  {args.reports}")
-    step = last_step(args.logs)
+    if args.stamps:
+        if not os.path.isdir(args.stamps):
+            print(f"missing: {args.stamps}")
+            print(f"FAIL flow {args.level}: no stage stamps")
+            return 1
+        print(f"  stamps   {args.stamps}")
+    step = last_step(args.logs, args.stamps)
     if step is None:
         print(f"missing: {args.logs}/{STEPS[0][0]}.log")
         print(f"FAIL flow {args.level}: no step of the layout flow has run")

@@ -76,7 +76,7 @@ check-flow:
 	@failed=""; \
 	$(foreach level,$(FLOW_LEVELS),$(call rc_settings,$(level)) python3 checks/flow_check.py --level $(level) \
 	    --logs $(or $(FLOW_$(level)_LOGS),$(call flow_logs,$(level))) --reports $(call flow_reports,$(level)) \
-	    --results $(call results,$(level)) \
+	    --results $(call results,$(level)) --stamps $(or $(FLOW_$(level)_STAMPS),$(BUILD)/$(level)/stamps) \
 	    --session "$(call pnr_script,checks/flow_stage.tcl)" --platform-dir $(PLATFORM_DIR) \
 	    --slow-libs "$(flow_$(level)_slow_LIBS)" --fast-libs "$(flow_$(level)_fast_LIBS)" \
 	    --unread-inputs "$(flow_$(level)_UNREAD)" --pending $(FLOW_PENDING) --out $(LAYOUT_CHECKS)/flow/$(level) || failed="$$failed $(level)";) \

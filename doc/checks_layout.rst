@@ -173,10 +173,15 @@ needs both levels' runs to have finished.
 Flow check
 ----------
 
-CI runs ``check-flow`` after each level's flow. The last step that ran is the
-last of the flow's step logs in an unbroken sequence of times, so the logs of
-an earlier, longer run are not mistaken for the present one. The check then
-reads:
+CI runs ``check-flow`` after each level's flow. The check judges the last
+step of an unbroken run. A step counts while its log exists and the build's
+stage that runs it finished after that stage's inputs last changed (its
+``.done`` stamp at least as new as its stamp of input checksums in
+``build/LEVEL/stamps``). A stage that make kept because its inputs' content
+was unchanged therefore still counts after a partial rebuild, and the logs of
+a stage whose inputs changed after it ran are not mistaken for the present
+run. Without stamps (``--stamps`` left out) the logs must follow one another
+in time. The check then reads:
 
 .. list-table::
    :header-rows: 1

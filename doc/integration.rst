@@ -417,9 +417,6 @@ The project overview (Chuncheon-RLD, section Known weaknesses) lists these:
   up to 1.4 mm apart. Gate copies tried in top run 22 did not shorten it.
 * The global route of the top leaves 10 gcells overfull by one track, which
   detailed routing clears.
-* The flow check picks its last step by the dates of the logs. After a
-  partial rebuild in which make skips a stage whose inputs did not change, it
-  judges an earlier step and fails. A full rebuild avoids this.
 * Two mutants of the top survive the testbench. One holds the root clock gate
   open, which only ``check-idle`` catches, and the other leaves the second
   stage of the start synchronizer without its reset, which is equivalent.

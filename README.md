@@ -76,10 +76,6 @@ tile run 5 and top run 23, laid out from commit `92a5b44` (run record *Top runs
 - The top's global route leaves 10 gcells overfull by one track on Metal2
   and Metal3 at the mouths of the east column gap. Detailed routing clears
   them, with the tracks that the global router holds back for pin access.
-- The project's flow check takes a level's last step from the dates of the
-  flow's logs. After a partial rebuild in which make keeps a stage whose
-  inputs did not change, it judges an earlier step and fails; a full
-  rebuild, as in CI and `make signoff`, avoids it.
 - The ECO stage still pads hold with 446 buffers where one end was under its
   margin (top run 23).
 - Two mutants of the top survive the testbench: the root clock gate held
