@@ -349,6 +349,11 @@ level is extracted with the kit's layer and via resistances and scaled to 1.12
 times the nominal capacitance for the slow corner and 0.88 times for the fast
 one, as sign-off does. Each Liberty view is written in a session with only its
 corner's libraries, from the functional constraints without the driving cells.
+A session with several corners loaded would give the fast view the slow
+clock-to-output delays and hide hold misses at the top. In the views of tile
+run 5, the rising clock-to-output arcs of ``y_out`` and ``out_*`` at the least
+slew and load run from 1.59 to 1.93 ns (slow), 0.98 to 1.18 ns (typical) and
+0.65 to 0.76 ns (fast).
 The LEF comes from the slow session, with every used layer obstructed over the
 outline. The constraints of each mode are written out on the final netlist
 with the slow libraries and the nominal parasitics. The GDS and netlist are
