@@ -150,7 +150,7 @@ judged against the limit with a diode. Every other rule and limit of the deck
 stays as the kit gives it. The check fails when the kit's deck lacks the text
 that a change replaces, when KLayout stops or writes no report, when the
 report lacks a rule ``Ant.b`` of any metal, and on any marker. It runs on the
-merged GDS of the top, tiles and SRAMs included, and takes about 15 minutes.
+merged GDS of the top, tiles and SRAMs included, and takes 10 to 12 minutes.
 ``ANTENNA_GDS`` and ``ANTENNA_TOP`` name another layout.
 
 IR drop split
@@ -317,9 +317,9 @@ corner.
    * - ``check-antenna``
      - pass
      - no marker in any of the 31 rules on the merged GDS of the top, tiles
-       and SRAMs, in 12 minutes, in ``make signoff`` on a clean clone of
-       commit ``14fb56b`` (release record). The same reading of the tile's
-       GDS alone had no marker either
+       and SRAMs, in 10 and 12 minutes, in ``make signoff`` on clean clones of
+       commits ``14fb56b`` and ``1ef7b95`` (release record). The same
+       reading of the tile's GDS alone had no marker either
    * - ``check-ir-split``
      - pass
      - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, within

@@ -1,16 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 of Chuncheon-RLD is commit ``14fb56b``: the RTL of the freeze
+Release 1.0 of Chuncheon-RLD is commit ``1ef7b95``: the RTL of the freeze
 (commit ``a9040a6``), the layouts of tile run 5 and top run 23, and the
 documents that describe them. Later commits add this record and nothing that
 the build reads.
 
-A first cut on commit ``db5ea64`` passed the same runs. Commit ``14fb56b``
-adds the antenna check of the merged top (Chuncheon-RLD layout checks,
-section Antenna ratios) to ``make signoff``, with a fault for it in the
-tile's sign-off, and changes nothing that the layouts are built from. Its
-clean build gave the DEF, netlists, views and parasitics of both levels
+A first cut on commit ``db5ea64`` passed the same runs. Two commits followed,
+and neither changes what the layouts are built from. Commit ``14fb56b`` adds
+the antenna check of the merged top (Chuncheon-RLD layout checks, section
+Antenna ratios) to ``make signoff``, with a fault for it in the tile's
+sign-off. Commit ``1ef7b95`` lets the flow check take a level's last step
+from the build's stage stamps (same document, section Flow check). The clean
+builds of both gave the DEF, netlists, views and parasitics of both levels
 byte for byte as on ``db5ea64``.
 
 Clean runs
@@ -27,17 +29,25 @@ Each clone was fresh, with ``build`` a link to an empty folder, and
      - time
      - result
    * - ``make signoff``
+     - ``1ef7b95``
+     - 54 min 40 s
+     - SIGNOFF PASS at both levels, every check of the project's own passes
+   * - ``make release`` (``signoff run --release``), in the same clone
+     - ``1ef7b95``
+     - 23 min 7 s
+     - SIGNOFF PASS at both levels, nothing open
+   * - ``make handoff``, in the same clone
+     - ``1ef7b95``
+     - 0 min 29 s
+     - every view of both levels
+   * - ``make signoff``
      - ``14fb56b``
      - 68 min 37 s
      - SIGNOFF PASS at both levels, every check of the project's own passes
-   * - ``make release`` (``signoff run --release``), in the same clone
+   * - ``make release``, in that clone
      - ``14fb56b``
      - 21 min 28 s
      - SIGNOFF PASS at both levels, nothing open
-   * - ``make handoff``, in the same clone
-     - ``14fb56b``
-     - 0 min 26 s
-     - every view of both levels
    * - ``make signoff``, the first cut
      - ``db5ea64``
      - 44 min 50 s
@@ -46,17 +56,13 @@ Each clone was fresh, with ``build`` a link to an empty folder, and
      - ``db5ea64``
      - 16 min 39 s
      - SIGNOFF PASS at both levels, nothing open
-   * - ``make signoff``, an earlier clean clone
-     - ``92a5b44``
-     - 44 min 3 s
-     - SIGNOFF PASS at both levels, every check of the project's own passes
 
-The clean run on ``14fb56b`` took 24 minutes longer than on ``db5ea64``: 12
-for the antenna check of the top and 8 for the antenna fault in the tile's
-sign-off, whose command reads the tile's GDS once clean and once with the
-fault. Commit ``92a5b44`` differs from ``db5ea64`` in documents, run records,
-the README and comments of the synthesis script and of a make include, and
-both built the same layouts.
+The antenna check adds 10 to 12 minutes to ``make signoff``, and its fault
+about 7 to the tile's sign-off, whose fault command reads the tile's GDS once
+clean and once with the fault. The runs on ``14fb56b`` and ``1ef7b95`` differ
+in time by the load of the machine, not by their work. Commit ``92a5b44``,
+before ``db5ea64``, also passed ``make signoff`` on a clean clone (44 min
+3 s) and built the same layouts.
 
 Sign-off summaries
 ------------------
@@ -87,7 +93,7 @@ The full lines of the clean runs are in ``runs/excerpts/release_1_0_signoff.txt`
 Project checks
 --------------
 
-Run by ``make signoff`` on the clean clone of ``14fb56b``, on the final
+Run by ``make signoff`` on the clean clone of ``1ef7b95``, on the final
 netlists and layouts.
 
 .. list-table::
@@ -143,7 +149,7 @@ Hand-off views
      - SHA-256
    * - ``rld_tile.gds``
      - 24,215,302
-     - ``feeb7c967935bb09fc32102b22778b2d1d2ef21a49aabe431f57885c5b44f095``
+     - ``dd5b47b6f9a7b13dc47443301bbd6ddb7cde96bfbedd2f78c9597710e0e2e21c``
    * - ``rld_tile.lef``
      - 292,176
      - ``be9b6fec42a02ea5cca36273e27f0a2338030a75d15b7f9346013c01985c8492``
@@ -170,7 +176,7 @@ Hand-off views
      - ``549d88431ce7b67d223fabdcebd530f74d6d15c333cfa6bc6dc5da1ad3ccfe6c``
    * - ``rld_top.gds``
      - 71,024,170
-     - ``4ae710f52d28ec54739a096e49bae5e71ede975a802bfa892b2612d2131d84df``
+     - ``edaba45e314d32ab3e9f7c73eba6c7f0f5a38553f3030bef5584e175371601fb``
    * - ``rld_top.lef``
      - 137,377
      - ``8e960cbd73a9e6bacf3a426370a8f6b64e8b80684f5c37066f7dfd3d192bfd1e``

@@ -21,14 +21,15 @@ netlists, equivalence, DRC, LVS, antenna, IR drop, crossings and the
 project's own fault checks. Every check of the project's own passes on the
 same layouts, and `signoff/pending` is empty.
 
-**Release 1.0** is commit `14fb56b`. On a clean clone of it, `make signoff`
+**Release 1.0** is commit `1ef7b95`. On a clean clone of it, `make signoff`
 gave SIGNOFF PASS at both levels with every check of the project's own
 passing, `make release` (`signoff run --release`) gave SIGNOFF PASS at both
 levels with nothing open, and `make handoff` wrote every view of both
 levels. The release record (`runs/release_1_0.rst`) gives the runs, their
 times and summaries, and each view with its size and checksum. Its layouts
 are those of the first cut on commit `db5ea64`, to the byte in every DEF and
-netlist; `14fb56b` adds the antenna check of the merged top. Closed at the
+netlist. The later commits add the antenna check of the merged top and let
+the flow check count stages that make kept. Closed at the
 release: every target in the table below. Open: the known weaknesses below,
 none of which fails a target.
 `make handoff` writes the views for chip integration, which the integration
