@@ -439,7 +439,7 @@ check-lanes-refused: $(BUILD)/sim/lanes$(REFUSED_LANES).f
 .PHONY: sim-lanes2 check-lanes-refused
 
 model-test:
-	python3 -m pytest model -q
+	python3 -m pytest model checks/test_power_breakdown.py -q
 
 bench:
 	signoff run signoff/rld_top.toml --only lock,design,bench

@@ -158,6 +158,13 @@ def main():
     if len(annotated) != 2 or min(annotated) < 0.99 * max(written.values()):
         fail(f"the timer annotated {annotated} of {written['busy']} and {written['idle']} pins")
 
+    command = [sys.executable, os.path.join(os.path.dirname(__file__), "power_breakdown.py"),
+               "--table", f"{work}/power_busy_instances.tsv", "--out", f"{work}/power_breakdown.txt"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    sys.stdout.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail("the full-load power was not broken down by level and kind of cell")
+
     busy_total, busy_macro, busy_pad = power["busy"]
     idle_total, idle_macro, idle_pad = power["idle"]
     busy_cells = busy_total - busy_macro - busy_pad

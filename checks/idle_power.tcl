@@ -37,4 +37,21 @@ foreach window {busy idle} {
     set mw($group) [expr {$watts * 1e3}]
   }
   puts [format "idle: power %s total_mw %.4f macro_mw %.4f pad_mw %.4f" $window $mw(Total) $mw(Macro) $mw(Pad)]
+  # power of each instance at full load, with whether an output lies in the clock network, for the
+  # breakdown by level and kind of cell (checks/power_breakdown.py)
+  if {$window eq "busy"} {
+    set table [open $env(REPORT_DIR)/power_busy_instances.tsv w]
+    puts $table "instance\tcell\tclock_network\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+      set clock 0
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+          set clock 1
+        }
+      }
+      puts $table [join [list [get_full_name $inst] [get_property $inst ref_name] $clock \
+        {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+  }
 }
