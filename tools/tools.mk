@@ -7,7 +7,11 @@ EQUIV_EXE ?= eqcheck
 SYNTH = $(SYNTH_EXE) tools/synth.tcl
 
 # OpenROAD-flow-scripts runs every layout step in the router
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# Options of the router's own that the layout settings use, with values from each level's config.mk:
+# the clock tree's slew aim at the registers and its skew bound (CTS_MAX_SLEW, CTS_MAX_SKEW), and
+# hold repair in the top's ECO stage that pads only the ends under the margin.
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) 'CTS_TOOL_ARGS=-max_slew $$(CTS_MAX_SLEW) -max_skew $$(CTS_MAX_SKEW)' \
+    'ECO_HOLD_TOOL_ARGS=-hold_missed_only'
 
 # a plain OpenROAD script in the router: $(call pnr_script,SCRIPT)
 pnr_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $(1)
