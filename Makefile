@@ -145,6 +145,8 @@ BACKEND_SETTINGS := $(sort $(foreach stage,$(BACKEND_STAGES),$($(stage)_SETTINGS
 hooks = $(shell python3 scripts/stage_files.py flow/$(1) $(2))
 # wire parasitics, which every stage loads with the design and the ECO stage uses to read extracted wires
 RC_FILES := scripts/set_rc.tcl scripts/scale_spef.py
+# the tools' make include, whose router options the layout stages take
+TOOL_FILES := tools/tools.mk
 rc_settings = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) $(shell python3 scripts/stage_settings.py flow/$(1)/config.mk %_ROUTING_LAYER RLD_LAYER_CAPACITANCE RLD_ESTIMATE_LAYERS RLD_WIRE_VIAS_PER_MM \
     | sed 's/^export //; s/ = \(.*\)/="\1"/')
 level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/*)))
@@ -156,7 +158,7 @@ settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 # later setting restarts the layout at the stage that reads it.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
-	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) $(RC_FILES) \
+	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) $(RC_FILES) $(TOOL_FILES) \
 	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)) $($(2)_FILES),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
 	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 

@@ -58,10 +58,21 @@ export CLONE_SLACK = 0.15
 
 # clock tree
 # The library limits every net to a fanout of 8, clock nets too, so leaf clusters hold at most
-# eight sinks. Timing is repaired after the tree, once the port budgets follow it.
+# eight sinks. The tree builder's own slew aim at the registers, 0.084 ns at the slow corner, let a
+# leaf drive four or five of them: 571 leaves and 234 buffers above them for 2,670 registers (tile
+# run 5), where eight a leaf need 334. Leaves aim at 0.16 ns (about 0.1 ns at the typical corner,
+# against sign-off's 0.15 ns), where the registers' clock-pin energy is still flat. The skew bound
+# keeps the tree from spending skew on timing.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SLEW = 0.16
+export CTS_MAX_SKEW = 0.15
+# The router's options for the slew aim and the skew bound come from the tools' make include.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
+# After the tree, cells on paths with slack above this margin are made smaller for power, before the
+# repair; sign-off has read setup about 0.12 ns under the tree's estimate (tile run 5: +0.602 after
+# the tree, +0.480 at sign-off), and the floor at sign-off is +0.30 ns.
+export CTS_RECOVER_POWER_MARGIN = 0.5
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -6,6 +6,8 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# power recovery on the slack above the margin, then the repair
+repair_timing -recover_power 100 -setup_margin $::env(CTS_RECOVER_POWER_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -86,7 +86,6 @@ export CLONE_SLACK = 0.15
 # Leaf clusters hold at most eight sinks for the library's fanout limit. Timing is repaired after
 # the tree, once the SRAM clocks hang on it and the port budgets follow it.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 # The tiles cover over a quarter of the core, so the tree builder would give every level of the tree
 # double width and spacing. The trunks cross the SRAM band on TopMetal1, where that layer is the only
 # vertical one, so only the root nets keep the wider rule. The tree is built of buffers alone: the
@@ -94,8 +93,16 @@ export CTS_BUF_DISTANCE = 100
 # would take the falling edge. With inverters allowed, a tree came out with inverters from its
 # second level, the SRAMs all hung on the root gate's net, and its slew of 3.3 ns put the gated
 # registers 3 ns behind the free-running ones (top run 5).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only -no_inverters
+# Without a bound the tree builder allows skew up to a tenth of the period (0.667 ns) and spends it
+# on timing: the registers of top run 23 spread 0.597 ns. With buffers at most 151 um apart the tree
+# of that run was 10 to 19 levels deep, with 1,080 leaves and 473 buffers above them for 4,627 sinks.
+# The tree now has its own buffer spacing, a skew bound, and leaves that aim at 0.16 ns of slew at
+# the slow corner (about 0.1 ns at the typical corner, against sign-off's 0.15 ns) in place of the
+# builder's 0.084 ns, so that a leaf can drive eight registers.
+export CTS_MAX_SLEW = 0.16
+export CTS_MAX_SKEW = 0.2
+# The router's options for the slew aim and the skew bound come from the tools' make include.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr root_only -no_inverters $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM clock pins ahead of the registers around them, for the SRAMs' input hold
@@ -134,6 +141,9 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 # capacitance within 2% at the median), so the ECO stage keeps a smaller hold margin than the
 # estimates before routing. At 0.1 it padded 1,262 ends to lift 42 (top run 19).
 export ECO_HOLD_MARGIN = 0.05
+# Hold repair here pads only the ends under the margin: padding ends that met it narrowly took 446
+# buffers to lift one end (top run 23). The router's option for it comes from the tools' make include.
+export ECO_HOLD_TOOL_ARGS
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
 export ECO_CAP_MARGIN = $(CAP_MARGIN)
 export ECO_MAX_WIRE_LENGTH = $(RLD_MAX_WIRE_LENGTH)
@@ -141,6 +151,11 @@ export ECO_MAX_WIRE_LENGTH = $(RLD_MAX_WIRE_LENGTH)
 # 0.19 ns slower than the scaled copies here, so setup is repaired with 0.15 ns in hand.
 export ECO_SETUP_MARGIN = 0.15
 export ECO_FILL_CELLS = $(FILL_CELLS)
+# The routed top's clk registers are brought within this window at the slow corner
+# by buffers on early leaf nets (clock_trim.tcl), in rounds that size them again, reading the
+# arrivals as the flat timing check does (midway between early and late).
+export ECO_CLOCK_WINDOW = 0.25
+export ECO_CLOCK_TRIM_ROUNDS = 3
 export ECO_ROUTE_ITERATIONS = 64
 # Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
 # 17 slew misses and 0.064 ns of setup (top run 9).

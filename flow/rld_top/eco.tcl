@@ -108,11 +108,69 @@ set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas
 puts $report [format "routed: setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations, %d nets with router markers, %d over the antenna ratio" \
   [rld_worst max] [rld_worst min] [rld_limit_violations] [llength $marker_nets] [llength $antenna_nets]]
 
+# clock arrival trim, in rounds that each reroute and extract the nets that changed
+source [file join [file dirname [info script]] clock_trim.tcl]
+set slow_scene ""
+foreach scene [sta::scenes] {
+  if { [$scene name] eq "slow" } {
+    set slow_scene $scene
+  }
+}
+if { $slow_scene eq "" } {
+  error "eco: no slow scene for the clock trim"
+}
+lassign [rld_trim_spread $block clk $slow_scene] first last
+puts $report [format "routed: clk registers %.3f to %.3f ns at the slow corner, spread %.3f ns" \
+  $first $last [expr { $last - $first }]]
+set drc_file [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
+set rerouted 0
+remove_fillers
+for { set round 0 } { $round < $::env(ECO_CLOCK_TRIM_ROUNDS) } { incr round } {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set before [$net getName] [rld_net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  set changed [rld_trim_round $block clk $slow_scene $::env(ECO_CLOCK_WINDOW) $round]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  if { $changed == 0 } {
+    break
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [rld_net_pins $net] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  rld_read_extracted $spef_file
+  set marker_nets [rld_marker_nets $drc_file]
+  lassign [rld_trim_spread $block clk $slow_scene] first last
+  puts $report [format "clock trim round %d: %d buffers added or sized, clk registers %.3f to %.3f ns, spread %.3f ns" \
+    $round $changed $first $last [expr { $last - $first }]]
+}
+
 if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(ECO_HOLD_MARGIN) && [rld_limit_violations] == 0 && $marker_nets == {}
      && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} && [rld_far_tile_inputs $block] == {}
      && [rld_far_outputs $block $::env(ECO_MAX_WIRE_LENGTH)] == {} } {
   puts $report "nothing to repair"
   close $report
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
@@ -120,9 +178,6 @@ if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(EC
 # Only the nets whose pins change or move lose their wires, so the rest of the routing stays. A pass
 # repairs timing, reroutes, then mends antennas and markers; a second pass follows where the diodes
 # and new wires cost timing again.
-set drc_file [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
-set rerouted 0
-remove_fillers
 for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
   set before [dict create]
   foreach net [$block getNets] {
@@ -144,7 +199,7 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   if { [rld_worst min] < $::env(ECO_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_TOOL_ARGS)
   }
   if { $antenna_nets != {} } {
     repair_antennas -diode_only

@@ -188,6 +188,9 @@ puts "cts: $returned port buffers returned beside their ports"
 # sign-off read at 1.18 ns (top run 8), so no wire is left longer than RLD_MAX_WIRE_LENGTH.
 repair_design -max_wire_length $::env(RLD_MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
   -cap_margin $::env(CAP_MARGIN)
+# No power recovery at this level: before the repair the clock gates' enables missed by up to 0.373
+# ns and recovery gave nothing (top run 24); after it, recovery took 643 cells down for no measurable
+# power and left 15 overfull gcells in the global route against 10 (top run 28).
 repair_timing_helper
 
 # buffers beside far tile inputs, kept through later repairs
