@@ -6,18 +6,18 @@ rld_tile,bench_idle_end_ns,179984
 rld_tile,bench_idle_start_ns,90663.9
 rld_tile,bench_lanes,4
 rld_tile,bench_plane_cycles,256
-rld_tile,cell_area_um2,364426
+rld_tile,cell_area_um2,359525
 rld_tile,core_area_um2,528916
 rld_tile,die_area_um2,546588
 rld_tile,excepted_endpoints,0
 rld_tile,exceptions,4
-rld_tile,hold_slack_ns,0.043748
+rld_tile,hold_slack_ns,0.044728
 rld_tile,period_ns,6.666
-rld_tile,power_mw,31.1675
-rld_tile,setup_slack_ns,0.480428
+rld_tile,power_mw,29.8488
+rld_tile,setup_slack_ns,0.59687
 rld_tile,synth_cells,20155
 rld_tile,timed_endpoints,11344
-rld_tile,wire_length_um,797768
+rld_tile,wire_length_um,799864
 rld_top,bench_busy_end_ns,90454.3
 rld_top,bench_busy_start_ns,1283.9
 rld_top,bench_cycles,13377
@@ -25,17 +25,17 @@ rld_top,bench_idle_end_ns,179984
 rld_top,bench_idle_start_ns,90663.9
 rld_top,bench_lanes,4
 rld_top,bench_plane_cycles,256
-rld_top,cell_area_um2,545860
+rld_top,cell_area_um2,527827
 rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
 rld_top,excepted_endpoints,1680
 rld_top,exceptions,16
-rld_top,hold_slack_ns,0.051977
+rld_top,hold_slack_ns,0.055716
 rld_top,max_delays_ns,26.666
 rld_top,period_ns,6.666
 rld_top,plane_lane_cycles,1024
-rld_top,power_mw,237.487
-rld_top,setup_slack_ns,1.00415
+rld_top,power_mw,230.097
+rld_top,setup_slack_ns,0.894833
 rld_top,synth_cells,13206
 rld_top,timed_endpoints,24685
-rld_top,wire_length_um,4.10225e+06
+rld_top,wire_length_um,4.1232e+06
