@@ -1,15 +1,3 @@
-# Clock arrival trim of the routed top
-#
-# The tree is balanced on placement estimates, and the routed wires put the top's registers further
-# apart: in top run 24 the tree's own estimate spread them 0.225 ns and the extracted wires 0.423 ns,
-# the root gate's branch 0.09 ns behind the free-running one and the registers in the crowded logic
-# channel latest. Here the routed arrivals are read at the slow corner, and each leaf net whose
-# earliest register comes more than ECO_CLOCK_WINDOW before the latest register of the clock gets a
-# buffer in front of its registers. Later rounds size those buffers again from the new arrivals, and
-# put a second buffer in front of one whose slowest size is still early.
-# Only leaf nets whose every load is a register of the clock are trimmed, so the SRAM clock pins,
-# the tiles' clock pins and the clock gates keep their place in the tree.
-
 # arrival of the rising clock edge at a pin in a scene, midway between early and late as the flat
 # timing check reads it
 proc rld_trim_arrival { pin scene } {
@@ -41,30 +29,125 @@ proc rld_trim_leaves { block clock scene } {
   return $leaves
 }
 
-# whether every load of a net is a register clock pin among the leaves
-proc rld_trim_only_registers { net entries } {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      incr loads
-    }
-  }
-  return [expr { $loads == [llength $entries] }]
-}
-
 # buffer sizes from the slowest to the fastest
 set ::rld_trim_cells { sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 }
 
-# One round: returns the number of buffers added or sized. The window counts back from the latest
-# register that no trim buffer drives, found in the first round and kept.
-proc rld_trim_round { block clock scene window round } {
+# A trim buffer of an earlier round gets a larger cell where its edge is slower than the tree's leaves
+# aim at or its sinks passed the latest, a smaller one where they are still early, and a second
+# buffer in front where it is the smallest already. Returns whether it changed.
+proc rld_trim_adjust { block driver early late earliest_allowed latest } {
+  set cells $::rld_trim_cells
+  set index [lsearch $cells [[$driver getMaster] getName]]
+  set slew [get_property [get_pins [$driver getName]/X] slew_max]
+  if { $slew > $::env(ECO_CLOCK_MAX_SLEW) && $index < [llength $cells] - 1 } {
+    # a slow edge at the registers comes first, since sign-off bounds the clock slew
+    incr index
+  } elseif { $early < $earliest_allowed - 0.01 && $index > 0 } {
+    incr index -1
+  } elseif { $early < $earliest_allowed - 0.01 } {
+    lassign [$driver getLocation] x y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clock_trim_chain -net_name clock_trim
+    return 1
+  } elseif { $late > $latest + 0.01 && $index < [llength $cells] - 1 } {
+    incr index
+  } else {
+    return 0
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $cells $index]]
+  return 1
+}
+
+# a new trim buffer in front of the given sinks, its size from how early they are
+proc rld_trim_insert { block iterms need } {
+  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set x 0
+  set y 0
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [rld_trim_place $iterm] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+    lappend xs $ix
+    lappend ys $iy
+  }
+  set dbu [$block getDefUnits]
+  # sinks far apart need a stronger buffer for the slew of its longer net
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  set cell [expr { $span > 300 ? "sg13g2_buf_8" : ($span > 100 || $need <= 0.08 ? "sg13g2_buf_4" : "sg13g2_buf_2") }]
+  set location [list [expr { $x / [llength $iterms] / double($dbu) }] [expr { $y / [llength $iterms] / double($dbu) }]]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name clock_trim -net_name clock_trim
+}
+
+# place of a sink: the cell's origin, or the middle of a block's pin (edge_buffers.tcl)
+proc rld_trim_place { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    return [rld_centre $iterm]
+  }
+  return [$inst getLocation]
+}
+
+# the driver of a net, or ""
+proc rld_trim_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# One round of the trim, with the number of buffers added or sized. The placement estimates that
+# balanced the tree leave the routed registers further apart, so early registers get a buffer in front
+# of them, and each tile's clock pin one in front of it where it is early against the others. The
+# windows count back from the latest register and the latest tile pin after the first round, which
+# gives the leaves of the latest registers a larger buffer. SRAM clock pins and clock gates keep their
+# place in the tree.
+proc rld_trim_round { block clock scene window tile_window round } {
   set leaves [rld_trim_leaves $block $clock $scene]
+  set tiles [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $::env(RLD_TILE_MASTER) } {
+      set iterm [$inst findITerm clk]
+      dict set tiles [$inst getName] [list $iterm [rld_trim_arrival [get_pins [$inst getName]/clk] $scene]]
+    }
+  }
+  # the first round takes the latest registers in: their leaf drivers get the next larger buffer
   if { $round == 0 } {
+    set latest -1e9
+    dict for {name entries} $leaves {
+      foreach entry $entries {
+        set latest [expr { max($latest, [lindex $entry 1]) }]
+      }
+    }
+    set changed 0
+    dict for {name entries} $leaves {
+      set times [lmap entry $entries { lindex $entry 1 }]
+      set driver [rld_trim_driver [$block findNet $name]]
+      if { [tcl::mathfunc::max {*}$times] < $latest - $::env(ECO_CLOCK_PULL_IN) || $driver eq ""
+           || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size] || $size >= 16 } {
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr { $size * 2 }]]
+      incr changed
+    }
+    return $changed
+  }
+  if { $round == 1 } {
     set ::rld_trim_latest -1e9
     dict for {name entries} $leaves {
       foreach entry $entries {
         set ::rld_trim_latest [expr { max($::rld_trim_latest, [lindex $entry 1]) }]
       }
+    }
+    set ::rld_trim_tile_latest -1e9
+    dict for {name entry} $tiles {
+      set ::rld_trim_tile_latest [expr { max($::rld_trim_tile_latest, [lindex $entry 1]) }]
     }
   }
   set earliest_allowed [expr { $::rld_trim_latest - $window }]
@@ -74,56 +157,41 @@ proc rld_trim_round { block clock scene window round } {
     set times [lmap entry $entries { lindex $entry 1 }]
     set early [tcl::mathfunc::min {*}$times]
     set late [tcl::mathfunc::max {*}$times]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [rld_trim_driver $net]
     if { $driver ne "" && [string match clock_trim* [$driver getName]] } {
-      # a trim buffer of an earlier round: a smaller cell where its registers are still early, a
-      # larger one where they passed the latest
-      set cells $::rld_trim_cells
-      set index [lsearch $cells [[$driver getMaster] getName]]
-      if { $early < $earliest_allowed - 0.01 && $index > 0 } {
-        set index [expr { $index - 1 }]
-      } elseif { $early < $earliest_allowed - 0.01 } {
-        # the slowest size is not late enough: a second buffer in front of it
-        set input [get_pins [$driver getName]/A]
-        lassign [$driver getLocation] x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $input \
-          -location [list [expr { $x / double([$block getDefUnits]) }] [expr { $y / double([$block getDefUnits]) }]] \
-          -buffer_name clock_trim_chain -net_name clock_trim
-        incr changed
-        continue
-      } elseif { $late > $::rld_trim_latest + 0.01 && $index < [llength $cells] - 1 } {
-        incr index
-      } else {
-        continue
+      incr changed [rld_trim_adjust $block $driver $early $late $earliest_allowed $::rld_trim_latest]
+    } elseif { $early < $earliest_allowed } {
+      # only the early registers of the leaf, so that its late ones keep their place
+      set early_iterms {}
+      foreach entry $entries {
+        if { [lindex $entry 1] < $earliest_allowed } {
+          lappend early_iterms [lindex $entry 0]
+        }
       }
-      $driver swapMaster [[ord::get_db] findMaster [lindex $cells $index]]
+      rld_trim_insert $block $early_iterms [expr { $earliest_allowed - $early }]
       incr changed
-      continue
     }
-    if { $early >= $earliest_allowed || ![rld_trim_only_registers $net $entries] } {
-      continue
+  }
+
+  # the tiles' clock pins among themselves
+  set tile_allowed [expr { $::rld_trim_tile_latest - $tile_window }]
+  dict for {name entry} $tiles {
+    lassign $entry iterm arrival
+    set driver [rld_trim_driver [$iterm getNet]]
+    if { $driver ne "" && [string match clock_trim* [$driver getName]] } {
+      incr changed [rld_trim_adjust $block $driver $arrival $arrival $tile_allowed $::rld_trim_tile_latest]
+    } elseif { $arrival < $tile_allowed } {
+      set old_net [$iterm getNet]
+      rld_trim_insert $block [list $iterm] [expr { $tile_allowed - $arrival }]
+      # the antenna diode beside the pin follows it to the new net
+      foreach load [$old_net getITerms] {
+        if { [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+          $load disconnect
+          $load connect [$iterm getNet]
+        }
+      }
+      incr changed
     }
-    # a buffer in front of the registers, its size from how early they are
-    set need [expr { $earliest_allowed - $early }]
-    set cell [expr { $need > 0.08 ? "sg13g2_buf_2" : "sg13g2_buf_4" }]
-    set pins [lmap entry $entries { set iterm [lindex $entry 0]
-      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    set x 0
-    set y 0
-    foreach entry $entries {
-      lassign [[[lindex $entry 0] getInst] getLocation] ix iy
-      set x [expr { $x + $ix }]
-      set y [expr { $y + $iy }]
-    }
-    set dbu [$block getDefUnits]
-    set location [list [expr { $x / [llength $entries] / double($dbu) }] [expr { $y / [llength $entries] / double($dbu) }]]
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name clock_trim -net_name clock_trim
-    incr changed
   }
   return $changed
 }

@@ -154,8 +154,14 @@ export ECO_FILL_CELLS = $(FILL_CELLS)
 # The routed top's clk registers are brought within this window at the slow corner
 # by buffers on early leaf nets (clock_trim.tcl), in rounds that size them again, reading the
 # arrivals as the flat timing check does (midway between early and late).
-export ECO_CLOCK_WINDOW = 0.25
-export ECO_CLOCK_TRIM_ROUNDS = 3
+export ECO_CLOCK_WINDOW = 0.24
+# the tiles' clock pins among themselves, since the tiles' registers follow them
+export ECO_CLOCK_TILE_WINDOW = 0.05
+# slew that a trim buffer may give its registers at the slow corner, the leaves' aim
+export ECO_CLOCK_MAX_SLEW = $(CTS_MAX_SLEW)
+# leaves whose latest register is this near the latest of all get a larger buffer first
+export ECO_CLOCK_PULL_IN = 0.04
+export ECO_CLOCK_TRIM_ROUNDS = 6
 export ECO_ROUTE_ITERATIONS = 64
 # Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
 # 17 slew misses and 0.064 ns of setup (top run 9).

@@ -133,11 +133,11 @@ for { set round 0 } { $round < $::env(ECO_CLOCK_TRIM_ROUNDS) } { incr round } {
     }
   }
   global_route -start_incremental
-  set changed [rld_trim_round $block clk $slow_scene $::env(ECO_CLOCK_WINDOW) $round]
+  set changed [rld_trim_round $block clk $slow_scene $::env(ECO_CLOCK_WINDOW) $::env(ECO_CLOCK_TILE_WINDOW) $round]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  if { $changed == 0 } {
+  if { $changed == 0 && $round > 0 } {
     break
   }
   foreach net [$block getNets] {
