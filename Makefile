@@ -216,6 +216,21 @@ top-report: $(BUILD)/rld_top/stamps/place_dp.done
 	@cat $(BUILD)/rld_top/placed/summary.txt
 	@grep -A9 GRT-0096 $(BUILD)/rld_top/placed.log | grep -E '^(Metal|TopMetal|Total)'
 
+# clk arrival at the top's registers by branch of the tree, at the slow and fast corners, from the
+# routed top's extracted copies of each corner
+CLOCK_BRANCHES := $(BUILD)/rld_top/clock_branches
+clock-branches: $(BUILD)/rld_top/stamps/final.done
+	@mkdir -p $(CLOCK_BRANCHES)
+	$(foreach corner,slow fast,CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
+	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(call results,rld_top)/5_route_$(corner).spef \
+	    SDC_FILE=constraints/rld_top.func.sdc SRAM_MASTER=$(SRAM) TILE_MASTER=rld_tile \
+	    OUT_FILE=$(CLOCK_BRANCHES)/$(corner).tsv PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) \
+	    $(call pnr_script,scripts/clock_branches.tcl) > $(CLOCK_BRANCHES)/$(corner).log;)
+	@python3 scripts/clock_branches.py --table slow=$(CLOCK_BRANCHES)/slow.tsv --table fast=$(CLOCK_BRANCHES)/fast.tsv \
+	    --root-gate u_root_gate.u_cell --out $(CLOCK_BRANCHES)/summary.txt
+
+.PHONY: clock-branches
+
 # timing at the slow and fast corners, area and routing of the finished tile
 TILE_FINAL_REPORT := $(BUILD)/rld_tile/final
 tile-final-report: $(BUILD)/rld_tile/stamps/final.done
