@@ -25,17 +25,17 @@ rld_top,bench_idle_end_ns,179984
 rld_top,bench_idle_start_ns,90663.9
 rld_top,bench_lanes,4
 rld_top,bench_plane_cycles,256
-rld_top,cell_area_um2,527827
+rld_top,cell_area_um2,528076
 rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
 rld_top,excepted_endpoints,1680
 rld_top,exceptions,16
-rld_top,hold_slack_ns,0.055716
+rld_top,hold_slack_ns,0.065269
 rld_top,max_delays_ns,26.666
 rld_top,period_ns,6.666
 rld_top,plane_lane_cycles,1024
-rld_top,power_mw,230.097
-rld_top,setup_slack_ns,0.894833
+rld_top,power_mw,230.189
+rld_top,setup_slack_ns,0.898072
 rld_top,synth_cells,13206
 rld_top,timed_endpoints,24685
-rld_top,wire_length_um,4.1232e+06
+rld_top,wire_length_um,4.12458e+06
