@@ -2,6 +2,7 @@ module rld_line_buffer
   import rld_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_n,
   input  logic                         shift,
   input  logic [PIXEL_W-1:0]           z_result,
   input  logic [$clog2(ROWS)-1:0]      row,
@@ -10,14 +11,28 @@ module rld_line_buffer
 );
 
   localparam int LINES = TAPS - 1;
-  localparam int DEPTH = LINES * GROUPS_PER_ROW;
+  localparam int POSITION_W = $clog2(GROUPS_PER_ROW);
 
-  logic [DEPTH-1:0][PIXEL_W-1:0] line;
+  logic [LINES-1:0][GROUPS_PER_ROW-1:0][PIXEL_W-1:0] line;
+  logic [POSITION_W-1:0] position;
 
-  // one z result per valid slot, so entry n * GROUPS_PER_ROW - 1 is n rows back
+  // write position, one group a valid slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else if (shift) begin
+      position <= position == POSITION_W'(GROUPS_PER_ROW - 1) ? '0 : position + 1'b1;
+    end
+  end
+
+  // Each row is written only at the current position, and the value that leaves one row enters
+  // the next, so a slot clocks one group of registers in each row rather than the whole buffer.
   always_ff @(posedge clk) begin
     if (shift) begin
-      line <= {line[DEPTH-2:0], z_result};
+      line[0][position] <= z_result;
+      for (int n = 1; n < LINES; n++) begin
+        line[n][position] <= line[n-1][position];
+      end
     end
   end
 
@@ -25,7 +40,7 @@ module rld_line_buffer
   always_comb begin
     taps[TAPS-1] = z_result;
     for (int n = 1; n <= LINES; n++) begin
-      taps[TAPS-1-n] = line[n*GROUPS_PER_ROW-1];
+      taps[TAPS-1-n] = line[n-1][position];
     end
   end
 

@@ -99,6 +99,7 @@ module rld_tile
 
   rld_line_buffer u_lines (
     .clk        (clk),
+    .rst_n      (rst_n),
     .shift      (slot_valid[Z_DONE]),
     .z_result   (z_result),
     .row        (row[Z_DONE]),
