@@ -27,8 +27,10 @@ export RLD_LAYER_CAPACITANCE = Metal2 0.151 Metal3 0.138 Metal4 0.141 Metal5 0.1
 export RLD_ESTIMATE_LAYERS = Metal2 Metal3 Metal4 Metal5
 export RLD_WIRE_VIAS_PER_MM = 126
 
-# floorplan: 600 um wide, height from the area at 68% utilization
+# floorplan: 600 um wide, with the rows fixed at RTL freeze
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# rows of the outline fixed at RTL freeze: 600 x 910.98 um
+export RLD_TILE_ROWS = 237
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -1,5 +1,6 @@
 # Each tile is 600 um wide, so that four tiles and three channels of at most 40 um fit the tile row
-# inside the top's edge margins, and takes its height from its area.
+# inside the top's edge margins. Its rows are fixed with the outline at RTL freeze, when they gave
+# 68% utilization; a later RTL change keeps them and must stay within two points of it.
 source [file join [file dirname [info script]] scan_cells.tcl]
 
 set block [ord::get_db_block]
@@ -40,10 +41,16 @@ foreach inst [$block getInsts] {
 }
 
 set core_width [expr {$die_width - 2 * $margin_x}]
-set rows [expr {int(ceil($area / $utilization / $core_width / $row_height))}]
+set rows $::env(RLD_TILE_ROWS)
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "tile outline: %.0f um2 of cells with scan flops and split ties, %d rows, die %.2f x %.2f um" $area $rows $die_width $die_height]
+set share [expr {$area / ($core_width * $core_height)}]
+puts [format "tile outline: %.0f um2 of cells with scan flops and split ties, %d rows, die %.2f x %.2f um, %.1f%% utilization" \
+    $area $rows $die_width $die_height [expr {100 * $share}]]
+if {abs($share - $utilization) > 0.02} {
+    error [format "tile outline: %.1f%% utilization in the frozen outline, more than two points from %.0f%%" \
+        [expr {100 * $share}] [expr {100 * $utilization}]]
+}
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$margin_y + $core_height}]]
