@@ -6,18 +6,18 @@ rld_tile,bench_idle_end_ns,179984
 rld_tile,bench_idle_start_ns,90663.9
 rld_tile,bench_lanes,4
 rld_tile,bench_plane_cycles,256
-rld_tile,cell_area_um2,359525
+rld_tile,cell_area_um2,368748
 rld_tile,core_area_um2,528916
 rld_tile,die_area_um2,546588
 rld_tile,excepted_endpoints,0
 rld_tile,exceptions,4
-rld_tile,hold_slack_ns,0.044728
+rld_tile,hold_slack_ns,0.051188
 rld_tile,period_ns,6.666
-rld_tile,power_mw,29.8488
-rld_tile,setup_slack_ns,0.59687
-rld_tile,synth_cells,20155
+rld_tile,power_mw,26.2243
+rld_tile,setup_slack_ns,0.556251
+rld_tile,synth_cells,20792
 rld_tile,timed_endpoints,11344
-rld_tile,wire_length_um,799864
+rld_tile,wire_length_um,889627
 rld_top,bench_busy_end_ns,90454.3
 rld_top,bench_busy_start_ns,1283.9
 rld_top,bench_cycles,13377
@@ -25,17 +25,17 @@ rld_top,bench_idle_end_ns,179984
 rld_top,bench_idle_start_ns,90663.9
 rld_top,bench_lanes,4
 rld_top,bench_plane_cycles,256
-rld_top,cell_area_um2,528076
+rld_top,cell_area_um2,529507
 rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
 rld_top,excepted_endpoints,1680
 rld_top,exceptions,16
-rld_top,hold_slack_ns,0.065269
+rld_top,hold_slack_ns,0.051430
 rld_top,max_delays_ns,26.666
 rld_top,period_ns,6.666
 rld_top,plane_lane_cycles,1024
-rld_top,power_mw,230.189
-rld_top,setup_slack_ns,0.898072
-rld_top,synth_cells,13206
+rld_top,power_mw,215.323
+rld_top,setup_slack_ns,0.627456
+rld_top,synth_cells,13203
 rld_top,timed_endpoints,24685
-rld_top,wire_length_um,4.12458e+06
+rld_top,wire_length_um,4.04562e+06
