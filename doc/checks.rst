@@ -134,6 +134,15 @@ for each window.
    * - ``idle_ratio_pct``
      - ``idle_power_mw`` over ``busy_cell_power_mw``
 
+The same session writes each instance's power in the busy window, and
+``checks/power_breakdown.py`` sums it by level (the tiles together, the top's
+own cells) and by kind of cell into ``power_breakdown.txt``: the buffers and
+inverters whose outputs lie in the clock network, the clock gates, the
+registers with their clock pins, hold delay cells, other buffers and
+inverters, the rest of the logic and the SRAMs. A row that it cannot read, or a
+cell of no known kind, fails the check; ``checks/test_power_breakdown.py``
+shows that on bad tables.
+
 The target reads the top's final netlist and fails while it is missing. Both
 levels' parasitics take the kit's layer and via resistances. The top's are
 the ECO stage's last extraction, and the tile's are extracted beside its

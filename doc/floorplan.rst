@@ -299,11 +299,14 @@ Clock tree
 ``clk`` enters at the centre of the south edge, and the root clock gate
 (``u_root_gate``) is fixed in the first row beside the port. The tree builder
 builds one tree for the free-running branch and the branch behind the root
-gate, with leaf clusters of at most eight sinks for the library's fanout
-limit, and balances the tiles' clock pins against the insertion delay of
-their slow view (about 1.12 ns in tile run 5), so that the top's registers at
-tile ports see the clock of the tile registers. Only the root nets keep a non-default
-rule, because a tree of double-width nets crowds TopMetal1 over the SRAMs.
+gate, of buffers alone, with leaf clusters of at most eight sinks for the
+library's fanout limit. It gets no buffer spacing of its own, a skew bound of
+0.2 ns, and leaves that aim at 0.16 ns of slew at the slow corner, so that a
+leaf drives eight registers. It balances the tiles' clock pins against the
+insertion delay of their slow view (0.94 ns in tile run 12), so that the
+top's registers at tile ports see the clock of the tile registers. Only the
+root nets keep a non-default rule, because a tree of double-width nets crowds
+TopMetal1 over the SRAMs.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 are hung back afterwards (``flow/rld_top/post_cts.tcl``). Each SRAM gets a
@@ -314,70 +317,75 @@ target by more than 0.1 ns. The advance covers the SRAMs' input hold of up to
 1.05 ns at the slow corner and adds to the read path's margin, at the cost of
 the input setup, which has about 4 ns to spare.
 
-The tree stage's own report of top run 23, estimated from placement at the
-slow corner, gives a mean insertion delay of 2.655 ns at the top's ``clk``
-registers and 1.050 ns at its ``pclk`` registers. Every SRAM clock pin came
-within 0.14 ns of its target, and the tiles' clock pins were reached at 1.65
-to 1.72 ns. The insertion delay at each group of sinks, from the flat timing
-check on top run 23 with tile run 5 (mean of the early and late arrival, in
-ns, with the spread from the earliest to the latest sink):
+The tree is balanced on placement estimates, and the routed wires spread the
+registers about twice as far. The ECO stage therefore trims the routed tree
+(``flow/rld_top/clock_trim.tcl``). It gives the leaves of the latest registers
+a larger buffer, then puts a buffer in front of every register that comes
+more than 0.24 ns before the latest at the slow corner and in front of a
+tile's clock pin that comes more than 0.05 ns before the latest tile's, and
+sizes those buffers again over up to six rounds of rerouting and extraction.
+Trim buffers keep the leaves' slew of 0.16 ns. SRAM clock pins and clock
+gates keep their place.
 
-.. list-table:: Clock insertion delay, top run 23
+The tree stage's own report of top run 41, estimated from placement at the
+slow corner, gives a mean insertion delay of 1.958 ns at the top's ``clk``
+registers and 0.792 ns at its ``pclk`` registers. The tree has 945 buffers,
+826 of them leaves, at 4 to 12 levels. Every SRAM clock pin came within 0.4
+ns of its target, and the tiles' clock pins were reached at 1.28 to 1.29 ns.
+The insertion delay at each group of sinks, from the flat timing check on top
+run 41 with tile run 12 (mean of the early and late arrival, in ns, with the
+spread from the earliest to the latest sink):
+
+.. list-table:: Clock insertion delay, top run 41
    :header-rows: 1
 
    * - sinks
      - slow corner
      - fast corner
    * - top registers on ``clk`` (4,623)
-     - mean 2.758, 2.452 to 3.049 (0.597)
-     - mean 1.155, 1.003 to 1.247 (0.244)
-   * - tile registers, four tiles (4 x 2,670)
-     - mean 2.797, 2.723 to 2.928 (0.205)
-     - mean 1.166, 1.132 to 1.219 (0.087)
+     - mean 2.059, 1.986 to 2.218 (0.232)
+     - mean 0.846, 0.793 to 0.907 (0.114)
+   * - tile registers, four tiles (4 x 2,673)
+     - mean 2.163, 2.119 to 2.220 (0.101)
+     - mean 0.871, 0.846 to 0.899 (0.053)
    * - SRAM clock pins (12)
-     - 1.862 to 2.281, each 0.42 to 0.84 ahead of its registers
-     - 0.776 to 0.967, each 0.16 to 0.35 ahead
+     - 1.170 to 1.627, each 0.40 to 0.89 ahead of its registers
+     - 0.474 to 0.672, each 0.17 to 0.37 ahead
    * - top registers on ``pclk`` (216)
-     - mean 1.001, 0.985 to 1.017 (0.032)
-     - mean 0.429, 0.422 to 0.439 (0.017)
+     - mean 0.725, 0.710 to 0.732 (0.022)
+     - mean 0.304, 0.297 to 0.308 (0.011)
 
 The top's ``clk`` registers include both branches of the root gate, the
-free-running one and the gated one. Their spread of 0.597 ns at the slow
-corner (0.580 ns in top run 14) comes from the register-level gates. Read by
-branch, with the late arrivals and their derates (slow corner, top run 23):
+free-running one and the gated one. By branch (``make clock-branches``, mean of
+early and late arrival, top run 41):
 
-.. list-table:: Late ``clk`` arrival by branch, top run 23
+.. list-table:: ``clk`` arrival by branch, top run 41
    :header-rows: 1
 
    * - branch
      - registers
-     - earliest
-     - latest
+     - slow corner
+     - fast corner
    * - free-running, from the ``clk`` port
-     - 513
-     - 2.575
-     - 2.801
+     - 514
+     - 1.992 to 2.128
+     - 0.839 to 0.907
    * - behind the root gate alone
      - 1,170
-     - 2.694
-     - 3.078
+     - 2.000 to 2.194
+     - 0.810 to 0.887
    * - behind a register-level gate
      - 2,939
-     - 2.704
-     - 3.201
+     - 1.986 to 2.219
+     - 0.793 to 0.902
 
 Synthesis gives each enable one gate of up to eight registers, and placement
-spreads the bits of an output FIFO entry along the result bus, so 65 gates
-serve registers more than 400 um apart (up to 1,434 x 393 um). Their
-subtrees come last, and the latest 41 registers are 29 of the FIFO's entries
-and 12 of the tap feeders. The earliest are the companion slave's registers
-in the south-east, on the free-running branch. Top run 22 gave each such gate
-a copy for every group of its registers within 200 um (106 gates, 276
-copies). The derated spread then rose from 0.626 to 0.656 ns and routed setup
-fell from +0.930 to +0.644 ns, so the copies were not kept. The spread stays
-within sign-off's clock check, which holds the registers on port paths to
-0.5 ns of their mean (0.293 ns at the slow corner in the sign-off of top run
-23).
+spreads the bits of an output FIFO entry along the result bus, so 50 gates
+serve registers more than 400 um apart. Before the trim their registers came
+last, 0.40 ns after the free-running branch's earliest (late arrivals at the
+slow corner). The latest registers are now the output stage's beat data, and
+the earliest FIFO entries in the south-east. Record *Top runs 24 to 41, tile
+runs 6 to 12* gives the trees and trims that were tried.
 
 Scan
 ----

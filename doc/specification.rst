@@ -595,28 +595,30 @@ to 90,467.6 ns, while bricks stream, and the idle window from 90,677.1 to
 179,997.1 ns, after the last brick, with the engine enabled and both clocks
 running.
 
-.. list-table:: Idle ratio, top run 23 and tile run 5 (``make signoff`` of release 1.0)
+.. list-table:: Idle ratio, top run 41 and tile run 12 (release 1.1)
    :header-rows: 1
 
    * - figure
      - value
    * - full-load power, all
-     - 236.366 mW, of which 62.685 mW in the SRAMs and 0.130 mW leakage
+     - 213.493 mW, of which 62.685 mW in the SRAMs and 0.127 mW leakage
    * - full-load standard-cell power
-     - 173.681 mW
+     - 150.808 mW (173.681 mW in release 1.0)
    * - idle power, cells and SRAMs
-     - 5.036 mW, of which 0.016 mW in the SRAMs
+     - 4.959 mW, of which 0.016 mW in the SRAMs
    * - idle ratio
-     - 2.90% (limit 15%)
+     - 3.29% (limit 15%)
    * - lane latency
      - 25 cycles a beat in every lane and both sweeps, 26 for lane 0's
        pixels (``make check-latency``, limit 26)
    * - registers cloned from placed timing
-     - none: the placed worst setup slack was 0.190 ns at the top and
-       0.611 ns in the tile, above the cloning threshold of 0.150 ns, and the
-       worst path through a configuration or feeder select register had
-       2.028 ns at the top and 0.773 ns in the tile (``clones.txt`` of each
-       level's reports)
+     - none: the worst path through a configuration or feeder select
+       register had 2.283 ns of placed setup slack at the top and 0.579 ns
+       in the tile, above the cloning threshold of 0.150 ns (``clones.txt``
+       of each level's reports)
+
+The idle ratio rose from 2.90% in release 1.0 because the full-load power fell
+by 23 mW while the idle power stayed near 5 mW.
 
 Test
 ----
@@ -731,6 +733,8 @@ The heights are derived as follows:
 
 The layout corrected these estimates (top run 2). The tile synthesized to
 20,155 cells and is 600 x 910.98 um at 67.6% utilization at the floorplan.
+With the line buffers of release 1.1 it has 20,792 cells and fills the same
+outline to 69.0% at the floorplan.
 The feeder band had to grow to 170 um, because it carries the horizontal
 wires between the SRAM band and the tiles, and global routing did not finish
 at 80 or 140 um. The die is 2,649.4 x 1,892.4 um (5.01 mm2, 1.4:1), with

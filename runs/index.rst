@@ -235,3 +235,75 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 364,430 / 545,860
      - :doc:`release_1_0`
+   * - tile 6
+     - GDS, whole sign-off (PASS, clean clone of ``876e02d``)
+     - +0.597
+     - 0
+     - +0.045
+     - 0
+     - 0 / 0
+     - 359,525 (67.6% at the floorplan)
+     - :doc:`top_24_clock`
+   * - top 24 to 28
+     - GDS (flow only; 27 stopped after the clock tree)
+     - +0.638, +0.503, not read, not read, +0.692 (flow)
+     - 0 (flow)
+     - +0.067, +0.057, not read, not read, +0.074 (flow)
+     - 10, 10, 10, not read, 15
+     - 0 / not run
+     - not read
+     - :doc:`top_24_clock`
+   * - top 29
+     - GDS, whole sign-off of both levels (top FAIL: clocks; stopped before DRC and faults)
+     - +0.895 (partial)
+     - 0
+     - +0.056 (partial)
+     - 9
+     - 0 / not run
+     - 527,827
+     - :doc:`top_24_clock`
+   * - tile 7 to 11
+     - GDS (flow only)
+     - +0.548, +0.535, +0.598, +0.600, +0.487 (flow)
+     - 0
+     - +0.044, not read, +0.032, +0.047, +0.040 (flow)
+     - 0
+     - 0 / not run
+     - not read
+     - :doc:`top_24_clock`
+   * - top 30 to 35
+     - GDS (flow only; 34 and 35 stopped)
+     - +0.502, +0.635, +0.572, not read, not read, not read (flow)
+     - 0 (flow)
+     - +0.070, +0.071, +0.056, not read, not read, not read (flow)
+     - 21, 21, 21, 21, 19, not read
+     - 0 / not run
+     - not read
+     - :doc:`top_24_clock`
+   * - top 36
+     - GDS, sign-off timing, clocks, electrical and antenna (PASS)
+     - +0.898
+     - 0
+     - +0.065
+     - 9
+     - 0 / not run
+     - 528,076
+     - :doc:`top_24_clock`
+   * - top 37 to 40, tile 12
+     - GDS (top 38 and tile 12, flow only); 37 stopped in routing, 39 not read, 40 stopped after the global route
+     - not read, +0.805, not read, not read; +0.581 (flow)
+     - 0 (flow)
+     - not read, +0.053, not read, not read; +0.051 (flow)
+     - 21, 10, 18, 124; 0
+     - 0 / not run
+     - not read
+     - :doc:`top_24_clock`
+   * - top 41 with tile 12
+     - GDS, sign-off timing, clocks, electrical, antenna and power (PASS)
+     - +0.627 / +0.556
+     - 0
+     - +0.051 / +0.051
+     - 7 / 0
+     - 0 / not run
+     - 529,507 / 368,748 (69.0% at the floorplan)
+     - :doc:`top_24_clock`
