@@ -28,7 +28,7 @@ rld_top,bench_plane_cycles,256
 rld_top,cell_area_um2,529507
 rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
-rld_top,excepted_endpoints,1680
+rld_top,excepted_endpoints,1684
 rld_top,exceptions,16
 rld_top,hold_slack_ns,0.051430
 rld_top,max_delays_ns,26.666
@@ -37,5 +37,5 @@ rld_top,plane_lane_cycles,1024
 rld_top,power_mw,215.323
 rld_top,setup_slack_ns,0.627456
 rld_top,synth_cells,13203
-rld_top,timed_endpoints,24685
+rld_top,timed_endpoints,24687
 rld_top,wire_length_um,4.04562e+06
