@@ -248,7 +248,8 @@ show, for the reasons given. None was removed by a change to the design.
 Results
 -------
 
-Run on the RTL and on the final netlists of top run 23 and tile run 5.
+Run on the RTL and on the final netlists of top run 41 and tile run 12, in
+``make signoff`` on a clean clone (run record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +265,14 @@ Run on the RTL and on the final netlists of top run 23 and tile run 5.
      - RTL and synthesized netlists, 2,130 samples each
    * - ``check-scan-tile``
      - pass
-     - chains of 667, 668, 667 and 668 flops, all 2,670 flops of the tile
+     - chains of 668, 668, 668 and 669 flops, all 2,673 flops of the tile
    * - ``check-scan-top``
      - pass
-     - 22 chains through the final netlists of top run 23 and tile run 5: the
-       16 tile chains of 667 and 668 flops and the top's chains 16 to 21 of
-       216 to 925 flops, 1,025 shift cycles
+     - 22 chains through the final netlists of top run 41 and tile run 12: the
+       16 tile chains of 668 and 669 flops and the top's chains 16 to 21 of
+       216 to 925 flops
    * - ``check-idle``
      - pass
-     - final netlists and parasitics of top run 23 and tile run 5: 5.036 mW
-       idle (0.016 mW in SRAMs), 173.681 mW busy in cells (236.366 mW with
-       the SRAMs), 2.90%
+     - final netlists and parasitics of top run 41 and tile run 12: 4.959 mW
+       idle (0.016 mW in SRAMs), 150.808 mW busy in cells (213.493 mW with
+       the SRAMs), 3.29%, with the breakdown by level and kind of cell

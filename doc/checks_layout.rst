@@ -284,8 +284,9 @@ Results
 -------
 
 The checks were run together (``make layout-checks``) on the final layouts
-of tile run 5 and top run 23, and on the whole sign-off reports of tile run 5
-and of top run 23. Flat timing reads the top's parasitics from the ECO
+of tile run 12 and top run 41, and on the whole sign-off reports of tile run
+12 and of top run 41, in ``make signoff`` on a clean clone (run record
+*Release 1.1*). Flat timing reads the top's parasitics from the ECO
 stage's last extraction and the tile's from the extraction beside its timing
 views, both with the kit's layer and via resistances and scaled to the
 corner.
@@ -299,43 +300,35 @@ corner.
      - figures
    * - ``check-floorplan``
      - pass
-     - both levels, with every scan chain stitched (tile 4 chains of 667 and
-       668 flops, top chains 16 to 21 of 216 to 925 flops)
+     - both levels, with every scan chain stitched (tile 4 chains of 668 and
+       669 flops, top chains 16 to 21 of 216 to 925 flops)
    * - ``check-flow``, tile
      - pass
      - no unconstrained endpoint, unrouted net or router DRC marker, setup
-       WNS +0.459 ns (slow), hold WNS +0.039 ns (fast)
+       WNS +0.581 ns (slow), hold WNS +0.051 ns (fast)
    * - ``check-flow``, top
      - pass
      - no unconstrained endpoint and every input delayed. 20 input ports
        drive nothing, ``pwdata[12]`` to ``pwdata[31]`` as declared. No
-       unrouted net and no router marker. Setup WNS +1.004 ns (slow), hold
-       WNS +0.064 ns (fast), by the flow's own final report
+       unrouted net and no router marker. Setup WNS +0.886 ns (slow), hold
+       WNS +0.070 ns (fast), by the flow's own final report
    * - ``check-tm2``
      - pass
-     - 1,964 merged TopMetal2 shapes, none wider than 5 um
+     - 2,197 merged TopMetal2 shapes, none wider than 5 um
    * - ``check-antenna``
      - pass
      - no marker in any of the 31 rules on the merged GDS of the top, tiles
-       and SRAMs, in 10 and 12 minutes, in ``make signoff`` on clean clones of
-       commits ``14fb56b`` and ``1ef7b95`` (release record). The same
-       reading of the tile's GDS alone had no marker either
+       and SRAMs
    * - ``check-ir-split``
      - pass
-     - top 0.4681% (VSS) and tile 0.0439% (VDD), 0.5119% together, within
-       the 1.5% of both levels together, from the whole sign-off reports of
-       ``make signoff`` on a clean clone of commit ``92a5b44`` (release
-       record)
+     - top 0.3793% and tile 0.0396% (both VDD), 0.4189% together, within
+       the 1.5% of both levels together, from the whole sign-off reports
    * - ``check-flat-timing``
      - pass
      - setup and hold met in both modes at both corners
 
-In the working build the split check first failed, because the top's GDS
-had been written again by a rebuild after its sign-off run and no longer
-matched the checksum in the report, although the DEF did. On the clean clone,
-where each report is of its own layout, it passed with the same figures.
 
-.. list-table:: Flat timing of the final layouts, top run 23 and tile run 5 (ns)
+.. list-table:: Flat timing of the final layouts, top run 41 and tile run 12 (ns)
    :header-rows: 1
 
    * - mode
@@ -344,39 +337,41 @@ where each report is of its own layout, it passed with the same figures.
      - hold WNS
    * - func
      - slow
-     - +0.550
-     - +0.145
+     - +0.450
+     - +0.191
    * - func
      - fast
-     - +2.691
-     - +0.056
+     - +2.674
+     - +0.057
    * - shift
      - slow
-     - +5.204
-     - +0.267
+     - +5.119
+     - +0.231
    * - shift
      - fast
-     - +6.118
-     - +0.100
+     - +6.086
+     - +0.076
 
-The worst functional setup path (+0.550 ns at the slow corner) lies inside
-tile 1, from a coefficient register to the y filter. Sign-off of top run 23
-sees the tiles only through their Liberty views (+1.004 ns, an estimate), and
-the tile's own sign-off of run 5 met setup by 0.480 ns.
+The worst functional setup path (+0.450 ns at the slow corner) lies inside
+tile 1, from a coefficient register to the x filter. Sign-off of top run 41
+sees the tiles only through their Liberty views (+0.627 ns, an estimate), and
+the tile's own sign-off of run 12 met setup by 0.556 ns.
 
 Every group across the tile boundary met. The worst setup path across it is
+the companion pixel, +0.564 ns from the ring's select register to a tile, then
 the recovery of a tile's coefficient registers from the core reset
-synchronizer, +1.007 ns at the slow corner, then the companion pixel,
-+1.154 ns from the ring's select register to a tile. The x-tap exchange met
-setup by 1.791 ns (slow) and hold by 0.337 ns (fast), the tile inputs hold by
-0.133 ns (fast) and the results hold by 0.223 ns (fast). The mean clock
-arrival at each tile's registers lay within 0.153 ns of the top registers at
-its ports at the slow corner and within 0.066 ns at the fast one, and the
+synchronizer, +0.792 ns at the slow corner. The x-tap exchange met setup by
+1.988 ns (slow) and hold by 0.382 ns (fast), the tile inputs hold by 0.164 ns
+(fast) and the results hold by 0.228 ns (fast). The mean clock
+arrival at each tile's registers lay within 0.133 ns of the top registers at
+its ports at the slow corner and within 0.030 ns at the fast one, and the
 tiles' registers were mostly the later. At the slow corner the SRAM clock
-pins were 0.42 to 0.84 ns ahead of the registers on their inputs (0.63 on
-average) and 0.55 to 0.79 ns ahead of their read registers (0.69).
+pins were 0.40 to 0.89 ns ahead of the registers on their inputs (0.69 on
+average) and 0.42 to 0.98 ns ahead of their read registers (0.72).
 
-In the fault runs on tile run 5 and top run 23 each fault was seen to fail:
+In the fault runs of release 1.0, on tile run 5 and top run 23, each fault was
+seen to fail, and each failed again in the sign-off of release 1.1 (faults 12
+of 12 at the top, 4 of 4 in the tile):
 the slowed exchange took ``func`` setup to -27.721 ns, the close lines gave
 one violation in a copy of the final GDS, the raised top drop exceeded its
 share and took VDD to 2.03% together, the log gained one unmatched
@@ -386,7 +381,7 @@ checks. The flat timing fault is shown on ``func`` mode alone
 (``FLAT_MODES=func``), which passes without it.
 
 Run times: a flat timing session took 3 s with the router's timer (four
-sessions a run) and 44 to 52 s in OpenSTA. On top run 23 OpenSTA gave the
+sessions a run) and 44 to 52 s in OpenSTA (release 1.0). On top run 23 OpenSTA gave the
 same setup and hold WNS in every session, within 1 ps, and the worst paths
 across the tile boundary within 0.06 ns. The flow check took 1 to 2 s a
 level, and the five checks together 20 s.

@@ -201,7 +201,7 @@ core edge, so the channels and the ends of the row hold no cells.
 .. figure:: images/rld_tile.png
    :width: 300
 
-   The routed lane tile of tile run 5, signal pins on its south edge.
+   The routed lane tile of tile run 12, signal pins on its south edge.
 
 Pins
 ----
@@ -426,47 +426,47 @@ soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 
 Before global routing an ``sg13g2_antennanp`` diode is placed beside every
-tile input and beside every gate that a tile output drives (1,574 diodes in
-top run 23),
-because the tile's abstract carries no antenna figures.
+tile input and beside every gate that a tile output drives (1,573 diodes in
+top run 41), because the tile's abstract carries no antenna figures.
 
 Results
 -------
 
-The figures below are those of top run 23 (run record *Top runs 15 to 23,
-tile runs 4 and 5: one RC model, the global route and the clock spread*),
-with the tile views of tile run 5. Slack from the flow is at the kit's
-extraction at nominal capacitance, and sign-off's at its own extraction with
-the capacitance 12% higher at the slow corner and 12% lower at the fast one.
-Sign-off times each tile by its Liberty view, so its slack is an estimate.
+The figures below are those of top run 41 (run record *Top runs 24 to 41,
+tile runs 6 to 12: clock tree, hold repair and power*), with the tile views of
+tile run 12. Slack from the flow is at the kit's extraction at nominal
+capacitance, and sign-off's at its own extraction with the capacitance 12%
+higher at the slow corner and 12% lower at the fast one. Sign-off times each
+tile by its Liberty view, so its slack is an estimate.
 
-.. list-table:: Top layout, run 23
+.. list-table:: Top layout, run 41
    :header-rows: 1
 
    * - figure
      - value
    * - die
      - 2649.415 x 1892.44 um, 1.4000:1
-   * - placed setup, ``clk`` (estimated from placement)
-     - WNS +0.337 ns
+   * - clock tree
+     - 945 buffers from the tree builder and 161 trim buffers or resized
+       cells from the ECO stage (``clk``), 42 buffers (``pclk``)
    * - global route overflow
-     - 10 (Metal2 6, Metal3 4), of 2,123,236 tracks
+     - 7 (Metal2 3, Metal3 1, Metal5 3), of 2,123,236 tracks
    * - router markers
      - 0 after detailed routing, 0 after the ECO stage
    * - setup, functional mode, slow corner
-     - flow +1.004 ns, sign-off +1.004 ns
+     - flow +0.886 ns, sign-off +0.627 ns
    * - hold, fast corner
-     - flow +0.064 ns, sign-off +0.052 ns
+     - flow +0.070 ns, sign-off +0.051 ns
    * - cells, area
-     - 27,695 cells and 1,647 antenna diodes, 545,860 um2 without fill
+     - 28,587 placed cells with the antenna diodes, 529,507 um2 without fill
        (sign-off)
    * - static drop
-     - top 0.468% (VSS) in sign-off, 0.510% on VSS with the tile's own,
+     - top 0.379% (VDD) in sign-off, 0.419% on VDD with the tile's own,
        within the 1.5% of both levels together
    * - equivalence with the RTL
      - proved, macros compared at their pins
 
-The ten overfull gcells lie at the mouths of the east column gap where it
+The seven overfull gcells lie at the ends of the east column gap, where it
 meets the feeder band and the south band, and in the logic channel. Each
 still has free tracks under the global router's reserve, and detailed
 routing ended without a violation.

@@ -9,29 +9,31 @@ south edge, where the port budgets assume the DMA, and its APB, interrupt and
 scan pins are on the west edge. Ports and registers are given in Chuncheon-RLD
 interface, sections Top-level ports and APB registers.
 
-The figures come from the final layouts, tile run 5 and top run 23 (run
-record *Top runs 15 to 23, tile runs 4 and 5: one RC model, the global route
-and the clock spread*), and from the make targets named beside them, run on
-those layouts. A figure marked as an estimate rests on the tiles' abstract
-views rather than on the netlists and parasitics of both levels.
+The figures come from the layouts of release 1.1, tile run 12 and top run 41
+(run record *Top runs 24 to 41, tile runs 6 to 12: clock tree, hold repair and
+power*), and from the make targets named beside them, run on those layouts.
+Release 1.1 keeps release 1.0's outline, pins and supply grid. A figure marked
+as an estimate rests on the tiles' abstract views rather than on the netlists
+and parasitics of both levels.
 
 Both levels passed their whole sign-off, with every check of the project's
 own, in ``make signoff`` on a clean clone, and the release bars of
-``make release`` (run record *Release 1.0*).
+``make release`` (run record *Release 1.1*).
 
 Macro
 -----
 
-The macro is 2,649.415 x 1,892.44 um (5.014 mm2, top run 23), a LEF macro of
+The macro is 2,649.415 x 1,892.44 um (5.014 mm2, top run 41), a LEF macro of
 class ``BLOCK`` with its origin at the lower left corner in both the LEF and
 the GDS. The LEF declares no symmetry, and the port budgets assume the macro
 unrotated. It uses every layer up to TopMetal2. Signals route on Metal2 to
-TopMetal2 (111 mm of signal wire on TopMetal2 in the sign-off of top run 23),
+TopMetal2 (126 mm of signal wire on TopMetal2 in the sign-off of top run 41),
 the tiles on Metal1 to Metal5 and the SRAMs on Metal1 to Metal4. The chip may
 route nothing over the macro, and the LEF obstructs Metal1 to TopMetal2 over
 the whole outline.
 
 The project defines no halo for the chip's floorplan. In the GDS of top run 23
+(release 1.0, with the same outline, rows and grid)
 the macro's cells and wells stay at least 9.8 um inside every edge. Its metal
 reaches the south and west edges, where the signal pins are, and comes within
 9.17 um of the east edge and 13.85 um of the north edge. Its TopMetal2 supply
@@ -39,7 +41,7 @@ straps end on the west and east edges. The chip's shapes therefore need the
 kit's spacing to the outline on each metal layer, and its TopMetal2 lines wider
 than 5 um need the margin given under Supplies.
 
-.. table:: Signal pins, top run 23 (pin centres in um)
+.. table:: Signal pins, top run 41 as in release 1.0 (pin centres in um)
 
    ====================================  =====  ======  ===================================
    ports                                 edge   layer   position
@@ -64,7 +66,7 @@ signal pin. Every signal pin except the unread ``pwdata[31:12]`` carries
 antenna figures in the LEF. Inside the macro, the antenna check of sign-off
 and the stricter one of ``make check-antenna``, which counts a driver as
 protection only at the metals that join it, found no marker on the merged
-GDS of top run 23 (Chuncheon-RLD layout checks, section Antenna ratios).
+GDS of top run 41 (Chuncheon-RLD layout checks, section Antenna ratios).
 
 Supplies
 --------
@@ -82,7 +84,7 @@ The kit's rule TM2.bR asks 5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for more than 50 um. The kit's DRC deck
 treats it only as a recommendation. The macro keeps its own TopMetal2 lines at
 4.5 um (straps) and 2 um (signals), and ``make check-tm2`` found none of its
-1,964 merged shapes wider than 5 um in top run 23. The chip must hold its own
+2,197 merged shapes wider than 5 um in top run 41. The chip must hold its own
 straps and rings to the rule at the boundary. The macro's TopMetal2 comes
 within 5.0 um of its south edge and 13.85 um of its north edge, so a chip line
 wider than 5 um that keeps 5 um from the outline meets the rule on every side.
@@ -99,13 +101,13 @@ macro's TopMetal2 pins.
    part                              VDD           VSS           source
    ================================  ============  ============  ==================================
    chip grid, up to the macro pins   1.5% at most  1.5% at most  the chip's own analysis
-   top grid (estimate)               0.392%        0.468%        sign-off of top run 23
-   tile grid                         0.044%        0.042%        sign-off of tile run 5
-   macro in all (estimate)           0.436%        0.510%        ``make check-ir-split``, both runs
+   top grid (estimate)               0.379%        0.353%        sign-off of top run 41
+   tile grid                         0.040%        0.036%        sign-off of tile run 12
+   macro in all (estimate)           0.419%        0.389%        ``make check-ir-split``, both runs
    ================================  ============  ============  ==================================
 
 The top's figure is an estimate because each tile enters it as one block at
-the 31.17 mW of its own run. Sign-off holds every supply pin shape of a level
+the 26.22 mW of its own run. Sign-off holds every supply pin shape of a level
 at the supply, and each TopMetal2 strap is a pin shape along its whole length.
 The drop along the straps from the west and east edges inward is therefore in
 neither figure, and the chip's analysis must include it. The project's split
@@ -128,25 +130,27 @@ the output port register is empty. Between bricks only the free-running branch
 is clocked (the sequencer, stream handshakes, synchronizers and reset logic).
 ``test_mode`` holds the gate open.
 
-.. table:: Insertion delay in the Liberty views, rising edge, top run 23 (ns, estimate)
+.. table:: Insertion delay in the Liberty views, rising edge, top run 41 (ns, estimate)
 
    =====================  ========  ========  ========  ========
    corner                 ``clk``   ``clk``   ``pclk``  ``pclk``
                           earliest  latest    earliest  latest
    =====================  ========  ========  ========  ========
-   slow (1.08 V, 125 C)   1.788     2.958     0.903     0.935
-   typical (1.2 V, 25 C)  1.099     1.808     0.559     0.579
-   fast (1.32 V, -40 C)   0.721     1.168     0.372     0.388
+   slow (1.08 V, 125 C)   1.105     2.164     0.628     0.649
+   typical (1.2 V, 25 C)  0.673     1.332     0.385     0.399
+   fast (1.32 V, -40 C)   0.430     0.856     0.248     0.257
    =====================  ========  ========  ========  ========
 
 The table gives ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 view at an ideal input edge. The delays grow with the input transition, by
 0.06 to 0.10 ns at 0.174 ns. The earliest ``clk`` sinks are the SRAM clock
 pins, which the tree aims to clock 0.8 ns ahead of their registers. In the
-flat timing of top run 23 they came 0.42 to 0.84 ns ahead at the slow corner
+flat timing of top run 41 they came 0.40 to 0.89 ns ahead at the slow corner
 (Chuncheon-RLD top floorplan, section Clock tree, which also gives the flat
-arrivals of the other sinks). The views are built on the tiles' Liberty
-views, hence the estimate.
+arrivals of the other sinks). The top's own ``clk`` registers lie within
+0.232 ns of each other at the slow corner and the tiles' within 0.101 ns.
+Release 1.0 gave 1.788 to 2.958 ns at the slow corner. The views are built on
+the tiles' Liberty views, hence the estimate.
 
 Port budgets
 ------------
@@ -154,17 +158,17 @@ Port budgets
 Each budget is the delay that the chip may spend outside the macro. It is
 counted from the mean clock arrival at the macro's own registers, not from the
 clock port, and the ``-min`` delay of every port is 0. In the sign-off of top
-run 23 the mean arrival of ``clk`` was 2.728, 1.711 and 1.146 ns at the slow,
-typical and fast corners, and that of ``pclk`` 0.988, 0.624 and 0.426 ns,
+run 41 the mean arrival of ``clk`` was 2.017, 1.259 and 0.833 ns at the slow,
+typical and fast corners, and that of ``pclk`` 0.700, 0.442 and 0.297 ns,
 with the ``sg13g2_buf_4`` that the constraints place on every input
 (estimates). The hand-off constraints name the register clock pin that
-stands for the mean (``u_ring.write_data_q[12]$_DFFE_PP_/CLK`` for ``clk``
-and ``u_regs.coef[131]$_DFFE_PP_/CLK`` for ``pclk``).
+stands for the mean (``u_output.entry[864]$_DFFE_PP_/CLK`` for ``clk``
+and ``u_regs.coef[54]$_DFFE_PP_/CLK`` for ``pclk``).
 
 The chip should therefore clock the DMA's registers near that mean, and treat
 the ``clk`` port as a sink with the insertion delay above. The hold arcs of
-the views show why. At the slow corner ``win_tdata[0]`` must hold for 2.01 ns
-after the edge at the ``clk`` port (top run 23, estimate).
+the views show why. At the slow corner ``win_tdata[0]`` must hold for 1.39 ns
+after the edge at the ``clk`` port (top run 41, estimate).
 
 .. table:: Port budgets of the functional mode
 
@@ -258,12 +262,12 @@ Test
 Full scan covers both levels and both clocks, and every chain holds flops of
 one clock.
 
-.. table:: Scan chains, ``make check-scan`` on top run 23 and tile run 5
+.. table:: Scan chains, ``make check-scan`` on top run 41 and tile run 12
 
    ========  ========  ============================  ============================
    chains    clock     flops                         contents
    ========  ========  ============================  ============================
-   0 to 15   ``clk``   667 (even chains), 668 (odd)  chain i mod 4 of tile i / 4
+   0 to 15   ``clk``   668; 669 in 3, 7, 11, 15      chain i mod 4 of tile i / 4
    16        ``pclk``  216                           the top's ``pclk`` flops
    17 to 20  ``clk``   925 each                      the top's ``clk`` flops
    21        ``clk``   922                           the top's ``clk`` flops
@@ -306,10 +310,9 @@ paths at 150 MHz with ``test_mode`` and ``scan_en`` at 0.
 
 Note that the kit's scan flops check setup and hold on their functional input
 whatever their scan enable holds, so the shift mode also times every path into
-a functional input at 40 ns. In the flat timing of top run 23 its worst setup
-path (+5.204 ns at the slow corner) runs from ``u_regs.coef[88]`` to the
-functional input of ``u_control.cfg_coef[88]``, under the 6.666 ns bound
-between the clocks. The data paths of a capture at the test clock are covered
+a functional input at 40 ns. In the flat timing of top run 41 the shift mode's
+worst setup (+5.119 ns at the slow corner) is the recovery of a tile's
+configuration register from ``rst_n``, under the 20 ns bound of the resets. The data paths of a capture at the test clock are covered
 this way, although no mode of its own times the capture cycle. A capture at
 the functional clock is timed by no mode, and neither are the transitions of
 ``scan_en`` and ``test_mode``, which both modes hold constant. The layout
@@ -319,16 +322,17 @@ buffer tree and hold repair.
 Power
 -----
 
-.. table:: Power at the slow corner, ``make check-idle`` on top run 23 and tile run 5
+.. table:: Power at the slow corner, ``make check-idle`` on top run 41 and tile run 12
 
    ==============================  ============================================
    figure                          value
    ==============================  ============================================
-   full load, cells and SRAMs      236.366 mW
-   full load, standard cells       173.681 mW
-   idle, cells and SRAMs           5.036 mW, of which 0.016 mW in the SRAMs
-   idle ratio (limit 15%)          2.90%
-   leakage, idle window            0.131 mW, of which 0.016 mW in the SRAMs
+   full load, cells and SRAMs      213.493 mW
+   full load, standard cells       150.808 mW (tiles 105.47, top 45.34)
+   of which the clock network      25.39 mW (buffers 22.81, gates 2.58)
+   of which the registers          84.15 mW
+   idle, cells and SRAMs           4.959 mW, of which 0.016 mW in the SRAMs
+   idle ratio (limit 15%)          3.29%
    ==============================  ============================================
 
 The figures come from the final netlists and parasitics of both levels and
@@ -337,8 +341,9 @@ workload run (seed 1), one forward brick of 48 planes without gaps, busy from
 1,297.1 to 90,467.6 ns (13,377 ``clk`` cycles). The idle window followed from
 90,677.1 to 179,997.1 ns, with ENABLE set, both clocks running and no brick in
 flight. The activity comes from a simulation without cell delays, so glitch
-power is left out. The sign-off of top run 23 gives 237.5 mW for the same
-workload (estimate, with each tile at the 31.17 mW of its own run).
+power is left out. ``power_breakdown.txt`` beside the check's report gives the
+power by level and kind of cell. Release 1.0 drew 173.681 mW of cells at full
+load.
 
 Hand-off views
 --------------
@@ -351,15 +356,15 @@ one, as sign-off does. Each Liberty view is written in a session with only its
 corner's libraries, from the functional constraints without the driving cells.
 A session with several corners loaded would give the fast view the slow
 clock-to-output delays and hide hold misses at the top. In the views of tile
-run 5, the rising clock-to-output arcs of ``y_out`` and ``out_*`` at the least
-slew and load run from 1.59 to 1.93 ns (slow), 0.98 to 1.18 ns (typical) and
-0.65 to 0.76 ns (fast).
+run 12, the rising clock-to-output arcs of ``y_out`` and ``out_*`` at the least
+slew and load run from 1.23 to 1.61 ns (slow), 0.77 to 0.98 ns (typical) and
+0.51 to 0.63 ns (fast).
 The LEF comes from the slow session, with every used layer obstructed over the
 outline. The constraints of each mode are written out on the final netlist
 with the slow libraries and the nominal parasitics. The GDS and netlist are
 copies of the final layout's.
 
-.. table:: Views of top run 23 and tile run 5 in ``build/handoff``
+.. table:: Views of top run 41 and tile run 12 in ``build/handoff``
 
    ===================================  ==========================================================
    file                                 use
@@ -384,14 +389,14 @@ The top's Liberty views rest on the tiles' Liberty views and are estimates.
 They leave out exceptions given with ``-through`` or ``-to``, so they can be
 tighter than the macro at its ports, and no check of the project reads them.
 Shift-mode timing at chip level needs the netlists, parasitics and shift
-constraints. Sign-off of top run 23 times each tile by its Liberty view
-(setup +1.004 ns at the slow corner and hold +0.052 ns at the fast one,
+constraints. Sign-off of top run 41 times each tile by its Liberty view
+(setup +0.627 ns at the slow corner and hold +0.051 ns at the fast one,
 estimates). Flat timing of the netlists and parasitics of both levels (``make
-check-flat-timing`` on top run 23 and tile run 5) met functional setup by
-0.550 ns at the slow corner and hold by 0.056 ns at the fast one. The kit's
+check-flat-timing`` on top run 41 and tile run 12) met functional setup by
+0.450 ns at the slow corner and hold by 0.057 ns at the fast one. The kit's
 extraction rules are nominal only, so every slow and fast figure rests on
-scaled nominal parasitics. The clock slew (57 ps against a limit of 150 ps,
-sign-off of top run 23) was judged at the typical corner only.
+scaled nominal parasitics. The clock slew (110 ps against a limit of 150 ps,
+sign-off of top run 41) was judged at the typical corner only.
 
 What was not checked
 --------------------
@@ -399,10 +404,10 @@ What was not checked
 * Metal density. The GDS holds filler cells but no metal fill, and sign-off
   did not check density.
 * The inside of the tiles and the SRAMs in the top's DRC and LVS. The tile
-  passed its own in tile run 5, and the SRAM is the kit's.
+  passed its own in tile run 12, and the SRAM is the kit's.
 * Equivalence with ``scan_en`` or ``test_mode`` at 1, and of the scan outputs.
-  In the tile, 577 of 8,043 compare points rest on 20,000 random cycles rather
-  than on a proof (tile run 5).
+  In the tile, 579 of 8,052 compare points rest on 20,000 random cycles rather
+  than on a proof (tile run 12).
 * Crossings in the shift mode. The crossing check searched the functional mode,
   by structure only.
 * A capture at the functional clock, and the transitions of ``scan_en`` and
@@ -417,14 +422,15 @@ Known weaknesses
 
 The project overview (Chuncheon-RLD, section Known weaknesses) lists these:
 
-* The top's ``clk`` registers spread 0.60 ns at the slow corner (flat timing,
-  top run 23), because synthesis's register-level clock gates serve registers
-  up to 1.4 mm apart. Gate copies tried in top run 22 did not shorten it.
-* The global route of the top leaves 10 gcells overfull by one track, which
+* The top's clock tree carries about 160 trim buffers and resized cells that
+  the ECO stage adds after routing, since the tree is balanced on placement
+  estimates that put the registers about half as far apart as the routed
+  wires do (about 0.5 mW).
+* The global route of the top leaves 7 gcells overfull by one track, which
   detailed routing clears.
 * Two mutants of the top survive the testbench. One holds the root clock gate
   open, which only ``check-idle`` catches, and the other leaves the second
   stage of the start synchronizer without its reset, which is equivalent.
-  Four ``cfg_load`` mutants of the tile survive the top-level testbench. The
+  Two control mutants of the tile survive the top-level testbench. The
   tile's own testbench catches them, but it does not count at a release
   (Chuncheon-RLD simulation checks, section Mutant survivors).

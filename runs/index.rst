@@ -299,11 +299,20 @@ with the utilization of the tile's core or of the top's fullest band.
      - not read
      - :doc:`top_24_clock`
    * - top 41 with tile 12
-     - GDS, sign-off timing, clocks, electrical, antenna and power (PASS)
+     - GDS, whole sign-off of both (PASS; the first clean run failed the record check alone)
      - +0.627 / +0.556
      - 0
      - +0.051 / +0.051
      - 7 / 0
-     - 0 / not run
+     - 0 / 0
      - 529,507 / 368,748 (69.0% at the floorplan)
      - :doc:`top_24_clock`
+   * - tile 12 and top 41, release 1.1 (``make signoff``, ``make release``)
+     - GDS, whole sign-off and release bars of both (PASS)
+     - +0.556 / +0.627
+     - 0
+     - +0.051 / +0.051
+     - 0 / 7
+     - 0 / 0
+     - 368,748 / 529,507
+     - :doc:`release_1_1`
