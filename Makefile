@@ -466,3 +466,6 @@ clean:
 
 # own checks
 -include checks/*.mk
+
+# the ECO of release 1.2
+-include eco/eco.mk

@@ -1,0 +1,100 @@
+# release 1.2: the ID register, an ECO of release 1.1's routed top
+# The frozen design's sources and scripts build the start as they are. The change is a patch that is
+# applied to a copy of the sources, and the layout of the start is patched by eco/id_register.tcl.
+ECO := $(BUILD)/rld_top_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/id_register.patch
+ECO_RESULTS := $(ECO)/results/ihp-sg13g2/rld_top/base
+ECO_REPORTS := $(ECO)/reports/ihp-sg13g2/rld_top/base
+ECO_LOGS := $(ECO)/logs/ihp-sg13g2/rld_top/base
+START_RESULTS = $(call results,rld_top)
+
+ECO_RTL = $(ECO_SRC)/rtl/rld_pkg.sv $(filter-out $(ECO_SRC)/rtl/rld_pkg.sv,$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+ECO_BENCH_FILES = $(patsubst tb/%,$(ECO_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
+
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-report eco-clock-branches eco-sim eco-equiv eco-signoff \
+        eco-checks eco-release eco-bench
+
+# patched copy of the sources
+$(ECO)/stamps/src: FORCE
+	$(call stamp,$(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv)),)
+
+$(ECO)/stamps/src.done: $(ECO)/stamps/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $(ECO_PATCH)
+	@touch $@
+
+eco-src: $(ECO)/stamps/src.done
+
+# synthesis of the patched copy, with the start's settings, so that registers keep their names
+$(ECO)/stamps/synth: FORCE | $(ECO)/stamps/src.done
+	$(call stamp,$(ECO_RTL) constraints/rld_top.func.sdc tools/synth.tcl $(rld_top_LIBS),$(rld_top_RESETS) $(rld_top_BLACKBOXES) $(rld_top_MACROS))
+
+$(ECO)/synth/synth.v: $(ECO)/stamps/synth
+	@mkdir -p $(dir $@)
+	env DESIGN_NAME=rld_top SYNTH_DIR=$(abspath $(dir $@)) NUM_CORES=$(NUM_CORES) \
+	    SYNTH_LIBS="$(rld_top_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) \
+	    SYNTH_SOURCES="$(ECO_RTL)" SDC_FILE=constraints/rld_top.func.sdc SYNTH_RESETS="$(rld_top_RESETS)" \
+	    SYNTH_BLACKBOXES="$(rld_top_BLACKBOXES)" SYNTH_MACROS="$(rld_top_MACROS)" \
+	    $(SYNTH) 2>&1 | tee $(dir $@)synth.log
+	@cat $(dir $@)synth_count.txt
+
+eco-synth: $(ECO)/synth/synth.v
+
+# the patch's gates: the change at the registers' inputs, mapped by synthesis for area alone
+$(ECO)/stamps/patch: FORCE | $(ECO)/stamps/src.done
+	$(call stamp,eco/rld_id_patch.sv eco/design_id.py eco/patch_netlist.py $(ECO_SRC)/rtl/rld_apb_regs.sv tools/synth.tcl $(STDCELL_SLOW),)
+
+$(ECO)/patch/patch.tsv: $(ECO)/stamps/patch
+	@mkdir -p $(dir $@)
+	: > $(dir $@)unclocked.sdc
+	env DESIGN_NAME=rld_id_patch SYNTH_DIR=$(abspath $(dir $@)) NUM_CORES=$(NUM_CORES) \
+	    SYNTH_LIBS="$(STDCELL_SLOW)" TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) \
+	    SYNTH_SOURCES=eco/rld_id_patch.sv SDC_FILE=$(dir $@)unclocked.sdc SYNTH_RESETS= \
+	    SYNTH_DEFINES="RLD_DESIGN_ID=$$(python3 eco/design_id.py $(ECO_SRC)/rtl/rld_apb_regs.sv)" \
+	    $(SYNTH) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+	python3 eco/patch_netlist.py $(dir $@)synth.v > $@
+	@cat $(dir $@)synth_count.txt
+
+eco-patch: $(ECO)/patch/patch.tsv
+
+# the patched bench on the patched RTL
+$(ECO)/sim/files.f: FORCE | $(ECO)/stamps/src.done
+	$(call file_list,+define+FUNCTIONAL $(ECO_RTL) $(KIT_MODELS) $(ECO_BENCH_FILES))
+
+eco-sim: $(ECO)/sim/files.f
+	$(call simulate,rld_top_tb,$<,$(TEST),$(SEED))
+
+eco-bench:
+	signoff run signoff/rld_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci/rld_top_eco-bench
+
+# the ECO on the start's routed top
+# The start's final database is the ECO's routed one, and the flow's fill step runs the ECO script as
+# its hook, so that the final report and GDS follow as for any top run.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/rld_top/config.mk) WORK_HOME=$(abspath $(ECO)) \
+    FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) \
+    SYNTH_NETLIST_FILES=$(abspath $(ECO)/synth/synth.v) SDC_FILE=$(abspath $(BUILD)/rld_top/flow.sdc) \
+    LAYOUT_SDC=$(abspath $(BUILD)/rld_top/flow.sdc) \
+    POST_DENSITY_FILL_TCL=$(abspath eco/id_register.tcl) ECO_PATCH_TABLE=$(abspath $(ECO)/patch/patch.tsv) \
+    -o $(abspath $(ECO_RESULTS))/1_2_yosys.v -o $(abspath $(ECO_RESULTS))/1_2_yosys.sdc
+
+ECO_FILES := eco/id_register.tcl eco/patch_netlist.py
+
+$(ECO)/stamps/layout: FORCE | $(BUILD)/rld_top/stamps/final.done $(ECO)/patch/patch.tsv
+	$(call stamp,$(START_RESULTS)/6_final.odb $(START_RESULTS)/6_final.sdc $(ECO)/patch/patch.tsv $(ECO_FILES) \
+	    flow/rld_top/config.mk $(rld_top_VIEWS) $(RC_FILES) $(TOOL_FILES),$(NUM_CORES))
+
+$(ECO)/stamps/layout.done: $(ECO)/stamps/layout
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(START_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(START_RESULTS)/1_2_yosys.v $(START_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+eco-layout: $(ECO)/stamps/layout.done
+	@cat $(ECO)/reports/id_register.txt
