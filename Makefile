@@ -302,8 +302,13 @@ $(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $
 
 abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib
 
-# the top's views for the chip, from its final layout, one corner a session like the tile's
-TOP_VIEWS := $(BUILD)/rld_top/abstract
+# the ECO of release 1.2, whose layout is the top that goes to the chip
+include eco/eco.mk
+
+# the top's views for the chip, from the ECO'd layout, one corner a session like the tile's
+TOP_VIEWS := $(ECO)/abstract
+TOP_VIEW_RESULTS = $(ECO_RESULTS)
+TOP_VIEW_DONE = $(ECO)/stamps/layout.done
 slow_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 typ_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 fast_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
@@ -312,18 +317,18 @@ $(TOP_VIEWS)/abstract.sdc: constraints/rld_top.func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/rld_top.spef: $(BUILD)/rld_top/stamps/final.done scripts/extract.tcl $(RC_FILES)
+$(TOP_VIEWS)/rld_top.spef: $(TOP_VIEW_DONE) scripts/extract.tcl $(RC_FILES)
 	@mkdir -p $(dir $@)
-	ODB_FILE=$(call results,rld_top)/6_final.odb $(call rc_settings,rld_top) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ODB_FILE=$(TOP_VIEW_RESULTS)/6_final.odb $(call rc_settings,rld_top) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TOP_VIEWS)/extract.log
 
 $(TOP_VIEWS)/rld_top_%.spef: $(TOP_VIEWS)/rld_top.spef scripts/scale_spef.py
 	python3 scripts/scale_spef.py $($*_SPEF_SCALE) $< $@
 
-$(TOP_VIEWS)/rld_top_%.lib: $(BUILD)/rld_top/stamps/final.done $(TOP_VIEWS)/abstract.sdc $(TOP_VIEWS)/rld_top_%.spef \
+$(TOP_VIEWS)/rld_top_%.lib: $(TOP_VIEW_DONE) $(TOP_VIEWS)/abstract.sdc $(TOP_VIEWS)/rld_top_%.spef \
     $(TILE_VIEWS)/rld_tile_%.lib scripts/abstract.tcl
 	CORNER=$* CORNER_LIBS="$($*_CORNER_LIB) $($*_SRAM_LIB) $(TILE_VIEWS)/rld_tile_$*.lib" \
-	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(TOP_VIEWS)/rld_top_$*.spef \
+	    ODB_FILE=$(TOP_VIEW_RESULTS)/6_final.odb SPEF_FILE=$(TOP_VIEWS)/rld_top_$*.spef \
 	    ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) LIB_FILE=$@ \
 	    $(if $(filter slow,$*),LEF_FILE=$(TOP_VIEWS)/rld_top.lef) \
 	    $(call pnr_script,scripts/abstract.tcl) > $(TOP_VIEWS)/$*.log
@@ -334,7 +339,7 @@ abstract-top: $(TOP_VIEWS)/rld_top_slow.lib $(TOP_VIEWS)/rld_top_typ.lib $(TOP_V
 # RLD_LAYER_CAPACITANCE settings
 layer-capacitance: $(TILE_VIEWS)/rld_tile.spef $(TOP_VIEWS)/rld_top.spef
 	python3 scripts/layer_capacitance.py $(call results,rld_tile)/6_final.def $(TILE_VIEWS)/rld_tile.spef
-	python3 scripts/layer_capacitance.py $(call results,rld_top)/6_final.def $(TOP_VIEWS)/rld_top.spef
+	python3 scripts/layer_capacitance.py $(TOP_VIEW_RESULTS)/6_final.def $(TOP_VIEWS)/rld_top.spef
 
 # hand-off: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both modes, for each level
 # The constraints are written out on the final netlist, so that the port budgets hold the register clock pin
@@ -343,13 +348,18 @@ HANDOFF := $(BUILD)/handoff
 rld_tile_HANDOFF_LIBS = $(slow_CORNER_LIB)
 rld_top_HANDOFF_LIBS = $(slow_CORNER_LIB) $(slow_SRAM_LIB) $(TILE_VIEWS)/rld_tile_slow.lib
 
+# each level's final layout and views: the tile's own, the top's from the ECO
+handoff_results = $(if $(filter rld_top,$(1)),$(TOP_VIEW_RESULTS),$(call results,$(1)))
+handoff_done = $(if $(filter rld_top,$(1)),$(TOP_VIEW_DONE),$(BUILD)/$(1)/stamps/final.done)
+handoff_views = $(if $(filter rld_top,$(1)),$(TOP_VIEWS),$(TILE_VIEWS))
+
 # $(1) level, $(2) mode
 define handoff_constraints
-$(HANDOFF)/$(1).$(2).sdc: $(BUILD)/$(1)/stamps/final.done constraints/$(1).$(2).sdc scripts/write_constraints.tcl \
-    $(BUILD)/$(1)/abstract/$(1).spef $(TILE_VIEWS)/rld_tile_slow.lib
+$(HANDOFF)/$(1).$(2).sdc: $(call handoff_done,$(1)) constraints/$(1).$(2).sdc scripts/write_constraints.tcl \
+    $(call handoff_views,$(1))/$(1).spef $(TILE_VIEWS)/rld_tile_slow.lib
 	@mkdir -p $(HANDOFF)
-	CORNER_LIBS="$$($(1)_HANDOFF_LIBS)" ODB_FILE=$(call results,$(1))/6_final.odb \
-	    SPEF_FILE=$(BUILD)/$(1)/abstract/$(1).spef CONSTRAINTS=constraints/$(1).$(2).sdc OUT_FILE=$$@ \
+	CORNER_LIBS="$$($(1)_HANDOFF_LIBS)" ODB_FILE=$(call handoff_results,$(1))/6_final.odb \
+	    SPEF_FILE=$(call handoff_views,$(1))/$(1).spef CONSTRAINTS=constraints/$(1).$(2).sdc OUT_FILE=$$@ \
 	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
 endef
 $(foreach level,rld_tile rld_top,$(foreach mode,func shift,$(eval $(call handoff_constraints,$(level),$(mode)))))
@@ -358,11 +368,11 @@ handoff_files = $(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).
 
 handoff: abstract-tile abstract-top $(foreach level,rld_tile rld_top,$(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
 	$(foreach level,rld_tile rld_top,\
-	    cp $(call results,$(level))/6_final.gds $(HANDOFF)/$(level).gds; \
-	    cp $(call results,$(level))/6_final.v $(HANDOFF)/$(level).v; \
-	    cp $(BUILD)/$(level)/abstract/$(level).lef $(BUILD)/$(level)/abstract/$(level).spef \
-	        $(BUILD)/$(level)/abstract/$(level)_slow.lib $(BUILD)/$(level)/abstract/$(level)_typ.lib \
-	        $(BUILD)/$(level)/abstract/$(level)_fast.lib $(HANDOFF)/;)
+	    cp $(call handoff_results,$(level))/6_final.gds $(HANDOFF)/$(level).gds; \
+	    cp $(call handoff_results,$(level))/6_final.v $(HANDOFF)/$(level).v; \
+	    cp $(call handoff_views,$(level))/$(level).lef $(call handoff_views,$(level))/$(level).spef \
+	        $(call handoff_views,$(level))/$(level)_slow.lib $(call handoff_views,$(level))/$(level)_typ.lib \
+	        $(call handoff_views,$(level))/$(level)_fast.lib $(HANDOFF)/;)
 	cd $(HANDOFF) && sha256sum $(foreach level,rld_tile rld_top,$(call handoff_files,$(level))) > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS
 
@@ -466,6 +476,3 @@ clean:
 
 # own checks
 -include checks/*.mk
-
-# the ECO of release 1.2
--include eco/eco.mk

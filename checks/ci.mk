@@ -1,5 +1,6 @@
 # continuous integration: the model, the testbenches with mutants and coverage and at two lanes, both layouts through
-# detailed routing, equivalence, the early sign-off of each placed level and the flow and floorplan checks
+# detailed routing, the ECO's patched bench and layout, equivalence, the early sign-off of each placed level and
+# the flow and floorplan checks
 CI_OUT := $(BUILD)/signoff/ci
 CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 
@@ -13,6 +14,9 @@ ci:
 	$(MAKE) --no-print-directory abstract-tile equiv-tile
 	$(MAKE) --no-print-directory layout-top
 	$(MAKE) --no-print-directory equiv-top
+	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-floorplan check-flow
 
@@ -24,18 +28,22 @@ ci-early:
 	signoff run signoff/rld_tile.toml --early $(call results,rld_tile)/3_place.def --out $(CI_OUT)/rld_tile-early
 	signoff run signoff/rld_top.toml --early $(call results,rld_top)/3_place.def --out $(CI_OUT)/rld_top-early
 
-# every level from the checkout to GDS, the whole sign-off of each and the project's own checks
+# every level from the checkout to GDS, the ECO included, the whole sign-off of the tile, the frozen top and the
+# ECO'd top, and the project's own checks on the ECO'd top
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory layout-tile
 	$(MAKE) --no-print-directory abstract-tile
 	$(MAKE) --no-print-directory layout-top
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-report eco-clock-branches
 	signoff run signoff/rld_tile.toml
 	signoff run signoff/rld_top.toml
-	$(MAKE) --no-print-directory -k sim-checks layout-checks
+	signoff run signoff/rld_top_eco.toml
+	$(MAKE) --no-print-directory -k eco-checks
 
-# the release bars on both levels, where nothing may stay open and extra benches do not count
+# the release bars on the tile and the ECO'd top, where nothing may stay open and extra benches do not count
 .PHONY: release
 release:
 	signoff run signoff/rld_tile.toml --release --out $(BUILD)/signoff/release/rld_tile
-	signoff run signoff/rld_top.toml --release --out $(BUILD)/signoff/release/rld_top
+	signoff run signoff/rld_top_eco.toml --release --out $(BUILD)/signoff/release/rld_top_eco

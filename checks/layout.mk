@@ -62,6 +62,8 @@ check-ir-split:
 	    $(if $(IR_TOP_GDS),--top-gds $(IR_TOP_GDS)) $(if $(IR_TILE_GDS),--tile-gds $(IR_TILE_GDS))
 
 # each level's flow at the last step that ran
+# A layout made outside the build's stages, as the ECO'd top, gives its own folders and STAMPS = none, so
+# that its logs' dates order the steps.
 FLOW_LEVELS ?= rld_tile rld_top
 FLOW_PENDING ?= signoff/pending
 flow_rld_tile_slow_LIBS = $(slow_CORNER_LIB)
@@ -75,8 +77,10 @@ flow_rld_top_UNREAD := pwdata[31:12]
 check-flow:
 	@failed=""; \
 	$(foreach level,$(FLOW_LEVELS),$(call rc_settings,$(level)) python3 checks/flow_check.py --level $(level) \
-	    --logs $(or $(FLOW_$(level)_LOGS),$(call flow_logs,$(level))) --reports $(call flow_reports,$(level)) \
-	    --results $(call results,$(level)) --stamps $(or $(FLOW_$(level)_STAMPS),$(BUILD)/$(level)/stamps) \
+	    --logs $(or $(FLOW_$(level)_LOGS),$(call flow_logs,$(level))) \
+	    --reports $(or $(FLOW_$(level)_REPORTS),$(call flow_reports,$(level))) \
+	    --results $(or $(FLOW_$(level)_RESULTS),$(call results,$(level))) \
+	    $(if $(filter none,$(FLOW_$(level)_STAMPS)),,--stamps $(or $(FLOW_$(level)_STAMPS),$(BUILD)/$(level)/stamps)) \
 	    --session "$(call pnr_script,checks/flow_stage.tcl)" --platform-dir $(PLATFORM_DIR) \
 	    --slow-libs "$(flow_$(level)_slow_LIBS)" --fast-libs "$(flow_$(level)_fast_LIBS)" \
 	    --unread-inputs "$(flow_$(level)_UNREAD)" --pending $(FLOW_PENDING) --out $(LAYOUT_CHECKS)/flow/$(level) || failed="$$failed $(level)";) \

@@ -72,7 +72,8 @@ eco-bench:
 
 # the ECO on the start's routed top
 # The start's final database is the ECO's routed one, and the flow's fill step runs the ECO script as
-# its hook, so that the final report and GDS follow as for any top run.
+# its hook, so that the final report and GDS follow as for any top run. The start's logs and reports
+# come along, with their dates, so that the ECO's own follow them as the steps of one flow.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/rld_top/config.mk) WORK_HOME=$(abspath $(ECO)) \
     FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) \
@@ -89,7 +90,9 @@ $(ECO)/stamps/layout: FORCE | $(BUILD)/rld_top/stamps/final.done $(ECO)/patch/pa
 
 $(ECO)/stamps/layout.done: $(ECO)/stamps/layout
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp -p $(call flow_logs,rld_top)/* $(ECO_LOGS)/
+	cp -p $(call flow_reports,rld_top)/* $(ECO_REPORTS)/
 	cp $(START_RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(START_RESULTS)/1_2_yosys.v $(START_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
@@ -98,3 +101,56 @@ $(ECO)/stamps/layout.done: $(ECO)/stamps/layout
 
 eco-layout: $(ECO)/stamps/layout.done
 	@cat $(ECO)/reports/id_register.txt
+
+# timing at the slow and fast corners, the clock branches and the nets routed again, on the ECO'd top
+ECO_REPORT := $(ECO)/final
+eco-report: $(ECO)/stamps/layout.done
+	@mkdir -p $(ECO_REPORT)
+	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
+	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
+	    ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
+	    SDC_FILE=constraints/rld_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) REPORT_DIR=$(ECO_REPORT) \
+	    $(call pnr_script,scripts/report_routed.tcl) > $(ECO_REPORT)/$(corner).log;)
+	@cat $(ECO_REPORT)/summary_slow.txt $(ECO_REPORT)/summary_fast.txt
+	python3 eco/rerouted_nets.py --start $(START_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --out $(ECO_REPORT)/rerouted_nets.txt
+	@grep -E '^(patch|added|route|antenna|router|ECO: setup|start: setup)' $(ECO)/reports/id_register.txt
+
+ECO_BRANCHES := $(ECO)/clock_branches
+eco-clock-branches: $(ECO)/stamps/layout.done
+	@mkdir -p $(ECO_BRANCHES)
+	$(foreach corner,slow fast,CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
+	    ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/5_route_$(corner).spef \
+	    SDC_FILE=constraints/rld_top.func.sdc SRAM_MASTER=$(SRAM) TILE_MASTER=rld_tile \
+	    OUT_FILE=$(ECO_BRANCHES)/$(corner).tsv PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) \
+	    $(call pnr_script,scripts/clock_branches.tcl) > $(ECO_BRANCHES)/$(corner).log;)
+	@python3 scripts/clock_branches.py --table slow=$(ECO_BRANCHES)/slow.tsv --table fast=$(ECO_BRANCHES)/fast.tsv \
+	    --root-gate u_root_gate.u_cell --out $(ECO_BRANCHES)/summary.txt
+
+# the ECO'd netlist against the patched RTL, as the start's is proved against its own
+eco-equiv: $(ECO)/stamps/layout.done $(ECO)/synth/synth.v
+	EQUIV_MACRO_LIBS="$(rld_top_EQUIV_MACROS)" \
+	$(call equivalence,$(ECO)/equiv,rld_top,$(ECO_RESULTS)/6_final.v,$(STDCELL_SLOW),\
+	    $(ECO)/synth/stages,clk pclk,$(rld_top_EQUIV_HELD),$(rld_top_EQUIV_REWIRED),$(ECO_RTL))
+
+# the project's own checks on the ECO'd top: the patched RTL, bench and synthesis, and the ECO'd layout
+ECO_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(ECO)/checks LAYOUT_CHECKS=$(ECO)/checks-layout \
+    RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+    SYNTH_NETLISTS="$(ECO)/synth/synth.v $(BUILD)/rld_tile/synth/synth.v" \
+    TOP_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v TOP_FINAL_SPEF=$(ECO_RESULTS)/5_route.spef \
+    FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF='$(ECO_RESULTS)/5_route_{corner}.spef' \
+    FLAT_OUT=$(ECO)/checks-layout/flat_timing \
+    TM2_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds \
+    IR_TOP_REPORT=$(BUILD)/signoff/rld_top_eco/report.json IR_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
+    FLOW_rld_top_LOGS=$(ECO_LOGS) FLOW_rld_top_REPORTS=$(ECO_REPORTS) FLOW_rld_top_RESULTS=$(ECO_RESULTS) \
+    FLOW_rld_top_STAMPS=none FLOORPLAN_TOP_DEF=$(ECO_RESULTS)/6_final.def
+
+eco-checks:
+	$(ECO_CHECKS) -k sim-checks layout-checks
+
+eco-signoff: $(ECO)/stamps/layout.done
+	signoff run signoff/rld_top_eco.toml
+
+# one of the project's checks on the ECO'd top, for its faults: $(MAKE) eco-check-NAME
+eco-check-%:
+	$(ECO_CHECKS) check-$*

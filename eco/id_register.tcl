@@ -285,7 +285,7 @@ foreach net $reroute {
   }
 }
 puts $report "route: [llength $reroute] nets without wires before detailed routing"
-set drc_file [file join $::env(REPORTS_DIR) eco_id_drc.rpt]
+set drc_file [file join $::env(REPORTS_DIR) 6_eco_drc.rpt]
 detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
 # antennas on the new wires

@@ -30,7 +30,7 @@ rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
 rld_top,excepted_endpoints,1684
 rld_top,exceptions,16
-rld_top,hold_slack_ns,0.051430
+rld_top,hold_slack_ns,0.05143
 rld_top,max_delays_ns,26.666
 rld_top,period_ns,6.666
 rld_top,plane_lane_cycles,1024
@@ -39,3 +39,24 @@ rld_top,setup_slack_ns,0.627456
 rld_top,synth_cells,13203
 rld_top,timed_endpoints,24687
 rld_top,wire_length_um,4.04562e+06
+rld_top_eco,bench_busy_end_ns,90454.3
+rld_top_eco,bench_busy_start_ns,1283.9
+rld_top_eco,bench_cycles,13377
+rld_top_eco,bench_idle_end_ns,179984
+rld_top_eco,bench_idle_start_ns,90663.9
+rld_top_eco,bench_lanes,4
+rld_top_eco,bench_plane_cycles,256
+rld_top_eco,cell_area_um2,529669
+rld_top_eco,core_area_um2,2.4943e+06
+rld_top_eco,die_area_um2,5.01386e+06
+rld_top_eco,excepted_endpoints,1684
+rld_top_eco,exceptions,16
+rld_top_eco,hold_slack_ns,0.05143
+rld_top_eco,max_delays_ns,26.666
+rld_top_eco,period_ns,6.666
+rld_top_eco,plane_lane_cycles,1024
+rld_top_eco,power_mw,215.324
+rld_top_eco,setup_slack_ns,0.627456
+rld_top_eco,synth_cells,13193
+rld_top_eco,timed_endpoints,24687
+rld_top_eco,wire_length_um,4.05273e+06

@@ -127,3 +127,46 @@ name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# the project's own checks on the ECO'd top, each seen to fail on a deliberate fault
+[[fault]]
+name = "slow_exchange"
+build = "python3 tests/faults/slow_exchange.py build/rld_tile/abstract/rld_tile_slow.spef"
+command = "make eco-check-flat-timing FLAT_MODES=func"
+says = "FAIL flat timing"
+needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_top_eco/results/ihp-sg13g2/rld_top/base/5_route_slow.spef", "build/rld_top_eco/results/ihp-sg13g2/rld_top/base/5_route_fast.spef", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v", "build/rld_tile/abstract/rld_tile_slow.spef", "build/rld_tile/abstract/rld_tile_fast.spef"]
+
+[[fault]]
+name = "tm2_close_lines"
+build = "python3 tests/faults/tm2_close_lines.py build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.gds"
+command = "make eco-check-tm2"
+says = "FAIL TopMetal2 spacing"
+needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.gds"]
+
+[[fault]]
+name = "flow_unconstrained_output"
+build = "sh tests/faults/flow_unconstrained_output.sh build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.sdc"
+command = "make eco-check-flow FLOW_LEVELS=rld_top"
+says = "check_setup: 1 unconstrained endpoints"
+needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.odb", "build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.sdc", "build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.spef", "build/rld_tile/abstract/rld_tile_slow.lib", "build/rld_tile/abstract/rld_tile_fast.lib"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "sh tests/faults/pin_on_wrong_edge.sh build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.def"
+command = "make eco-check-floorplan"
+says = "FAIL pin sides"
+needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]
+
+[[fault]]
+name = "xprop_unreset_netlist"
+build = "python3 tests/faults/xprop_unreset_netlist.py build/rld_top_eco/synth/synth.v"
+command = "make eco-check-xprop-synth"
+says = "xprop: synth: FAIL"
+needs = ["build/rld_top_eco/synth/synth.v", "build/rld_tile/synth/synth.v"]
+
+[[fault]]
+name = "scan_enable_cut_top"
+build = "sh tests/faults/scan_enable_cut.sh build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.v"
+command = "make eco-check-scan-top"
+says = "scan: rld_top: FAIL"
+needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v"]
