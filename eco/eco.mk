@@ -67,7 +67,7 @@ $(ECO)/sim/files.f: FORCE | $(ECO)/stamps/src.done
 eco-sim: $(ECO)/sim/files.f
 	$(call simulate,rld_top_tb,$<,$(TEST),$(SEED))
 
-eco-bench:
+eco-bench: $(ECO)/stamps/src.done
 	signoff run signoff/rld_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci/rld_top_eco-bench
 
 # the ECO on the start's routed top
