@@ -56,9 +56,11 @@ IR_TILE_GDS ?= $(call results,rld_tile)/6_final.gds
 # The chip takes 1.5% of the 3% up to the macro's pins (integration notes, Supplies), so both levels
 # together keep to the other 1.5%.
 IR_MACRO_LIMIT ?= 1.5
+IR_TOP_DESIGN ?= rld_top
 
 check-ir-split:
 	python3 checks/ir_split.py --top $(IR_TOP_REPORT) --tile $(IR_TILE_REPORT) --limit $(IR_MACRO_LIMIT) \
+	    --top-design $(IR_TOP_DESIGN) \
 	    $(if $(IR_TOP_GDS),--top-gds $(IR_TOP_GDS)) $(if $(IR_TILE_GDS),--tile-gds $(IR_TILE_GDS))
 
 # each level's flow at the last step that ran

@@ -141,7 +141,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(ECO)/checks LAYOUT_CHECK
     FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF='$(ECO_RESULTS)/5_route_{corner}.spef' \
     FLAT_OUT=$(ECO)/checks-layout/flat_timing \
     TM2_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds \
-    IR_TOP_REPORT=$(BUILD)/signoff/rld_top_eco/report.json IR_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
+    IR_TOP_REPORT=$(BUILD)/signoff/rld_top_eco/report.json IR_TOP_DESIGN=rld_top_eco IR_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
     FLOW_rld_top_LOGS=$(ECO_LOGS) FLOW_rld_top_REPORTS=$(ECO_REPORTS) FLOW_rld_top_RESULTS=$(ECO_RESULTS) \
     FLOW_rld_top_STAMPS=none FLOORPLAN_TOP_DEF=$(ECO_RESULTS)/6_final.def
 
