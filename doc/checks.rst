@@ -36,7 +36,9 @@ options of each run are set in ``tools/``.
      - 15% (specification, section Idle power)
      - final netlists
 
-``make sim-checks`` runs all four.
+``make sim-checks`` runs all four. ``make eco-checks`` runs them, with the
+layout checks, on the ECO'd top of release 1.2, where the patched RTL,
+testbench and synthesis take the place of the frozen ones.
 
 Two more targets cover the lane counts other than 4, and both run in CI.
 ``sim-lanes2`` runs every testbench run with ``LANES`` = 2 and fails unless

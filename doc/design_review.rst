@@ -204,3 +204,64 @@ table.
        points in each of the two ``pclk`` cycles ahead of a START write and
        in its setup and access cycles: the write is refused with PSLVERR,
        or answered OKAY and reported as ABORTED, and never lost
+
+Review of the release 1.2 change
+--------------------------------
+
+The plan of the ID register, an ECO of release 1.1's routed top, was reviewed
+against the requirements and the repository at release 1.1 before it was
+built. The faults it showed, and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - With ``rld_apb_regs`` edited in ``rtl/``, the top's synthesis stamp
+       reruns and the next build lays out a new top rather than patching
+       release 1.1, and a start rebuilt from the repository's history fails
+       on a checkout without it.
+     - serious
+     - The frozen design's sources and scripts stay as they are and build the
+       start. The RTL and testbench changes are a patch in ``eco/``, applied
+       to a copy.
+     - the clean-clone run of release 1.2, whose start netlist has release
+       1.1's checksum
+   * - E2
+     - A testbench check of the root clock gate names an instance inside the
+       design, which does not elaborate on the synthesized and final netlists
+       that sign-off simulates.
+     - minor
+     - The testbench stays at the ports. The held-open gate stays a listed
+       survivor, caught by the idle power check's fault.
+     - mutants of release 1.2, and the idle check's fault
+   * - E3
+     - Incremental routing of the patch also moves neighbouring wires and
+       clock trunks, with +0.051 ns of hold and 0.232 ns of spread left.
+     - serious
+     - The ECO lists the nets routed again and the clock nets among them, and
+       flat timing, the clock branches and hold are read on the extracted
+       ECO'd layout, with a hold repair there if needed.
+     - ECO run 1 (nets routed again, clock branches, flat timing)
+   * - E4
+     - A miss that sign-off judges, listed under a key without a colon,
+       leaves SIGNOFF FAIL, and one listed under its own key makes
+       ``make release`` fail.
+     - minor
+     - The project's own targets go under keys without a colon, sign-off's
+       items under ``NAME:CHECK:ITEM``. The README then says that the ECO'd
+       top is not signed off, and the release record says why ``make release``
+       fails.
+     - release record of 1.2 (nothing open)
+   * - E5
+     - An ECO script in ``flow/rld_top/`` is an input of the start's floorplan
+       stamp, so each edit reruns the whole top.
+     - serious
+     - The ECO's scripts live in ``eco/``. A rebuild after an ECO edit reruns
+       no start stage.
+     - ECO run 1 (rebuild after an edit of the ECO script)

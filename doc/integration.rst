@@ -12,6 +12,8 @@ interface, sections Top-level ports and APB registers.
 The figures come from the layouts of release 1.1, tile run 12 and top run 41
 (run record *Top runs 24 to 41, tile runs 6 to 12: clock tree, hold repair and
 power*), and from the make targets named beside them, run on those layouts.
+Release 1.2 is the same top with the ID register added by an ECO, described
+below.
 Release 1.1 keeps release 1.0's outline, pins and supply grid. A figure marked
 as an estimate rests on the tiles' abstract views rather than on the netlists
 and parasitics of both levels.
@@ -19,6 +21,55 @@ and parasitics of both levels.
 Both levels passed their whole sign-off, with every check of the project's
 own, in ``make signoff`` on a clean clone, and the release bars of
 ``make release`` (run record *Release 1.1*).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only ID register at 0x00C (Chuncheon-RLD
+interface, section APB registers) as an ECO of release 1.1's routed top. The
+tile, the outline, the pins, the supply grid, the clock tree and every cell of
+release 1.1 stay where they were. The ECO adds 19 cells beside the APB
+register block, in sites that filler cells held, and routes 45 nets: the 19
+new ones and 26 of release 1.1, of which one is a ``pclk`` leaf net that the
+router moved as a neighbour (run record *ECO run 1: the ID register*). The
+``clk`` arrivals at every register are unchanged at both corners.
+
+The views of ``rld_top`` in ``make handoff`` now come from the ECO'd layout,
+and the figures of this document hold for it unless a section names release
+1.1. The chip team must take up these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change in release 1.2
+     - action at chip level
+   * - ``rld_top.gds``
+     - 19 cells and their wires added, one ``pclk`` leaf net rerouted
+     - replace the view, and run the chip's DRC and LVS again
+   * - ``rld_top.v``
+     - 19 cells added, 9 register inputs rewired
+     - replace the view, and run gate-level simulation and LVS again
+   * - ``rld_top.spef``
+     - the added and rerouted nets
+     - replace the view for flat timing
+   * - ``rld_top_*.lib``
+     - ``pclk`` paths from ``paddr``, ``psel``, ``penable`` and ``pwrite``
+       into the read data registers
+     - replace the views, and time the chip again
+   * - ``rld_top.lef``
+     - unchanged, byte for byte
+     - none
+   * - ``rld_top.*.sdc``
+     - the same budgets, with ``u_regs.coef[7]`` in place of
+       ``u_regs.coef[54]`` as the reference pin of the ``pclk`` ports (the
+       register nearest the mean ``pclk`` arrival)
+     - replace the views for flat timing
+   * - register map and software
+     - ID at 0x00C, reading 0x524C_0102
+     - add ID to the chip's register description and drivers
+
+The tile's views are those of release 1.1.
 
 Macro
 -----

@@ -383,6 +383,27 @@ writes.
      - rw
      - 1
      - planes in a brick, 1 to 1024
+   * - 0x00C
+     - ID
+     - 31:16
+     - CODE
+     - ro
+     - 0x524C
+     - design code of the engine
+   * -
+     -
+     - 15:8
+     - MAJOR
+     - ro
+     - 0x01
+     - major release number
+   * -
+     -
+     - 7:0
+     - MINOR
+     - ro
+     - 0x02
+     - minor release number
    * - 0x010 + 4k
      - COEF0 to COEF11
      - 11:0
@@ -390,6 +411,10 @@ writes.
      - rw
      - 0
      - k = 0 to 3 z c0 to c3, 4 to 7 y c0 to c3, 8 to 11 x c0 to c3
+
+ID reads 0x524C_0102 in release 1.2, so software can tell this engine and its
+revision apart without a side channel. Release 1.1 has no ID register: there,
+0x00C is unmapped, and a read of it is refused with read data 0.
 
 BUSY is set by an accepted START and cleared in the cycle DONE is set, or
 when the APB side sees a core reset. After an APB reset it also reads the
@@ -417,9 +442,11 @@ Reads of mapped addresses and writes to STATUS are always accepted.
 
    * - case
      - other effect
-   * - read or write of an unmapped address (0x00C, 0x040 to 0xFFF, and any
-       address with ``paddr[1:0]`` not zero)
+   * - read or write of an unmapped address (0x040 to 0xFFF, and any address
+       with ``paddr[1:0]`` not zero)
      - read data 0
+   * - write to ID
+     -
    * - DEPTH write with bits 10:0 equal to 0 or above 1024
      -
    * - START while BUSY reads 1

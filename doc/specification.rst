@@ -390,6 +390,12 @@ Configuration and control
 
 The APB registers live in the ``pclk`` domain. Their map, reset values and
 access rules are given in Chuncheon-RLD interface, section APB registers.
+Release 1.2 adds the read-only ID register at 0x00C (design code 0x524C,
+release 1.2), which release 1.1 lacks. It adds no register: a read of ID
+sets the read data register's inputs to the ID and keeps ``pslverr`` low,
+and a write of ID is refused like any other refused access. The change was
+made as an ECO of release 1.1's routed top (Chuncheon-RLD integration notes,
+section Release 1.2).
 When the core accepts a start, it copies DEPTH, MODE and the twelve
 coefficients into shadow registers and pulses ``cfg_load`` to the
 tiles, which keep a copy each. The ``pclk`` registers are stable during

@@ -316,3 +316,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 368,748 / 529,507
      - :doc:`release_1_1`
+   * - ECO run 1 on top 41 (ID register)
+     - ECO to GDS, whole sign-off (PASS)
+     - +0.627
+     - 0
+     - +0.051
+     - 7 (start)
+     - 0 / 0
+     - 529,669
+     - :doc:`eco_01_id_register`

@@ -14,12 +14,27 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 
 *The routed top of run 41: four tiles in the north row, twelve SRAMs in three columns below.*
 
-**Status: signed off at both levels; release 1.1.** The tile (tile run 12)
-and the top (top run 41) pass their sign-off: SIGNOFF PASS, with timing in
-both modes at every corner, the simulation on the synthesized and final
-netlists, equivalence, DRC, LVS, antenna, IR drop, crossings and the
-project's own fault checks. Every check of the project's own passes on the
-same layouts, and `signoff/pending` is empty.
+**Status: signed off at both levels; release 1.2.** The tile (tile run 12),
+the frozen top of release 1.1 (top run 41) and the ECO'd top of release 1.2
+(ECO run 1) pass their sign-off: SIGNOFF PASS, with timing in both modes at
+every corner, the simulation on the synthesized and final netlists,
+equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
+checks. Every check of the project's own passes on the ECO'd top, and
+`signoff/pending` is empty.
+
+**Release 1.2** is commit `RELEASE_1_2_COMMIT` (release record
+`runs/release_1_2.rst`). It adds the read-only ID register at 0x00C
+(0x524C_0102: the design code, major 1, minor 2) as an ECO of release 1.1's
+routed top, so that software can tell the engine and its revision apart. The
+frozen design's sources and scripts build release 1.1's layout unchanged. The
+RTL and testbench change is a patch in `eco/` that make applies to a copy, the
+ECO's gates come from synthesis of the changed register inputs, and
+`eco/id_register.tcl` places its 19 cells in free sites beside the register
+block and routes only the touched nets (run record *ECO run 1: the ID
+register*, `runs/eco_01_id_register.rst`). No start cell moved, the clock
+tree, pins and outline are those of release 1.1, and the ECO'd top has its own
+sign-off configuration, `signoff/rld_top_eco.toml`, with the same limits and
+a `[frozen]` table. The hand-off views of the top come from the ECO'd layout.
 
 **Release 1.1** is commit `681ed24` (release record
 `runs/release_1_1.rst`). It brings the top's clock tree in and takes back
@@ -55,31 +70,39 @@ frozen outline at the floorplan.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`):
-tile run 12 and top run 41, laid out from commit `681ed24`.
+tile run 12 and top run 41, laid out from commit `681ed24` for release 1.1,
+and ECO run 1 on top run 41 for release 1.2. Release 1.0's figures are in the
+release record of 1.1.
 
-| target | specification or release goal | release 1.0 | release 1.1 | run |
+| target | specification or release goal | release 1.1 | release 1.2 (ECO'd top) | run |
 |---|---|---|---|---|
-| core clock, slow corner, tile | 6.666 ns, setup slack >= 0 (release 1.1: >= +0.30 ns) | +0.480 ns | +0.556 ns (sign-off) | tile 12 |
-| hold, fast corner, tile | >= 0 | +0.044 ns | +0.051 ns (sign-off) | tile 12 |
-| core clock, slow corner, top | 6.666 ns, setup slack >= 0 (release 1.1: >= +0.30 ns) | +1.004 ns | +0.627 ns (sign-off), both modes | top 41 |
-| hold, top | >= 0 | +0.052 ns | +0.051 ns (sign-off), both modes | top 41 |
-| flat timing across both levels | met at slow and fast, both modes | setup +0.550 ns, hold +0.056 ns | setup +0.450 ns (slow), hold +0.057 ns (fast), each corner at its scaled capacitance | `make check-flat-timing`, top 41 |
-| spread of the top's `clk` registers, slow corner | at most 0.30 ns (release 1.1) | 0.597 ns | 0.232 ns (1.986 to 2.218 ns) | `make check-flat-timing`, top 41 |
-| spread of the tiles' registers, slow corner | no worse than 0.205 ns (release 1.1) | 0.205 ns | 0.101 ns | `make check-flat-timing`, top 41 |
-| hold buffers added by the top's ECO stage | at most 50 (release 1.1) | 446 | 0 | ECO stage log, top 41 |
-| full-load standard-cell power, slow corner | at most 165.0 mW (release 1.1) | 173.681 mW | 150.808 mW | `make check-idle`, top 41 |
-| idle power | <= 15% of full-load cell power | 2.90% | 3.29% (4.959 mW idle) | `make check-idle`, top 41 |
-| global route overflow at the top | no worse than release 1.0 (release 1.1) | 10 gcells by one track | 7 gcells by one track, cleared by detailed routing | top 41 |
+| core clock, slow corner, tile | 6.666 ns, setup slack >= 0 (from release 1.1: >= +0.30 ns) | +0.556 ns (sign-off) | the same tile | tile 12 |
+| hold, fast corner, tile | >= 0 | +0.051 ns (sign-off) | the same tile | tile 12 |
+| core clock, slow corner, top | 6.666 ns, setup slack >= 0 (from release 1.1: >= +0.30 ns) | +0.627 ns (sign-off), both modes | +0.627 ns (sign-off), both modes | top 41, ECO 1 |
+| hold, top | >= 0 at every corner and mode | +0.051 ns (sign-off), both modes | +0.051 ns (sign-off), both modes | top 41, ECO 1 |
+| flat timing across both levels | met at slow and fast, both modes | setup +0.450 ns (slow), hold +0.057 ns (fast) | setup +0.450 ns (slow), hold +0.057 ns (fast) | `make check-flat-timing`, `make eco-checks` |
+| spread of the top's `clk` registers, slow corner | at most 0.30 ns (from release 1.1) | 0.232 ns (1.986 to 2.218 ns) | 0.232 ns (1.986 to 2.218 ns), every arrival as in 1.1 | flat timing, `make eco-clock-branches` |
+| spread of the tiles' registers, slow corner | no worse than 0.205 ns (from release 1.1) | 0.101 ns | 0.101 ns | flat timing |
+| hold buffers added by the top's ECO stage | at most 50 (from release 1.1) | 0 | 0, and none added by the ID ECO | top 41, ECO 1 |
+| full-load standard-cell power, slow corner | at most 165.0 mW (from release 1.1) | 150.808 mW | 150.809 mW | `make check-idle`, `make eco-checks` |
+| idle power | <= 15% of full-load cell power | 3.29% (4.959 mW idle) | 3.29% (4.960 mW idle) | `make check-idle`, `make eco-checks` |
+| global route overflow at the top | no worse than release 1.0 (from release 1.1) | 7 gcells by one track, cleared by detailed routing | the start's, with no new global route | top 41 |
+| start cells moved by the ECO | 0 (`[frozen]` placement) | | 0 | sign-off `frozen`, ECO 1 |
+| cells added by the ECO | at most 100, each named in the ECO record | | 19 | ECO 1 |
+| start cells removed or resized by the ECO | at most 100 | | 0 (29 filler cells made room) | sign-off `frozen`, ECO 1 |
+| nets routed again | reported, with the clock nets among them | | 26 start nets (one clock net, `clknet_leaf_3_pclk`) and 19 new | ECO 1 |
+| clock tree, pins, pin order, outline, ports | as in release 1.1 (`[frozen]`) | | unchanged | sign-off `frozen`, ECO 1 |
+| start and tile | rebuilt unchanged from the frozen sources | | top netlist and tile views with release 1.1's checksums | release record of 1.2 |
 | throughput | plane cycles x lanes <= 1024 | 256 x 4 = 1024 | 256 x 4 = 1024 | testbench `workload` |
-| lane latency | <= 26 cycles, equal in every lane | 25 a beat | 25 a beat in every lane and both sweeps (lane 0's pixels 26) | `make check-latency` |
-| static IR drop | 3% a rail, 1.5% a level, 1.5% for both levels together (the chip takes the rest) | 0.512% together | tile 0.040%, top 0.379%, 0.419% together | `make check-ir-split`, tile 12, top 41 |
-| outline | 1.4:1, die area goals 5,015,000 um2 (top), 546,700 um2 (tile) | 2649.4 x 1892.4 um | 2649.4 x 1892.4 um (5,013,900 um2), 1.400:1; tile 600 x 910.98 um (546,590 um2) | top 41, tile 12 |
-| tile utilization | 68% at the floorplan (within 2 points) | 67.6% | 69.0% (600 x 910.98 um) | tile 12 |
+| lane latency | <= 26 cycles, equal in every lane | 25 a beat in every lane and both sweeps (lane 0's pixels 26) | the same | `make check-latency` |
+| static IR drop | 3% a rail, 1.5% a level, 1.5% for both levels together (the chip takes the rest) | tile 0.040%, top 0.379%, 0.419% together | tile 0.040%, top 0.379%, 0.419% together | `make check-ir-split` |
+| outline | 1.4:1, die area goals 5,015,000 um2 (top), 546,700 um2 (tile) | 2649.4 x 1892.4 um (5,013,900 um2), 1.400:1; tile 600 x 910.98 um (546,590 um2) | unchanged | top 41, tile 12, ECO 1 |
+| tile utilization | 68% at the floorplan (within 2 points) | 69.0% (600 x 910.98 um) | the same tile | tile 12 |
 | channels between tiles | <= 40 um, no cells | 30 um, empty | 30 um, empty | `make check-floorplan` |
-| cells | 27,000 a tile, 22,000 top | 20,155 a tile, 13,206 top | 20,792 a tile, 13,203 top, 96,371 in all (synthesis) | *Cell count* |
-| testbench | bit-exact, mutants, coverage | 11 runs pass | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 20/20 (tile); 100% lines and branches | CI |
-| netlist simulation | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 | top 41 |
-| antenna | ratio <= 200 | pass | pass (sign-off); no marker with protection counted only where joined at or below each metal, tiles and SRAMs included (`make check-antenna`) | top 41 |
+| cells | 27,000 a tile, 22,000 top | 20,792 a tile, 13,203 top, 96,371 in all (synthesis) | 13,193 top in the patched synthesis; the ECO'd layout has the start's cells and 19 more | *Cell count*, ECO 1 |
+| testbench | bit-exact, mutants, coverage | 11 runs pass; mutants 29/30 and 19/20 (top), 30/30 and 20/20 (tile); 100% lines and branches | 11 runs of the patched testbench pass; mutants 29/30 and 19/20 (top); 100% lines and branches | CI |
+| netlist simulation | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 | top 41, ECO 1 |
+| antenna | ratio <= 200 | pass | pass (sign-off and `make eco-checks`) | top 41, ECO 1 |
 
 ## Known weaknesses
 
@@ -87,6 +110,12 @@ tile run 12 and top run 41, laid out from commit `681ed24`.
   resized cells to the tree built on placement estimates, about 0.5 mW. The
   tree builder balances on estimates that put the registers about half as far
   apart as the routed wires do.
+- The testbench reads ID in the first cycle that the APB reset lets through
+  only with the engine idle, and during a core reset at one point of it. The
+  ID value stands in the patched RTL and, from the specification, in the
+  testbench, so a new release number needs both and a new ECO.
+- `make sim` and `make eco-sim` exit 0 on a failing run; the last line of the
+  log, `BENCH PASS` or `BENCH FAIL`, is the verdict, as sign-off reads it.
 - The top's global route leaves 7 gcells overfull by one track at the mouths
   of the east column gap. Detailed routing clears them, with the tracks that
   the global router holds back for pin access.
@@ -109,6 +138,7 @@ tile run 12 and top run 41, laid out from commit `681ed24`.
 | `tests/faults/` | deliberate faults that each of the project's own checks must catch |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, clock tree, routing and ECO scripts of each level |
+| `eco/` | the ID register of release 1.2: the RTL and testbench patch, the patch module, the ECO script and its make include |
 | `scripts/`, `checks/` | layout helpers and the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and `pending` |
 | `designs/` | design descriptions for the sign-off command |
@@ -128,13 +158,16 @@ signed off.
 | command | result |
 |---|---|
 | `.ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, testbench with mutants and coverage, both levels through detailed routing, equivalence, early sign-off and the flow and floorplan checks |
+| `make ci` | model tests, testbench with mutants and coverage, both levels through detailed routing, the ECO's patched testbench and layout, equivalence, early sign-off and the flow and floorplan checks |
 | `make layout-tile abstract-tile layout-top` | both levels to GDS, with the tile's views for the top |
 | `make sim TEST=name` | one testbench run in the simulator |
 | `make sim-checks layout-checks` | the project's own checks (*Chuncheon-RLD simulation checks* and *Chuncheon-RLD layout checks*) |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels in `build/handoff` |
-| `make signoff` | both levels to GDS, the whole sign-off of the tile and then the top, and the project's own checks |
-| `make release` | the release bars of both levels (`signoff run --release`), after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of the tile and the ECO'd top in `build/handoff` |
+| `make signoff` | both levels and the ECO to GDS, the whole sign-off of the tile, the frozen top and the ECO'd top, and the project's own checks on the ECO'd top |
+| `make release` | the release bars of the tile and the ECO'd top (`signoff run --release`), after `make signoff` |
+| `make eco-layout eco-report` | the ECO of release 1.2 on the routed top, with its timing, clock branches and the nets routed again |
+| `make eco-sim TEST=name` | one run of the patched testbench on the patched RTL |
+| `make eco-checks` | the project's own checks on the ECO'd top |
 | `make check-tile-bench` | the tile's own configuration testbench |
 | `make clock-branches` | the `clk` arrival at the top's registers by branch of the tree, at the slow and fast corners |
 
