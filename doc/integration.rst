@@ -32,7 +32,8 @@ release 1.1 stay where they were. The ECO adds 19 cells beside the APB
 register block, in sites that filler cells held, and routes 45 nets: the 19
 new ones and 26 of release 1.1, of which one is a ``pclk`` leaf net that the
 router moved as a neighbour (run record *ECO run 1: the ID register*). The
-``clk`` arrivals at every register are unchanged at both corners.
+``clk`` arrivals at every register are unchanged at both corners, and the
+earliest ``pclk`` register moved by 3 ps.
 
 The views of ``rld_top`` in ``make handoff`` now come from the ECO'd layout,
 and the figures of this document hold for it unless a section names release

@@ -134,8 +134,9 @@ clock nets routed again                   1 (``clknet_leaf_3_pclk``)
 supply nets changed                       0
 ========================================  =====
 
-The ``pclk`` leaf net keeps its pins, and the ``pclk`` arrivals at the top's
-registers are unchanged (table below). No ``clk`` net was touched.
+The ``pclk`` leaf net keeps its pins. Its new wire moves the earliest
+``pclk`` register by 3 ps at the slow corner and 1 ps at the fast one, with
+the mean and the latest unchanged (table below). No ``clk`` net was touched.
 
 Frozen figures
 --------------
@@ -170,13 +171,14 @@ flat timing, functional hold at the fast corner          +0.057 ns            +0
 flat timing, shift setup / hold                          +5.119 / +0.076 ns   +5.119 / +0.076 ns
 ``clk`` registers, slow corner (mean, first, last)       2.059, 1.986, 2.218  2.059, 1.986, 2.218
 ``clk`` registers, fast corner                           0.846, 0.793, 0.907  0.846, 0.793, 0.907
-``pclk`` registers, slow corner                          0.725, 0.710, 0.732  0.725, 0.710, 0.732
-``pclk`` registers, fast corner                          0.304, 0.297, 0.308  0.304, 0.297, 0.308
+``pclk`` registers, slow corner                          0.725, 0.710, 0.732  0.725, 0.713, 0.732
+``pclk`` registers, fast corner                          0.304, 0.297, 0.308  0.304, 0.298, 0.308
+tiles' registers, slow corner (first, last)              2.119, 2.220         2.119, 2.220
 clock branches, slow corner spread                       0.233 ns             0.233 ns
 =======================================================  ===================  ===================
 
-The clock branch tables of the start and the ECO'd top are identical at both
-corners. Hold needed no repair.
+The ``clk`` branch tables of the start and the ECO'd top are identical at
+both corners. Hold needed no repair.
 
 Sign-off
 --------
