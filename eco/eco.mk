@@ -154,3 +154,22 @@ eco-signoff: $(ECO)/stamps/layout.done
 # one of the project's checks on the ECO'd top, for its faults: $(MAKE) eco-check-NAME
 eco-check-%:
 	$(ECO_CHECKS) check-$*
+
+# pictures of the ECO'd top and of the patch beside the register block
+$(BUILD)/pictures/rld_top_eco.png: $(ECO)/stamps/layout.done
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/rld_tile.lef" \
+	    DEF_FILE=$(ECO_RESULTS)/6_final.def PNG_FILE=$@ openroad -no_init -exit scripts/picture.tcl > $(BUILD)/pictures/rld_top_eco.log
+
+ECO_PICTURE_AREA := 5 230 45 272
+$(BUILD)/pictures/rld_top_eco_patch.png: $(ECO)/stamps/layout.done
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SRAM_LEF) $(TILE_VIEWS)/rld_tile.lef" \
+	    DEF_FILE=$(ECO_RESULTS)/6_final.def PNG_FILE=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/pictures/rld_top_eco_patch.log
+
+doc/images/rld_top_eco_patch.png: $(BUILD)/pictures/rld_top_eco_patch.png
+	convert $< -resize 800x -colors 64 -strip $@
+
+eco-pictures: doc/images/rld_top_eco_patch.png $(BUILD)/pictures/rld_top_eco.png
+	convert $(BUILD)/pictures/rld_top_eco.png -resize 800x -colors 64 -strip doc/images/rld_top.png

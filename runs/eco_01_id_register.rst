@@ -115,6 +115,13 @@ was removed or resized.
 The cells lie west of the registers, in the first free runs near them, within
 50 um of their centre.
 
+.. figure:: ../doc/images/rld_top_eco_patch.png
+   :width: 600
+
+   The patch beside the APB register block, 5 to 45 um by 230 to 272 um
+   (``make eco-pictures``): the ``eco_id_`` cells among the filler cells, and
+   the ``pclk`` leaf buffer whose net the router moved.
+
 Nets routed again
 -----------------
 

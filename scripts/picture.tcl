@@ -11,4 +11,10 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
-save_image -width 1200 $::env(PNG_FILE)
+
+# a window of the layout, in um
+if { [info exists ::env(PICTURE_AREA)] } {
+    save_image -area $::env(PICTURE_AREA) -width 1200 $::env(PNG_FILE)
+} else {
+    save_image -width 1200 $::env(PNG_FILE)
+}

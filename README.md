@@ -10,9 +10,9 @@ the separable z, y and x filters and the divide-or-multiply stage. The top
 (`rld_top`) holds the tiles, a plane window of eight SRAMs, a companion ring of
 four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 
-<img src="doc/images/rld_top.png" width="480" alt="routed rld_top: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
+<img src="doc/images/rld_top.png" width="480" alt="routed rld_top of release 1.2: four tiles in the north row, twelve SRAMs in three columns below, stream pins on the south edge">
 
-*The routed top of run 41: four tiles in the north row, twelve SRAMs in three columns below.*
+*The ECO'd top of release 1.2 (ECO run 1 on top run 41): four tiles in the north row, twelve SRAMs in three columns below.*
 
 **Status: signed off at both levels; release 1.2.** The tile (tile run 12),
 the frozen top of release 1.1 (top run 41) and the ECO'd top of release 1.2
