@@ -624,7 +624,9 @@ running.
        of each level's reports)
 
 The idle ratio rose from 2.90% in release 1.0 because the full-load power fell
-by 23 mW while the idle power stayed near 5 mW.
+by 23 mW while the idle power stayed near 5 mW. On the ECO'd top of release
+1.2 (``make eco-checks``) the figures are 213.494 mW in all, 150.809 mW of
+cells at full load and 4.960 mW idle, 3.29%.
 
 Test
 ----
