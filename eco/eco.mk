@@ -99,7 +99,8 @@ $(ECO)/stamps/layout.done: $(ECO)/stamps/layout
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
-eco-layout: $(ECO)/stamps/layout.done
+# with the synthesis of the patched copy, which sign-off of the ECO'd top takes as its reference
+eco-layout: $(ECO)/stamps/layout.done $(ECO)/synth/synth.v
 	@cat $(ECO)/reports/id_register.txt
 
 # timing at the slow and fast corners, the clock branches and the nets routed again, on the ECO'd top
@@ -148,7 +149,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(ECO)/checks LAYOUT_CHECK
 eco-checks:
 	$(ECO_CHECKS) -k sim-checks layout-checks
 
-eco-signoff: $(ECO)/stamps/layout.done
+eco-signoff: $(ECO)/stamps/layout.done $(ECO)/synth/synth.v
 	signoff run signoff/rld_top_eco.toml
 
 # one of the project's checks on the ECO'd top, for its faults: $(MAKE) eco-check-NAME
