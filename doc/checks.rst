@@ -250,8 +250,11 @@ show, for the reasons given. None was removed by a change to the design.
 Results
 -------
 
-Run on the RTL and on the final netlists of top run 41 and tile run 12, in
-``make signoff`` on a clean clone (run record *Release 1.1*).
+Run by ``make eco-checks`` on the patched RTL and testbench of release 1.2
+and on the final netlists of the ECO'd top (ECO run 1 on top run 41) and of
+tile run 12, in ``make signoff`` on a clean clone (run record *Release 1.2*).
+Release 1.1's figures, on top run 41, were the same but for the idle power
+(4.959 mW idle, 150.808 mW busy in cells).
 
 .. list-table::
    :header-rows: 1
@@ -270,11 +273,11 @@ Run on the RTL and on the final netlists of top run 41 and tile run 12, in
      - chains of 668, 668, 668 and 669 flops, all 2,673 flops of the tile
    * - ``check-scan-top``
      - pass
-     - 22 chains through the final netlists of top run 41 and tile run 12: the
+     - 22 chains through the final netlists of the ECO'd top and tile run 12: the
        16 tile chains of 668 and 669 flops and the top's chains 16 to 21 of
        216 to 925 flops
    * - ``check-idle``
      - pass
-     - final netlists and parasitics of top run 41 and tile run 12: 4.959 mW
-       idle (0.016 mW in SRAMs), 150.808 mW busy in cells (213.493 mW with
+     - final netlists and parasitics of the ECO'd top and tile run 12: 4.960 mW
+       idle (0.016 mW in SRAMs), 150.809 mW busy in cells (213.494 mW with
        the SRAMs), 3.29%, with the breakdown by level and kind of cell

@@ -283,10 +283,13 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-The checks were run together (``make layout-checks``) on the final layouts
-of tile run 12 and top run 41, and on the whole sign-off reports of tile run
-12 and of top run 41, in ``make signoff`` on a clean clone (run record
-*Release 1.1*). Flat timing reads the top's parasitics from the ECO
+The checks were run together (``make eco-checks``, which runs ``make
+layout-checks`` on the ECO'd files) on the final layouts of tile run 12 and
+of the ECO'd top of release 1.2 (ECO run 1 on top run 41), and on the whole
+sign-off reports of tile run 12 and of the ECO'd top, in ``make signoff`` on
+a clean clone (run record *Release 1.2*). The figures are those that release
+1.1 gave on top run 41. For the ECO'd top, the flow check reads the start's
+logs and reports up to the fill step and the ECO's own from there. Flat timing reads the top's parasitics from the ECO
 stage's last extraction and the tile's from the extraction beside its timing
 views, both with the kit's layer and via resistances and scaled to the
 corner.
@@ -328,7 +331,7 @@ corner.
      - setup and hold met in both modes at both corners
 
 
-.. list-table:: Flat timing of the final layouts, top run 41 and tile run 12 (ns)
+.. list-table:: Flat timing of the final layouts, the ECO'd top and tile run 12 (ns), as on top run 41
    :header-rows: 1
 
    * - mode
