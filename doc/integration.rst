@@ -25,8 +25,9 @@ own, in ``make signoff`` on a clean clone, and the release bars of
 Release 1.2
 -----------
 
-Release 1.2 adds the read-only ID register at 0x00C (Chuncheon-RLD
-interface, section APB registers) as an ECO of release 1.1's routed top. The
+Release 1.2 (commit ``616cdc4``, run record *Release 1.2*) adds the read-only
+ID register at 0x00C (Chuncheon-RLD interface, section APB registers) as an
+ECO of release 1.1's routed top. The
 tile, the outline, the pins, the supply grid, the clock tree and every cell of
 release 1.1 stay where they were. The ECO adds 19 cells beside the APB
 register block, in sites that filler cells held, and routes 45 nets: the 19

@@ -6,8 +6,9 @@ Release 1.2 adds a read-only ID register at 0x00C to the APB map (design code
 41 on tile run 12). The start is the ordinary build of the frozen design, whose
 final netlist keeps release 1.1's checksum. The ECO adds 19 cells, moves none,
 and signs off with the same slack as release 1.1. Figures are from the working
-build in which the start was rebuilt from commit ``681ed24``'s sources, unless
-a line names another run.
+build, a copy of the clean build of release 1.1 (commit ``681ed24``), unless
+a line names another run. The clean run of release 1.2 gave the same ECO'd
+DEF and netlist, byte for byte.
 
 The change
 ----------

@@ -325,3 +325,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 529,669
      - :doc:`eco_01_id_register`
+   * - tile 12, top 41 and its ECO, release 1.2 (``make signoff``, ``make release``)
+     - GDS, whole sign-off of the tile, the frozen top and the ECO'd top, release bars of the tile and the ECO'd top (PASS)
+     - +0.556 / +0.627 / +0.627
+     - 0
+     - +0.051 / +0.051 / +0.051
+     - 0 / 7 / 7 (start)
+     - 0 / 0
+     - 368,748 / 529,507 / 529,669
+     - :doc:`release_1_2`

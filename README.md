@@ -22,7 +22,7 @@ equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
 checks. Every check of the project's own passes on the ECO'd top, and
 `signoff/pending` is empty.
 
-**Release 1.2** is commit `RELEASE_1_2_COMMIT` (release record
+**Release 1.2** is commit `616cdc4` (release record
 `runs/release_1_2.rst`). It adds the read-only ID register at 0x00C
 (0x524C_0102: the design code, major 1, minor 2) as an ECO of release 1.1's
 routed top, so that software can tell the engine and its revision apart. The
