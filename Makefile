@@ -37,9 +37,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
 endef
 
-results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-flow_logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
-flow_reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+# A level of a speed grade (grade/grade.mk) builds the design of its base level in a folder of its own:
+# rld_tile_175 is the tile at the grade's clock.
+GRADES := 175
+GRADE_LEVELS := $(foreach grade,$(GRADES),rld_tile_$(grade) rld_top_$(grade))
+design_of = $(or $(strip $(foreach grade,$(GRADES),$(patsubst %_$(grade),%,$(filter %_$(grade),$(1))))),$(1))
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(call design_of,$(1))/base
+flow_logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(call design_of,$(1))/base
+flow_reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(call design_of,$(1))/base
 
 # synthesis settings of each level
 # The tile reads its own units only, so that work on the top's RTL never restarts its layout.
@@ -58,15 +63,34 @@ rld_top_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(TILE_SLOW)
 rld_top_BLACKBOXES := $(if $(TILE_SLOW),,rld_tile)
 rld_top_MACROS := rld_tile $(SRAM)
 
+# the levels of the 175 MHz grade: release 1.2's patched copy of the sources (eco/eco.mk), the top with
+# the grade's tile
+GRADE_TILE_VIEWS := $(BUILD)/rld_tile_175/abstract
+GRADE_TILE_SLOW := $(wildcard $(GRADE_TILE_VIEWS)/rld_tile_slow.lib)
+rld_tile_175_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(rld_tile_RTL))
+rld_tile_175_RESETS := $(rld_tile_RESETS)
+rld_tile_175_LIBS := $(rld_tile_LIBS)
+rld_tile_175_BLACKBOXES := $(rld_tile_BLACKBOXES)
+rld_tile_175_MACROS := $(rld_tile_MACROS)
+rld_top_175_RTL = $(ECO_RTL)
+rld_top_175_RESETS := $(rld_top_RESETS)
+rld_top_175_LIBS := $(STDCELL_SLOW) $(SRAM_SLOW) $(GRADE_TILE_SLOW)
+rld_top_175_BLACKBOXES := $(if $(GRADE_TILE_SLOW),,rld_tile)
+rld_top_175_MACROS := $(rld_top_MACROS)
+# the grade's tile takes its pins from release 1.2's tile LEF
+rld_tile_175_place_iop_FILES := $(TILE_VIEWS)/rld_tile.lef
+
 # synthesis
+# A level's synthesis reads its functional constraints, or the file that its _SYNTH_SDC names.
+synth_sdc = $(or $($(1)_SYNTH_SDC),constraints/$(1).func.sdc)
 $(BUILD)/%/stamps/synth: FORCE
-	$(call stamp,$($*_RTL) constraints/$*.func.sdc tools/synth.tcl $($*_LIBS),$($*_RESETS) $($*_BLACKBOXES) $($*_MACROS))
+	$(call stamp,$($*_RTL) $(call synth_sdc,$*) tools/synth.tcl $($*_LIBS),$($*_RESETS) $($*_BLACKBOXES) $($*_MACROS))
 
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth
 	@mkdir -p $(dir $@)
-	env DESIGN_NAME=$* SYNTH_DIR=$(abspath $(dir $@)) NUM_CORES=$(NUM_CORES) \
+	env DESIGN_NAME=$(call design_of,$*) SYNTH_DIR=$(abspath $(dir $@)) NUM_CORES=$(NUM_CORES) \
 	    SYNTH_LIBS="$($*_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) \
-	    SYNTH_SOURCES="$($*_RTL)" SDC_FILE=constraints/$*.func.sdc SYNTH_RESETS="$($*_RESETS)" \
+	    SYNTH_SOURCES="$($*_RTL)" SDC_FILE=$(call synth_sdc,$*) SYNTH_RESETS="$($*_RESETS)" \
 	    SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_MACROS="$($*_MACROS)" \
 	    $(SYNTH) 2>&1 | tee $(dir $@)synth.log
 	@cat $(dir $@)synth_count.txt
@@ -74,10 +98,11 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/stamps/synth
 synth-tile: $(BUILD)/rld_tile/synth/synth.v
 synth-top: $(BUILD)/rld_top/synth/synth.v
 
-# constraints of the layout: the functional mode, with the level's own additions
+# constraints of the layout: the functional mode, with the level's own additions (a grade's level takes
+# those of its base level unless it has its own)
 $(BUILD)/%/flow.sdc: constraints/%.func.sdc FORCE
 	@mkdir -p $(dir $@)
-	@cat constraints/$*.func.sdc $(wildcard flow/$*/layout.sdc) > $@.new
+	@cat constraints/$*.func.sdc $(firstword $(wildcard flow/$*/layout.sdc flow/$(call design_of,$*)/layout.sdc)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout stages
@@ -113,6 +138,7 @@ place_dp_HOOKS := PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 BACKEND_STAGES := cts grt route fill eco final
 # the tile's views, which every stage of the top reads for timing and placement
 rld_top_VIEWS = $(wildcard $(TILE_VIEWS)/rld_tile.lef $(TILE_VIEWS)/rld_tile_*.lib)
+rld_top_175_VIEWS = $(wildcard $(GRADE_TILE_VIEWS)/rld_tile.lef $(GRADE_TILE_VIEWS)/rld_tile_*.lib)
 cts_STEPS := do-4_1_cts do-4_cts
 cts_ODB := 4_cts
 cts_HOOKS := PRE_CTS_TCL POST_CTS_TCL
@@ -143,13 +169,14 @@ final_FLOW_DEF := 1
 LATER_HOOKS := $(foreach stage,$(STAGES) $(BACKEND_STAGES),$($(stage)_HOOKS))
 BACKEND_SETTINGS := $(sort $(foreach stage,$(BACKEND_STAGES),$($(stage)_SETTINGS) $($(stage)_HOOKS)))
 hooks = $(shell python3 scripts/stage_files.py flow/$(1) $(2))
+# a grade's level reads its base level's scripts too
 # wire parasitics, which every stage loads with the design and the ECO stage uses to read extracted wires
 RC_FILES := scripts/set_rc.tcl scripts/scale_spef.py
 # the tools' make include, whose router options the layout stages take
 TOOL_FILES := tools/tools.mk
 rc_settings = TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR) $(shell python3 scripts/stage_settings.py flow/$(1)/config.mk %_ROUTING_LAYER RLD_LAYER_CAPACITANCE RLD_ESTIMATE_LAYERS RLD_WIRE_VIAS_PER_MM \
     | sed 's/^export //; s/ = \(.*\)/="\1"/')
-level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/*)))
+level_files = $(sort $(filter-out %.sdc,$(wildcard flow/$(1)/* $(if $(filter-out $(1),$(call design_of,$(1))),flow/$(call design_of,$(1))/*))))
 settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 
 # $(1) level, $(2) stage, $(3) the stage before it
@@ -159,7 +186,7 @@ settings = python3 scripts/stage_settings.py flow/$(1)/config.mk $(2);
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): FORCE | $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc)
 	$$(call stamp,$(if $(3),$(call results,$(1))/$($(3)_ODB).odb $(BUILD)/$(1)/flow.sdc,$(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/flow.sdc) $($(1)_VIEWS) $(RC_FILES) $(TOOL_FILES) \
-	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)) $($(2)_FILES),$$(filter-out flow/$(1)/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
+	    $(if $(3),$$(call hooks,$(1),$($(2)_HOOKS)) $($(2)_FILES) $($(1)_$(2)_FILES),$$(filter-out %/config.mk $$(call hooks,$(1),$(LATER_HOOKS)),$$(call level_files,$(1)))),$(NUM_CORES),\
 	    $(call settings,$(1),$(if $(filter $(2),$(BACKEND_STAGES)),$($(2)_SETTINGS) $($(2)_HOOKS),--without $(BACKEND_SETTINGS))))
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2)
@@ -172,8 +199,9 @@ $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2)
 	@touch $$@
 endef
 
-$(foreach level,rld_tile rld_top,$(eval $(call layout_stage,$(level),floorplan,)))
-$(foreach level,rld_tile rld_top,\
+LAYOUT_LEVELS = rld_tile rld_top $(GRADE_LEVELS)
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),floorplan,)))
+$(foreach level,$(LAYOUT_LEVELS),\
     $(eval $(call layout_stage,$(level),place_gp_skip_io,floorplan))\
     $(eval $(call layout_stage,$(level),place_iop,place_gp_skip_io))\
     $(eval $(call layout_stage,$(level),place_gp,place_iop))\
@@ -186,152 +214,171 @@ $(foreach level,rld_tile rld_top,\
     $(eval $(call layout_stage,$(level),eco,fill))\
     $(eval $(call layout_stage,$(level),final,eco)))
 
-$(foreach stage,$(STAGES) $(BACKEND_STAGES),$(eval $(stage)-tile: $(BUILD)/rld_tile/stamps/$(stage).done))
-$(foreach stage,$(STAGES) $(BACKEND_STAGES),$(eval $(stage)-top: $(BUILD)/rld_top/stamps/$(stage).done))
-place-tile: $(BUILD)/rld_tile/stamps/place_dp.done
-	@$(MAKE) --no-print-directory tile-report
-place-top: $(BUILD)/rld_top/stamps/place_dp.done
-	@$(MAKE) --no-print-directory top-report
-layout-top: $(BUILD)/rld_top/stamps/final.done
-	@$(MAKE) --no-print-directory top-final-report
-layout-tile: $(BUILD)/rld_tile/stamps/final.done
-	@$(MAKE) --no-print-directory tile-final-report
+# $(1) the targets' suffix, $(2) the tile's level, $(3) the top's level, $(4) the folder of the tile's views:
+# the stage targets, and the reports of each level
+define level_targets
+$(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile$(1): $(BUILD)/$(2)/stamps/$(stage).done
+$(stage)-top$(1): $(BUILD)/$(3)/stamps/$(stage).done
+)
+place-tile$(1): $(BUILD)/$(2)/stamps/place_dp.done
+	@$$(MAKE) --no-print-directory tile-report$(1)
+place-top$(1): $(BUILD)/$(3)/stamps/place_dp.done
+	@$$(MAKE) --no-print-directory top-report$(1)
+layout-top$(1): $(BUILD)/$(3)/stamps/final.done
+	@$$(MAKE) --no-print-directory top-final-report$(1)
+layout-tile$(1): $(BUILD)/$(2)/stamps/final.done
+	@$$(MAKE) --no-print-directory tile-final-report$(1)
 
-.PHONY: $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile $(stage)-top) layout-tile layout-top top-final-report tile-report tile-final-report top-report
+.PHONY: $(foreach stage,$(STAGES) $(BACKEND_STAGES),$(stage)-tile$(1) $(stage)-top$(1)) layout-tile$(1) layout-top$(1) \
+    top-final-report$(1) tile-report$(1) tile-final-report$(1) top-report$(1) clock-branches$(1)
 
 # placed timing, paths and congestion of the tile
-tile-report: $(BUILD)/rld_tile/stamps/place_dp.done
-	ODB_FILE=$(call results,rld_tile)/3_place.odb SDC_FILE=$(BUILD)/rld_tile/flow.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/rld_tile/placed \
-	    $(call pnr_script,flow/rld_tile/report_placed.tcl) > $(BUILD)/rld_tile/placed.log
-	@cat $(BUILD)/rld_tile/placed/summary.txt
+tile-report$(1): $(BUILD)/$(2)/stamps/place_dp.done
+	ODB_FILE=$(call results,$(2))/3_place.odb SDC_FILE=$(BUILD)/$(2)/flow.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(2)) FASTROUTE_TCL=flow/rld_tile/fastroute.tcl REPORT_DIR=$(BUILD)/$(2)/placed \
+	    $$(call pnr_script,flow/rld_tile/report_placed.tcl) > $(BUILD)/$(2)/placed.log
+	@cat $(BUILD)/$(2)/placed/summary.txt
 
 # placed timing, paths and congestion of the top, with the tiles and SRAMs by their slow views
-TOP_SLOW_LIBS = $(slow_CORNER_LIB) $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
-top-report: $(BUILD)/rld_top/stamps/place_dp.done
-	ODB_FILE=$(call results,rld_top)/3_place.odb SDC_FILE=$(BUILD)/rld_top/flow.sdc REPORT_LIBS="$(TOP_SLOW_LIBS)" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_top/fastroute.tcl $(call rc_settings,rld_top) \
-	    REPORT_DIR=$(BUILD)/rld_top/placed \
-	    $(call pnr_script,flow/rld_top/report_placed.tcl) > $(BUILD)/rld_top/placed.log
-	@cat $(BUILD)/rld_top/placed/summary.txt
-	@grep -A9 GRT-0096 $(BUILD)/rld_top/placed.log | grep -E '^(Metal|TopMetal|Total)'
+top-report$(1): $(BUILD)/$(3)/stamps/place_dp.done
+	ODB_FILE=$(call results,$(3))/3_place.odb SDC_FILE=$(BUILD)/$(3)/flow.sdc REPORT_LIBS="$$(slow_CORNER_LIB) $(call top_libs,slow,$(4))" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=flow/rld_top/fastroute.tcl $$(call rc_settings,$(3)) \
+	    REPORT_DIR=$(BUILD)/$(3)/placed \
+	    $$(call pnr_script,flow/rld_top/report_placed.tcl) > $(BUILD)/$(3)/placed.log
+	@cat $(BUILD)/$(3)/placed/summary.txt
+	@grep -A9 GRT-0096 $(BUILD)/$(3)/placed.log | grep -E '^(Metal|TopMetal|Total)'
 
 # clk arrival at the top's registers by branch of the tree, at the slow and fast corners, from the
 # routed top's extracted copies of each corner
-CLOCK_BRANCHES := $(BUILD)/rld_top/clock_branches
-clock-branches: $(BUILD)/rld_top/stamps/final.done
-	@mkdir -p $(CLOCK_BRANCHES)
-	$(foreach corner,slow fast,CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
-	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(call results,rld_top)/5_route_$(corner).spef \
-	    SDC_FILE=constraints/rld_top.func.sdc SRAM_MASTER=$(SRAM) TILE_MASTER=rld_tile \
-	    OUT_FILE=$(CLOCK_BRANCHES)/$(corner).tsv PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) \
-	    $(call pnr_script,scripts/clock_branches.tcl) > $(CLOCK_BRANCHES)/$(corner).log;)
-	@python3 scripts/clock_branches.py --table slow=$(CLOCK_BRANCHES)/slow.tsv --table fast=$(CLOCK_BRANCHES)/fast.tsv \
-	    --root-gate u_root_gate.u_cell --out $(CLOCK_BRANCHES)/summary.txt
-
-.PHONY: clock-branches
+clock-branches$(1): $(BUILD)/$(3)/stamps/final.done
+	@mkdir -p $(BUILD)/$(3)/clock_branches
+	$(foreach corner,slow fast,CORNER_LIB=$$($(corner)_CORNER_LIB) MACRO_LIBS="$(call top_libs,$(corner),$(4))" \
+	    ODB_FILE=$(call results,$(3))/6_final.odb SPEF_FILE=$(call results,$(3))/5_route_$(corner).spef \
+	    SDC_FILE=constraints/$(3).func.sdc SRAM_MASTER=$(SRAM) TILE_MASTER=rld_tile \
+	    OUT_FILE=$(BUILD)/$(3)/clock_branches/$(corner).tsv PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(3)) \
+	    $$(call pnr_script,scripts/clock_branches.tcl) > $(BUILD)/$(3)/clock_branches/$(corner).log;)
+	@python3 scripts/clock_branches.py --table slow=$(BUILD)/$(3)/clock_branches/slow.tsv \
+	    --table fast=$(BUILD)/$(3)/clock_branches/fast.tsv \
+	    --root-gate u_root_gate.u_cell --out $(BUILD)/$(3)/clock_branches/summary.txt
 
 # timing at the slow and fast corners, area and routing of the finished tile
-TILE_FINAL_REPORT := $(BUILD)/rld_tile/final
-tile-final-report: $(BUILD)/rld_tile/stamps/final.done
-	@mkdir -p $(TILE_FINAL_REPORT)
-	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) \
-	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
-	    ODB_FILE=$(call results,rld_tile)/6_final.odb SPEF_FILE=$(call results,rld_tile)/6_final.spef \
-	    SDC_FILE=constraints/rld_tile.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) REPORT_DIR=$(TILE_FINAL_REPORT) \
-	    $(call pnr_script,scripts/report_routed.tcl) > $(TILE_FINAL_REPORT)/$(corner).log;)
-	@cat $(TILE_FINAL_REPORT)/summary_slow.txt $(TILE_FINAL_REPORT)/summary_fast.txt
-	@grep -A9 GRT-0096 $(call flow_logs,rld_tile)/5_1_grt.log | grep '^Total'
-	@echo "router violations $$(grep -c 'violation type' $(call flow_reports,rld_tile)/5_route_drc.rpt)"
+tile-final-report$(1): $(BUILD)/$(2)/stamps/final.done
+	@mkdir -p $(BUILD)/$(2)/final
+	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$$($(corner)_CORNER_LIB) \
+	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$$(slow_CORNER_VOLTS)) \
+	    ODB_FILE=$(call results,$(2))/6_final.odb SPEF_FILE=$(call results,$(2))/6_final.spef \
+	    SDC_FILE=constraints/$(2).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(2)) REPORT_DIR=$(BUILD)/$(2)/final \
+	    $$(call pnr_script,scripts/report_routed.tcl) > $(BUILD)/$(2)/final/$(corner).log;)
+	@cat $(BUILD)/$(2)/final/summary_slow.txt $(BUILD)/$(2)/final/summary_fast.txt
+	@grep -A9 GRT-0096 $(call flow_logs,$(2))/5_1_grt.log | grep '^Total'
+	@echo "router violations $$$$(grep -c 'violation type' $(call flow_reports,$(2))/5_route_drc.rpt)"
 
 # timing at the slow and fast corners, area and routing of the finished top, with the tiles and SRAMs
 # by their views at each corner
-TOP_FINAL_REPORT := $(BUILD)/rld_top/final
-slow_TOP_LIBS = $(SRAM_SLOW) $(TILE_VIEWS)/rld_tile_slow.lib
-fast_TOP_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/rld_tile_fast.lib
-top-final-report: $(BUILD)/rld_top/stamps/final.done
-	@mkdir -p $(TOP_FINAL_REPORT)
-	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$($(corner)_CORNER_LIB) MACRO_LIBS="$($(corner)_TOP_LIBS)" \
-	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$(slow_CORNER_VOLTS)) \
-	    ODB_FILE=$(call results,rld_top)/6_final.odb SPEF_FILE=$(call results,rld_top)/6_final.spef \
-	    SDC_FILE=constraints/rld_top.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) REPORT_DIR=$(TOP_FINAL_REPORT) \
-	    $(call pnr_script,scripts/report_routed.tcl) > $(TOP_FINAL_REPORT)/$(corner).log;)
-	@cat $(TOP_FINAL_REPORT)/summary_slow.txt $(TOP_FINAL_REPORT)/summary_fast.txt
-	@grep -A11 GRT-0096 $(call flow_logs,rld_top)/5_1_grt.log | grep '^Total' | tail -1
-	@echo "router violations $$(grep -c 'violation type' $(call flow_reports,rld_top)/5_route_drc.rpt), after the ECO stage \
-	    $$(cat $(call flow_reports,rld_top)/6_eco_drc.rpt 2>/dev/null | grep -c 'violation type')"
-	@cat $(BUILD)/rld_top/reports/eco.txt
+top-final-report$(1): $(BUILD)/$(3)/stamps/final.done
+	@mkdir -p $(BUILD)/$(3)/final
+	$(foreach corner,slow fast,CORNER=$(corner) CORNER_LIB=$$($(corner)_CORNER_LIB) MACRO_LIBS="$(call top_libs,$(corner),$(4))" \
+	    $(if $(filter slow,$(corner)),SUPPLY_VOLTS=$$(slow_CORNER_VOLTS)) \
+	    ODB_FILE=$(call results,$(3))/6_final.odb SPEF_FILE=$(call results,$(3))/6_final.spef \
+	    SDC_FILE=constraints/$(3).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(3)) REPORT_DIR=$(BUILD)/$(3)/final \
+	    $$(call pnr_script,scripts/report_routed.tcl) > $(BUILD)/$(3)/final/$(corner).log;)
+	@cat $(BUILD)/$(3)/final/summary_slow.txt $(BUILD)/$(3)/final/summary_fast.txt
+	@grep -A11 GRT-0096 $(call flow_logs,$(3))/5_1_grt.log | grep '^Total' | tail -1
+	@echo "router violations $$$$(grep -c 'violation type' $(call flow_reports,$(3))/5_route_drc.rpt), after the ECO stage \
+	    $$$$(cat $(call flow_reports,$(3))/6_eco_drc.rpt 2>/dev/null | grep -c 'violation type')"
+	@cat $(BUILD)/$(3)/reports/eco.txt
+endef
+
+# the SRAMs' and tiles' views of the top at a corner: $(call top_libs,CORNER,TILE_VIEWS)
+top_libs = $(if $(filter slow,$(1)),$(SRAM_SLOW),$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib) $(2)/rld_tile_$(1).lib
+slow_TOP_LIBS = $(call top_libs,slow,$(TILE_VIEWS))
+fast_TOP_LIBS = $(call top_libs,fast,$(TILE_VIEWS))
+$(eval $(call level_targets,,rld_tile,rld_top,$(TILE_VIEWS)))
+$(foreach grade,$(GRADES),$(eval $(call level_targets,-$(grade),rld_tile_$(grade),rld_top_$(grade),$(BUILD)/rld_tile_$(grade)/abstract)))
 
 # tile views for the top: LEF once, Liberty at each corner in a session of its own
 # The clock port's driving cell would be counted into every arc of the model, so the views are
 # written from the constraints without the set_driving_cell lines.
-$(TILE_VIEWS)/abstract.sdc: constraints/rld_tile.func.sdc
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
-
 slow_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 slow_CORNER_VOLTS := 1.08
 typ_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 fast_CORNER_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-
-# The views come from the final layout and its extracted wires once it exists, else from placement.
-TILE_FINAL := $(wildcard $(BUILD)/rld_tile/stamps/final.done)
-TILE_VIEW_STAGE := $(if $(TILE_FINAL),final,place_dp)
-TILE_VIEW_SOURCE = $(if $(TILE_FINAL),ODB_FILE=$(call results,rld_tile)/6_final.odb \
-    SPEF_FILE=$(TILE_VIEWS)/rld_tile_$*.spef,ODB_FILE=$(call results,rld_tile)/3_place.odb)
-
-# The routed tile extracted with the kit's layer resistances (the flow's own 6_final.spef takes the
-# platform's via resistance, a tenth of the kit's), and a copy for each corner with the capacitance
-# that sign-off takes there: 1.12 times nominal at the slow corner and 0.88 at the fast one.
-$(TILE_VIEWS)/rld_tile.spef: $(BUILD)/rld_tile/stamps/final.done scripts/extract.tcl $(RC_FILES)
-	@mkdir -p $(dir $@)
-	ODB_FILE=$(call results,rld_tile)/6_final.odb $(call rc_settings,rld_tile) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TILE_VIEWS)/extract.log
 slow_SPEF_SCALE := 1.12
 typ_SPEF_SCALE := 1.0
 fast_SPEF_SCALE := 0.88
-$(TILE_VIEWS)/rld_tile_%.spef: $(TILE_VIEWS)/rld_tile.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py $($*_SPEF_SCALE) $< $@
 
-$(TILE_VIEWS)/rld_tile_%.lib: $(BUILD)/rld_tile/stamps/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/abstract.sdc \
-    $(if $(TILE_FINAL),$(TILE_VIEWS)/rld_tile_%.spef)
-	CORNER=$* CORNER_LIBS=$($*_CORNER_LIB) $(TILE_VIEW_SOURCE) \
-	    ABSTRACT_SDC=$(TILE_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_tile) LIB_FILE=$@ \
-	    $(if $(filter slow,$*),LEF_FILE=$(TILE_VIEWS)/rld_tile.lef) \
-	    $(call pnr_script,scripts/abstract.tcl) > $(TILE_VIEWS)/$*.log
+# $(1) the tile's level (rld_tile, or a grade's), $(2) the folder of its views
+# The views come from the final layout and its extracted wires once it exists, else from placement.
+# The routed tile is extracted with the kit's layer resistances (the flow's own 6_final.spef takes the
+# platform's via resistance, a tenth of the kit's), and copied for each corner with the capacitance
+# that sign-off takes there: 1.12 times nominal at the slow corner and 0.88 at the fast one.
+define tile_views
+$(2)/abstract.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v set_driving_cell $$< > $$@
+
+$(1)_FINAL := $$(wildcard $(BUILD)/$(1)/stamps/final.done)
+$(1)_VIEW_STAGE := $$(if $$($(1)_FINAL),final,place_dp)
+
+$(2)/rld_tile.spef: $(BUILD)/$(1)/stamps/final.done scripts/extract.tcl $(RC_FILES)
+	@mkdir -p $$(dir $$@)
+	ODB_FILE=$(call results,$(1))/6_final.odb $$(call rc_settings,$(1)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$$@ $$(call pnr_script,scripts/extract.tcl) > $(2)/extract.log
+
+$(2)/rld_tile_%.spef: $(2)/rld_tile.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $$($$*_SPEF_SCALE) $$< $$@
+
+$(2)/rld_tile_%.lib: $(BUILD)/$(1)/stamps/$$($(1)_VIEW_STAGE).done $(2)/abstract.sdc \
+    $$(if $$($(1)_FINAL),$(2)/rld_tile_%.spef)
+	CORNER=$$* CORNER_LIBS=$$($$*_CORNER_LIB) \
+	    $$(if $$($(1)_FINAL),ODB_FILE=$(call results,$(1))/6_final.odb SPEF_FILE=$(2)/rld_tile_$$*.spef,ODB_FILE=$(call results,$(1))/3_place.odb) \
+	    ABSTRACT_SDC=$(2)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(1)) LIB_FILE=$$@ \
+	    $$(if $$(filter slow,$$*),LEF_FILE=$(2)/rld_tile.lef) \
+	    $$(call pnr_script,scripts/abstract.tcl) > $(2)/$$*.log
+endef
+$(eval $(call tile_views,rld_tile,$(TILE_VIEWS)))
+TILE_FINAL := $(rld_tile_FINAL)
+TILE_VIEW_STAGE := $(rld_tile_VIEW_STAGE)
 
 abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib
 
 # the ECO of release 1.2, whose layout is the top that goes to the chip
 include eco/eco.mk
 
-# the top's views for the chip, from the ECO'd layout, one corner a session like the tile's
-TOP_VIEWS := $(ECO)/abstract
-TOP_VIEW_RESULTS = $(ECO_RESULTS)
-TOP_VIEW_DONE = $(ECO)/stamps/layout.done
+
+# the top's views for the chip, one corner a session like the tile's
 slow_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 typ_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 fast_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-$(TOP_VIEWS)/abstract.sdc: constraints/rld_top.func.sdc
-	@mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
+# $(1) the folder of the views, $(2) the top's final results, $(3) the stamp of its final layout, $(4) the
+# tile's views, $(5) the top's level for constraints and wire settings
+define top_views
+$(1)/abstract.sdc: constraints/$(5).func.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v set_driving_cell $$< > $$@
 
-$(TOP_VIEWS)/rld_top.spef: $(TOP_VIEW_DONE) scripts/extract.tcl $(RC_FILES)
-	@mkdir -p $(dir $@)
-	ODB_FILE=$(TOP_VIEW_RESULTS)/6_final.odb $(call rc_settings,rld_top) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    SPEF_FILE=$@ $(call pnr_script,scripts/extract.tcl) > $(TOP_VIEWS)/extract.log
+$(1)/rld_top.spef: $(3) scripts/extract.tcl $(RC_FILES)
+	@mkdir -p $$(dir $$@)
+	ODB_FILE=$(2)/6_final.odb $$(call rc_settings,$(5)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$$@ $$(call pnr_script,scripts/extract.tcl) > $(1)/extract.log
 
-$(TOP_VIEWS)/rld_top_%.spef: $(TOP_VIEWS)/rld_top.spef scripts/scale_spef.py
-	python3 scripts/scale_spef.py $($*_SPEF_SCALE) $< $@
+$(1)/rld_top_%.spef: $(1)/rld_top.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py $$($$*_SPEF_SCALE) $$< $$@
 
-$(TOP_VIEWS)/rld_top_%.lib: $(TOP_VIEW_DONE) $(TOP_VIEWS)/abstract.sdc $(TOP_VIEWS)/rld_top_%.spef \
-    $(TILE_VIEWS)/rld_tile_%.lib scripts/abstract.tcl
-	CORNER=$* CORNER_LIBS="$($*_CORNER_LIB) $($*_SRAM_LIB) $(TILE_VIEWS)/rld_tile_$*.lib" \
-	    ODB_FILE=$(TOP_VIEW_RESULTS)/6_final.odb SPEF_FILE=$(TOP_VIEWS)/rld_top_$*.spef \
-	    ABSTRACT_SDC=$(TOP_VIEWS)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(call rc_settings,rld_top) LIB_FILE=$@ \
-	    $(if $(filter slow,$*),LEF_FILE=$(TOP_VIEWS)/rld_top.lef) \
-	    $(call pnr_script,scripts/abstract.tcl) > $(TOP_VIEWS)/$*.log
+$(1)/rld_top_%.lib: $(3) $(1)/abstract.sdc $(1)/rld_top_%.spef $(4)/rld_tile_%.lib scripts/abstract.tcl
+	CORNER=$$* CORNER_LIBS="$$($$*_CORNER_LIB) $$($$*_SRAM_LIB) $(4)/rld_tile_$$*.lib" \
+	    ODB_FILE=$(2)/6_final.odb SPEF_FILE=$(1)/rld_top_$$*.spef \
+	    ABSTRACT_SDC=$(1)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(5)) LIB_FILE=$$@ \
+	    $$(if $$(filter slow,$$*),LEF_FILE=$(1)/rld_top.lef) \
+	    $$(call pnr_script,scripts/abstract.tcl) > $(1)/$$*.log
+endef
+
+# release 1.2's top views come from the ECO'd layout
+TOP_VIEWS := $(ECO)/abstract
+TOP_VIEW_RESULTS = $(ECO_RESULTS)
+TOP_VIEW_DONE = $(ECO)/stamps/layout.done
+$(eval $(call top_views,$(TOP_VIEWS),$(ECO_RESULTS),$(ECO)/stamps/layout.done,$(TILE_VIEWS),rld_top))
 
 abstract-top: $(TOP_VIEWS)/rld_top_slow.lib $(TOP_VIEWS)/rld_top_typ.lib $(TOP_VIEWS)/rld_top_fast.lib
 
@@ -345,36 +392,37 @@ layer-capacitance: $(TILE_VIEWS)/rld_tile.spef $(TOP_VIEWS)/rld_top.spef
 # The constraints are written out on the final netlist, so that the port budgets hold the register clock pin
 # that the mean clock arrival picked and read without the sign-off command's helpers.
 HANDOFF := $(BUILD)/handoff
-rld_tile_HANDOFF_LIBS = $(slow_CORNER_LIB)
-rld_top_HANDOFF_LIBS = $(slow_CORNER_LIB) $(slow_SRAM_LIB) $(TILE_VIEWS)/rld_tile_slow.lib
-
-# each level's final layout and views: the tile's own, the top's from the ECO
-handoff_results = $(if $(filter rld_top,$(1)),$(TOP_VIEW_RESULTS),$(call results,$(1)))
-handoff_done = $(if $(filter rld_top,$(1)),$(TOP_VIEW_DONE),$(BUILD)/$(1)/stamps/final.done)
-handoff_views = $(if $(filter rld_top,$(1)),$(TOP_VIEWS),$(TILE_VIEWS))
-
-# $(1) level, $(2) mode
-define handoff_constraints
-$(HANDOFF)/$(1).$(2).sdc: $(call handoff_done,$(1)) constraints/$(1).$(2).sdc scripts/write_constraints.tcl \
-    $(call handoff_views,$(1))/$(1).spef $(TILE_VIEWS)/rld_tile_slow.lib
-	@mkdir -p $(HANDOFF)
-	CORNER_LIBS="$$($(1)_HANDOFF_LIBS)" ODB_FILE=$(call handoff_results,$(1))/6_final.odb \
-	    SPEF_FILE=$(call handoff_views,$(1))/$(1).spef CONSTRAINTS=constraints/$(1).$(2).sdc OUT_FILE=$$@ \
-	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
-endef
-$(foreach level,rld_tile rld_top,$(foreach mode,func shift,$(eval $(call handoff_constraints,$(level),$(mode)))))
-
 handoff_files = $(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc
 
-handoff: abstract-tile abstract-top $(foreach level,rld_tile rld_top,$(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
-	$(foreach level,rld_tile rld_top,\
-	    cp $(call handoff_results,$(level))/6_final.gds $(HANDOFF)/$(level).gds; \
-	    cp $(call handoff_results,$(level))/6_final.v $(HANDOFF)/$(level).v; \
-	    cp $(call handoff_views,$(level))/$(level).lef $(call handoff_views,$(level))/$(level).spef \
-	        $(call handoff_views,$(level))/$(level)_slow.lib $(call handoff_views,$(level))/$(level)_typ.lib \
-	        $(call handoff_views,$(level))/$(level)_fast.lib $(HANDOFF)/;)
-	cd $(HANDOFF) && sha256sum $(foreach level,rld_tile rld_top,$(call handoff_files,$(level))) > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+# $(1) the target's suffix, $(2) the hand-off folder, $(3) the tile's level, $(4) its views, $(5) the top's
+# level for constraints, $(6) the top's final results, $(7) the stamp of its final layout, $(8) its views
+define handoff_set
+$(2)/rld_tile.%.sdc: $(BUILD)/$(3)/stamps/final.done constraints/$(3).%.sdc scripts/write_constraints.tcl \
+    $(4)/rld_tile.spef $(4)/rld_tile_slow.lib
+	@mkdir -p $(2)
+	CORNER_LIBS="$$(slow_CORNER_LIB)" ODB_FILE=$(call results,$(3))/6_final.odb \
+	    SPEF_FILE=$(4)/rld_tile.spef CONSTRAINTS=constraints/$(3).$$*.sdc OUT_FILE=$$@ \
+	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
+
+$(2)/rld_top.%.sdc: $(7) constraints/$(5).%.sdc scripts/write_constraints.tcl $(8)/rld_top.spef $(4)/rld_tile_slow.lib
+	@mkdir -p $(2)
+	CORNER_LIBS="$$(slow_CORNER_LIB) $$(slow_SRAM_LIB) $(4)/rld_tile_slow.lib" ODB_FILE=$(6)/6_final.odb \
+	    SPEF_FILE=$(8)/rld_top.spef CONSTRAINTS=constraints/$(5).$$*.sdc OUT_FILE=$$@ \
+	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
+
+handoff$(1): abstract-tile$(1) abstract-top$(1) $(foreach level,rld_tile rld_top,$(2)/$(level).func.sdc $(2)/$(level).shift.sdc)
+	cp $(call results,$(3))/6_final.gds $(2)/rld_tile.gds
+	cp $(call results,$(3))/6_final.v $(2)/rld_tile.v
+	cp $(4)/rld_tile.lef $(4)/rld_tile.spef $(4)/rld_tile_slow.lib $(4)/rld_tile_typ.lib $(4)/rld_tile_fast.lib $(2)/
+	cp $(6)/6_final.gds $(2)/rld_top.gds
+	cp $(6)/6_final.v $(2)/rld_top.v
+	cp $(8)/rld_top.lef $(8)/rld_top.spef $(8)/rld_top_slow.lib $(8)/rld_top_typ.lib $(8)/rld_top_fast.lib $(2)/
+	cd $(2) && sha256sum $(foreach level,rld_tile rld_top,$(call handoff_files,$(level))) > SHA256SUMS
+	@cat $(2)/SHA256SUMS
+endef
+
+# release 1.2: the tile and the ECO'd top
+$(eval $(call handoff_set,,$(HANDOFF),rld_tile,$(TILE_VIEWS),rld_top,$(ECO_RESULTS),$(ECO)/stamps/layout.done,$(TOP_VIEWS)))
 
 .PHONY: abstract-top handoff layer-capacitance
 
@@ -473,6 +521,9 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/rld_tile $(BUILD)/rld_top $(BUILD)/sim $(BUILD)/pictures
+
+# the 175 MHz speed grade of release 1.3
+include grade/grade.mk
 
 # own checks
 -include checks/*.mk

@@ -18,7 +18,8 @@ if {$env(TOP_SPEF) ne ""} {
   read_spef $env(TOP_SPEF)
 }
 
-create_clock -name clk -period 6.666 [get_ports clk]
+# the core clock at the period of the bench run (IDLE_CLK_PERIOD)
+create_clock -name clk -period $env(IDLE_CLK_PERIOD) [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_load 0.010 [all_outputs]

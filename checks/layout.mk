@@ -16,6 +16,8 @@ FLAT_TILE_SPEF ?= $(TILE_VIEWS)/rld_tile_{corner}.spef
 FLAT_CLOCK_TREE_BUILT ?= 1
 FLAT_MODES ?= func shift
 FLAT_OUT ?= $(LAYOUT_CHECKS)/flat_timing
+# the level whose constraints of each mode time the flat design: rld_top, or a grade's top
+FLAT_LEVEL ?= rld_top
 flat_slow_LIBS = $(slow_CORNER_LIB) $(LAYOUT_SRAM_LIB)_slow_1p08V_125C.lib
 flat_fast_LIBS = $(fast_CORNER_LIB) $(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.lib
 
@@ -26,7 +28,7 @@ check-flat-timing:
 	    --sram-master $(SRAM) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	    --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) \
 	    --clock-tree-built $(FLAT_CLOCK_TREE_BUILT) \
-	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/rld_top.$(mode).sdc) \
+	    $(foreach mode,$(FLAT_MODES),--mode $(mode)=constraints/$(FLAT_LEVEL).$(mode).sdc) \
 	    --corner slow="$(flat_slow_LIBS)" --corner fast="$(flat_fast_LIBS)" --out $(FLAT_OUT)
 
 # TopMetal2 spacing of wide lines on the top's final layout
@@ -57,10 +59,11 @@ IR_TILE_GDS ?= $(call results,rld_tile)/6_final.gds
 # together keep to the other 1.5%.
 IR_MACRO_LIMIT ?= 1.5
 IR_TOP_DESIGN ?= rld_top
+IR_TILE_DESIGN ?= rld_tile
 
 check-ir-split:
 	python3 checks/ir_split.py --top $(IR_TOP_REPORT) --tile $(IR_TILE_REPORT) --limit $(IR_MACRO_LIMIT) \
-	    --top-design $(IR_TOP_DESIGN) \
+	    --top-design $(IR_TOP_DESIGN) --tile-design $(IR_TILE_DESIGN) \
 	    $(if $(IR_TOP_GDS),--top-gds $(IR_TOP_GDS)) $(if $(IR_TILE_GDS),--tile-gds $(IR_TILE_GDS))
 
 # each level's flow at the last step that ran
@@ -75,6 +78,14 @@ flow_rld_top_fast_LIBS = $(fast_CORNER_LIB) $(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.l
 
 # write data above bit 11, which no register holds (interface, register map)
 flow_rld_top_UNREAD := pwdata[31:12]
+
+# the levels of each speed grade, with the grade's tile views at its top
+$(foreach grade,$(GRADES),\
+    $(eval flow_rld_tile_$(grade)_slow_LIBS = $$(flow_rld_tile_slow_LIBS))\
+    $(eval flow_rld_tile_$(grade)_fast_LIBS = $$(flow_rld_tile_fast_LIBS))\
+    $(eval flow_rld_top_$(grade)_slow_LIBS = $$(slow_CORNER_LIB) $$(LAYOUT_SRAM_LIB)_slow_1p08V_125C.lib $(BUILD)/rld_tile_$(grade)/abstract/rld_tile_slow.lib)\
+    $(eval flow_rld_top_$(grade)_fast_LIBS = $$(fast_CORNER_LIB) $$(LAYOUT_SRAM_LIB)_fast_1p32V_m55C.lib $(BUILD)/rld_tile_$(grade)/abstract/rld_tile_fast.lib)\
+    $(eval flow_rld_top_$(grade)_UNREAD := $(flow_rld_top_UNREAD)))
 
 check-flow:
 	@failed=""; \
@@ -91,15 +102,24 @@ check-flow:
 # floorplan and scan targets of both placed levels
 FLOORPLAN_TILE_DEF ?= $(call results,rld_tile)/3_place.def
 FLOORPLAN_TOP_DEF ?= $(call results,rld_top)/3_place.def
+FLOORPLAN_TILE_START ?= $(call results,rld_tile)/2_floorplan.def
+FLOORPLAN_TILE_CONFIG ?= flow/rld_tile/config.mk
+FLOORPLAN_TOP_CONFIG ?= flow/rld_top/config.mk
 
 check-floorplan:
 	@status=0; \
 	echo "floorplan check of rld_tile: $(FLOORPLAN_TILE_DEF)"; \
 	python3 scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) \
-	    --floorplan-def $(call results,rld_tile)/2_floorplan.def --config flow/rld_tile/config.mk \
+	    --floorplan-def $(FLOORPLAN_TILE_START) --config $(FLOORPLAN_TILE_CONFIG) \
 	    --scan required || status=1; \
 	echo "floorplan check of rld_top: $(FLOORPLAN_TOP_DEF)"; \
 	python3 scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) \
-	    --config flow/rld_top/config.mk --scan required || status=1; \
+	    --config $(FLOORPLAN_TOP_CONFIG) --scan required || status=1; \
 	if [ $$status = 0 ]; then echo "PASS floorplan: both levels"; else echo "FAIL floorplan: see the lines above"; fi; \
 	exit $$status
+
+# a speed grade's LEFs against release 1.2's: the same SIZE and pins (DROPIN_PAIRS: NAME=GRADE_LEF,REFERENCE_LEF)
+.PHONY: check-dropin
+check-dropin:
+	@if [ -z "$(DROPIN_PAIRS)" ]; then echo "FAIL drop-in: no LEF pairs given (DROPIN_PAIRS)"; exit 1; fi
+	python3 checks/lef_dropin.py $(foreach pair,$(DROPIN_PAIRS),--pair $(pair))

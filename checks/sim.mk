@@ -78,6 +78,8 @@ check-scan: check-scan-tile check-scan-top
 # idle power against full-load cell power at the slow corner, from the sustained workload
 # IDLE_TOP=synth runs it on the synthesized top with the routed tiles, as an estimate, until the top is routed.
 IDLE_TOP ?= final
+# the core clock period of the bench and of the power timing (a speed grade's period)
+IDLE_PERIOD ?= 6.666
 IDLE_TOP_NETLIST = $(if $(filter synth,$(IDLE_TOP)),$(BUILD)/rld_top/synth/synth.v,$(TOP_FINAL_NETLIST))
 IDLE_TOP_SPEF = $(if $(filter synth,$(IDLE_TOP)),,$(TOP_FINAL_SPEF))
 IDLE_ESTIMATE = $(if $(filter synth,$(IDLE_TOP)),synthesized top without clock tree or parasitics$(comma) routed tiles)
@@ -94,9 +96,9 @@ check-idle: $(CHECKS_WORK)/idle_rtl.f $(CHECKS_WORK)/idle_gate.f
 	@if [ "$(IDLE_TOP)" != synth ] && [ ! -f $(TOP_FINAL_NETLIST) ]; then \
 	    echo "check-idle: FAIL, final netlist of rld_top missing ($(TOP_FINAL_NETLIST));" \
 	        "IDLE_TOP=synth gives an estimate on the synthesized top"; exit 1; fi
-	@python3 checks/idle_check.py --work $(CHECKS_WORK)/idle_$(IDLE_TOP) \
+	@IDLE_CLK_PERIOD=$(IDLE_PERIOD) python3 checks/idle_check.py --work $(CHECKS_WORK)/idle_$(IDLE_TOP) \
 	    --rtl-files $(CHECKS_WORK)/idle_rtl.f --gate-files $(CHECKS_WORK)/idle_gate.f \
-	    --simulate='$(call check_simulate,rld_top_tb,{files},1,+test=workload {more})' \
+	    --simulate='$(call check_simulate,rld_top_tb,{files},1,+test=workload +period_ns=$(IDLE_PERIOD) {more})' \
 	    --netlist-options='$(SIM_NETLIST)' --activity='$(call sim_activity,{saif},{scope},{from_ps})' \
 	    --stop='$(call sim_also_top,idle_stop) +stop_ns={stop_ns}' --timer='sta -no_init -exit {script}' \
 	    --top-netlist $(IDLE_TOP_NETLIST) --top-spef='$(IDLE_TOP_SPEF)' \

@@ -1,0 +1,92 @@
+# release 1.3: the 175 MHz speed grade beside the 150 MHz macro
+# Its levels, rld_tile_175 and rld_top_175, build release 1.2's patched copy of the sources (eco/eco.mk)
+# with the grade's constraints (constraints/*_175.*.sdc) and settings (flow/rld_tile_175, flow/rld_top_175),
+# which include the 150 MHz levels' settings and use their scripts. Each has build folders of its own,
+# so that no 150 MHz stage reruns for an edit of the grade.
+
+.PHONY: abstract-tile-175
+
+$(foreach level,$(filter %_175,$(GRADE_LEVELS)),$(eval $(BUILD)/$(level)/stamps/synth: | $(ECO)/stamps/src.done))
+
+# the grade's tile views for the grade's top
+$(eval $(call tile_views,rld_tile_175,$(GRADE_TILE_VIEWS)))
+abstract-tile-175: $(GRADE_TILE_VIEWS)/rld_tile_slow.lib $(GRADE_TILE_VIEWS)/rld_tile_typ.lib $(GRADE_TILE_VIEWS)/rld_tile_fast.lib
+
+# The grade's tile is synthesized at release 1.2's target with the grade's period on the failing path
+# groups alone (flow/rld_tile_175/synth.sdc).
+rld_tile_175_SYNTH_SDC := $(BUILD)/rld_tile_175/synth.sdc
+$(BUILD)/rld_tile_175/synth.sdc: constraints/rld_tile.func.sdc flow/rld_tile_175/synth.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+$(BUILD)/rld_tile_175/stamps/synth: $(BUILD)/rld_tile_175/synth.sdc
+
+# the routed tile and ECO'd top of release 1.2 timed at the grade's period, without a new layout: the
+# tile alone, the top with the tiles' views, and flat across both, each at the slow corner, and their
+# failing endpoints sorted into the path classes of the closure plan
+GRADE_STUDY := $(BUILD)/grade_175_study
+GRADE_STUDY_SLACK := 0.3
+study_session = LIB_FILES="$(1)" SDC_FILE=$(2) OUT_FILE=$(GRADE_STUDY)/$(3).tsv SLACK_MAX=$(GRADE_STUDY_SLACK) \
+    TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR)
+grade-study: $(BUILD)/rld_tile/stamps/final.done $(TILE_VIEWS)/rld_tile_slow.spef $(TILE_VIEWS)/rld_tile_slow.lib \
+    $(ECO)/stamps/layout.done
+	@mkdir -p $(GRADE_STUDY)
+	$(call study_session,$(slow_CORNER_LIB),constraints/rld_tile_175.func.sdc,tile) $(call rc_settings,rld_tile) \
+	    ODB_FILE=$(call results,rld_tile)/6_final.odb SPEF_FILE=$(TILE_VIEWS)/rld_tile_slow.spef \
+	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/tile.log
+	$(call study_session,$(slow_CORNER_LIB) $(call top_libs,slow,$(TILE_VIEWS)),constraints/rld_top_175.func.sdc,top) \
+	    $(call rc_settings,rld_top) ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/5_route_slow.spef \
+	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/top.log
+	$(call study_session,$(slow_CORNER_LIB) $(SRAM_SLOW),constraints/rld_top_175.func.sdc,flat) \
+	    TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(ECO_RESULTS)/5_route_slow.spef DESIGN=rld_top \
+	    TILE_NETLIST=$(call results,rld_tile)/6_final.v TILE_SPEF=$(TILE_VIEWS)/rld_tile_slow.spef TILE_MASTER=rld_tile \
+	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/flat.log
+	@grep -h '^endpoint slacks' $(GRADE_STUDY)/tile.log $(GRADE_STUDY)/top.log $(GRADE_STUDY)/flat.log
+	python3 scripts/path_classes.py tile=$(GRADE_STUDY)/tile.tsv top=$(GRADE_STUDY)/top.tsv flat=$(GRADE_STUDY)/flat.tsv \
+	    | tee $(GRADE_STUDY)/classes.txt
+	python3 scripts/path_classes.py --under $(GRADE_STUDY_SLACK) tile=$(GRADE_STUDY)/tile.tsv top=$(GRADE_STUDY)/top.tsv \
+	    flat=$(GRADE_STUDY)/flat.tsv > $(GRADE_STUDY)/classes_near.txt
+
+.PHONY: grade-study
+
+# the grade's tile places its pins as release 1.2's tile LEF has them, which comes with its slow view
+$(BUILD)/rld_tile_175/stamps/place_iop: $(TILE_VIEWS)/rld_tile_slow.lib
+
+# the grade's top views, from its final layout
+GRADE_TOP := $(BUILD)/rld_top_175
+GRADE_TOP_RESULTS = $(call results,rld_top_175)
+GRADE_TILE_RESULTS = $(call results,rld_tile_175)
+GRADE_TOP_VIEWS := $(GRADE_TOP)/abstract
+$(eval $(call top_views,$(GRADE_TOP_VIEWS),$(GRADE_TOP_RESULTS),$(GRADE_TOP)/stamps/final.done,$(GRADE_TILE_VIEWS),rld_top_175))
+abstract-top-175: $(GRADE_TOP_VIEWS)/rld_top_slow.lib $(GRADE_TOP_VIEWS)/rld_top_typ.lib $(GRADE_TOP_VIEWS)/rld_top_fast.lib
+
+# the grade's hand-off, in a folder of its own
+$(eval $(call handoff_set,-175,$(BUILD)/handoff_175,rld_tile_175,$(GRADE_TILE_VIEWS),rld_top_175,$(GRADE_TOP_RESULTS),$(GRADE_TOP)/stamps/final.done,$(GRADE_TOP_VIEWS)))
+
+.PHONY: abstract-top-175 handoff-175 grade-checks grade-signoff grade-release
+
+# the project's own checks on the grade: the patched RTL and bench, the grade's synthesis and layouts, and
+# the drop-in check of both levels' LEFs against release 1.2's
+GRADE_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(GRADE_TOP)/checks LAYOUT_CHECKS=$(GRADE_TOP)/checks-layout \
+    RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" TILE_VIEWS=$(GRADE_TILE_VIEWS) \
+    SYNTH_NETLISTS="$(GRADE_TOP)/synth/synth.v $(BUILD)/rld_tile_175/synth/synth.v" \
+    TILE_FINAL_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v TILE_FINAL_SPEF=$(GRADE_TILE_VIEWS)/rld_tile.spef \
+    TOP_FINAL_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v TOP_FINAL_SPEF=$(GRADE_TOP_RESULTS)/5_route.spef \
+    FLAT_TOP_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF='$(GRADE_TOP_RESULTS)/5_route_{corner}.spef' \
+    FLAT_TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF='$(GRADE_TILE_VIEWS)/rld_tile_{corner}.spef' \
+    FLAT_LEVEL=rld_top_175 FLAT_OUT=$(GRADE_TOP)/checks-layout/flat_timing \
+    TM2_GDS=$(GRADE_TOP_RESULTS)/6_final.gds ANTENNA_GDS=$(GRADE_TOP_RESULTS)/6_final.gds \
+    IR_TOP_REPORT=$(BUILD)/signoff/rld_top_175/report.json IR_TILE_REPORT=$(BUILD)/signoff/rld_tile_175/report.json \
+    IR_TOP_DESIGN=rld_top_175 IR_TILE_DESIGN=rld_tile_175 \
+    IR_TOP_GDS=$(GRADE_TOP_RESULTS)/6_final.gds IR_TILE_GDS=$(GRADE_TILE_RESULTS)/6_final.gds \
+    FLOW_LEVELS="$(or $(filter %_175,$(FLOW_LEVELS)),rld_tile_175 rld_top_175)" \
+    FLOORPLAN_TILE_DEF=$(GRADE_TILE_RESULTS)/3_place.def FLOORPLAN_TOP_DEF=$(GRADE_TOP_RESULTS)/3_place.def \
+    FLOORPLAN_TILE_START=$(GRADE_TILE_RESULTS)/2_floorplan.def FLOORPLAN_TILE_CONFIG=flow/rld_tile_175/config.mk \
+    FLOORPLAN_TOP_CONFIG=flow/rld_top_175/config.mk IDLE_PERIOD=5.714 \
+    DROPIN_PAIRS="tile=$(GRADE_TILE_VIEWS)/rld_tile.lef,$(TILE_VIEWS)/rld_tile.lef top=$(GRADE_TOP_VIEWS)/rld_top.lef,$(TOP_VIEWS)/rld_top.lef"
+
+grade-checks: $(ECO)/stamps/src.done
+	$(GRADE_CHECKS) -k sim-checks layout-checks check-dropin
+
+# one of the project's checks on the grade, for its faults: $(MAKE) grade-check-NAME
+grade-check-%: $(ECO)/stamps/src.done
+	$(GRADE_CHECKS) check-$*
