@@ -99,10 +99,11 @@ synth-tile: $(BUILD)/rld_tile/synth/synth.v
 synth-top: $(BUILD)/rld_top/synth/synth.v
 
 # constraints of the layout: the functional mode, with the level's own additions (a grade's level takes
-# those of its base level unless it has its own)
+# those of its base level and its own)
 $(BUILD)/%/flow.sdc: constraints/%.func.sdc FORCE
 	@mkdir -p $(dir $@)
-	@cat constraints/$*.func.sdc $(firstword $(wildcard flow/$*/layout.sdc flow/$(call design_of,$*)/layout.sdc)) > $@.new
+	@cat constraints/$*.func.sdc $(wildcard flow/$(call design_of,$*)/layout.sdc) \
+	    $(if $(filter-out $*,$(call design_of,$*)),$(wildcard flow/$*/layout.sdc)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # layout stages
@@ -482,8 +483,10 @@ $(BUILD)/sim/files.f: FORCE
 	@printf '%s\n' +define+FUNCTIONAL $(RTL) $(KIT_MODELS) $(sort $(wildcard tb/*.sv)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# one run of the bench, which fails unless the log ends with BENCH PASS
 sim: $(BUILD)/sim/files.f
-	$(call simulate,rld_top_tb,$(BUILD)/sim/files.f,$(TEST),$(SEED))
+	$(call simulate,rld_top_tb,$(BUILD)/sim/files.f,$(TEST),$(SEED)) 2>&1 | tee $(BUILD)/sim/$(TEST)_$(SEED).log
+	@python3 scripts/bench_verdict.py $(BUILD)/sim/$(TEST)_$(SEED).log
 
 # the other lane counts: every run at two lanes, and three lanes refused at elaboration
 BENCH_TESTS := workload forward back gaps tlast abort core_reset apb_reset resets registers vectors

@@ -65,7 +65,8 @@ $(ECO)/sim/files.f: FORCE | $(ECO)/stamps/src.done
 	$(call file_list,+define+FUNCTIONAL $(ECO_RTL) $(KIT_MODELS) $(ECO_BENCH_FILES))
 
 eco-sim: $(ECO)/sim/files.f
-	$(call simulate,rld_top_tb,$<,$(TEST),$(SEED))
+	$(call simulate,rld_top_tb,$<,$(TEST),$(SEED)) 2>&1 | tee $(ECO)/sim/$(TEST)_$(SEED).log
+	@python3 scripts/bench_verdict.py $(ECO)/sim/$(TEST)_$(SEED).log
 
 eco-bench: $(ECO)/stamps/src.done
 	signoff run signoff/rld_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci/rld_top_eco-bench

@@ -20,33 +20,37 @@ $(BUILD)/rld_tile_175/synth.sdc: constraints/rld_tile.func.sdc flow/rld_tile_175
 	cat $^ > $@
 $(BUILD)/rld_tile_175/stamps/synth: $(BUILD)/rld_tile_175/synth.sdc
 
-# the routed tile and ECO'd top of release 1.2 timed at the grade's period, without a new layout: the
-# tile alone, the top with the tiles' views, and flat across both, each at the slow corner, and their
-# failing endpoints sorted into the path classes of the closure plan
-GRADE_STUDY := $(BUILD)/grade_175_study
-GRADE_STUDY_SLACK := 0.3
-study_session = LIB_FILES="$(1)" SDC_FILE=$(2) OUT_FILE=$(GRADE_STUDY)/$(3).tsv SLACK_MAX=$(GRADE_STUDY_SLACK) \
+# Failing endpoints at the grade's period sorted into the path classes of the closure plan, at the slow
+# corner: the tile alone, the top with the tiles' views, and flat across both.
+# $(1) target, $(2) output folder, $(3) tile level, $(4) tile views, $(5) top results, $(6) the top's done stamp
+GRADE_CLASS_SLACK := 0.3
+class_session = LIB_FILES="$(1)" SDC_FILE=$(2) OUT_FILE=$(3).tsv SLACK_MAX=$(GRADE_CLASS_SLACK) \
     TECH_LEF=$(TECH_LEF) PLATFORM_DIR=$(PLATFORM_DIR)
-grade-study: $(BUILD)/rld_tile/stamps/final.done $(TILE_VIEWS)/rld_tile_slow.spef $(TILE_VIEWS)/rld_tile_slow.lib \
-    $(ECO)/stamps/layout.done
-	@mkdir -p $(GRADE_STUDY)
-	$(call study_session,$(slow_CORNER_LIB),constraints/rld_tile_175.func.sdc,tile) $(call rc_settings,rld_tile) \
-	    ODB_FILE=$(call results,rld_tile)/6_final.odb SPEF_FILE=$(TILE_VIEWS)/rld_tile_slow.spef \
-	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/tile.log
-	$(call study_session,$(slow_CORNER_LIB) $(call top_libs,slow,$(TILE_VIEWS)),constraints/rld_top_175.func.sdc,top) \
-	    $(call rc_settings,rld_top) ODB_FILE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/5_route_slow.spef \
-	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/top.log
-	$(call study_session,$(slow_CORNER_LIB) $(SRAM_SLOW),constraints/rld_top_175.func.sdc,flat) \
-	    TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(ECO_RESULTS)/5_route_slow.spef DESIGN=rld_top \
-	    TILE_NETLIST=$(call results,rld_tile)/6_final.v TILE_SPEF=$(TILE_VIEWS)/rld_tile_slow.spef TILE_MASTER=rld_tile \
-	    $(call pnr_script,scripts/endpoint_slacks.tcl) > $(GRADE_STUDY)/flat.log
-	@grep -h '^endpoint slacks' $(GRADE_STUDY)/tile.log $(GRADE_STUDY)/top.log $(GRADE_STUDY)/flat.log
-	python3 scripts/path_classes.py tile=$(GRADE_STUDY)/tile.tsv top=$(GRADE_STUDY)/top.tsv flat=$(GRADE_STUDY)/flat.tsv \
-	    | tee $(GRADE_STUDY)/classes.txt
-	python3 scripts/path_classes.py --under $(GRADE_STUDY_SLACK) tile=$(GRADE_STUDY)/tile.tsv top=$(GRADE_STUDY)/top.tsv \
-	    flat=$(GRADE_STUDY)/flat.tsv > $(GRADE_STUDY)/classes_near.txt
+define path_classes
+$(1): $(BUILD)/$(3)/stamps/final.done $(4)/rld_tile_slow.spef $(4)/rld_tile_slow.lib $(6)
+	@mkdir -p $(2)
+	$$(call class_session,$$(slow_CORNER_LIB),constraints/rld_tile_175.func.sdc,$(2)/tile) $$(call rc_settings,$(3)) \
+	    ODB_FILE=$(call results,$(3))/6_final.odb SPEF_FILE=$(4)/rld_tile_slow.spef \
+	    $$(call pnr_script,scripts/endpoint_slacks.tcl) > $(2)/tile.log
+	$$(call class_session,$$(slow_CORNER_LIB) $$(call top_libs,slow,$(4)),constraints/rld_top_175.func.sdc,$(2)/top) \
+	    $$(call rc_settings,rld_top) ODB_FILE=$(5)/6_final.odb SPEF_FILE=$(5)/5_route_slow.spef \
+	    $$(call pnr_script,scripts/endpoint_slacks.tcl) > $(2)/top.log
+	$$(call class_session,$$(slow_CORNER_LIB) $$(SRAM_SLOW),constraints/rld_top_175.func.sdc,$(2)/flat) \
+	    TOP_NETLIST=$(5)/6_final.v TOP_SPEF=$(5)/5_route_slow.spef DESIGN=rld_top \
+	    TILE_NETLIST=$(call results,$(3))/6_final.v TILE_SPEF=$(4)/rld_tile_slow.spef TILE_MASTER=rld_tile \
+	    $$(call pnr_script,scripts/endpoint_slacks.tcl) > $(2)/flat.log
+	@grep -h '^endpoint slacks' $(2)/tile.log $(2)/top.log $(2)/flat.log
+	python3 scripts/path_classes.py tile=$(2)/tile.tsv top=$(2)/top.tsv flat=$(2)/flat.tsv | tee $(2)/classes.txt
+	python3 scripts/path_classes.py --under $(GRADE_CLASS_SLACK) tile=$(2)/tile.tsv top=$(2)/top.tsv flat=$(2)/flat.tsv \
+	    > $(2)/classes_near.txt
+endef
 
-.PHONY: grade-study
+# release 1.2's routed tile and ECO'd top at the grade's period, without a new layout
+$(eval $(call path_classes,grade-study,$(BUILD)/grade_175_study,rld_tile,$(TILE_VIEWS),$(ECO_RESULTS),$(ECO)/stamps/layout.done))
+# the grade's own routed levels
+$(eval $(call path_classes,grade-classes,$(BUILD)/rld_top_175/classes,rld_tile_175,$(GRADE_TILE_VIEWS),$(call results,rld_top_175),$(BUILD)/rld_top_175/stamps/final.done))
+
+.PHONY: grade-study grade-classes
 
 # the grade's tile places its pins as release 1.2's tile LEF has them, which comes with its slow view
 $(BUILD)/rld_tile_175/stamps/place_iop: $(TILE_VIEWS)/rld_tile_slow.lib
@@ -90,3 +94,10 @@ grade-checks: $(ECO)/stamps/src.done
 # one of the project's checks on the grade, for its faults: $(MAKE) grade-check-NAME
 grade-check-%: $(ECO)/stamps/src.done
 	$(GRADE_CHECKS) check-$*
+
+# one run of the patched bench at the grade's period, which fails unless the log ends with BENCH PASS
+GRADE_PERIOD := 5.714
+grade-sim: $(ECO)/sim/files.f
+	$(call simulate,rld_top_tb,$<,$(TEST) +period_ns=$(GRADE_PERIOD),$(SEED)) 2>&1 | tee $(GRADE_TOP)/sim_$(TEST)_$(SEED).log
+	@python3 scripts/bench_verdict.py $(GRADE_TOP)/sim_$(TEST)_$(SEED).log
+.PHONY: grade-sim

@@ -203,3 +203,9 @@ build = "python3 tests/faults/tile_out_of_row.py build/rld_top/results/ihp-sg13g
 command = "make check-floorplan"
 says = "FAIL floorplan"
 needs = ["build/rld_top/results/ihp-sg13g2/rld_top/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/3_place.def", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/2_floorplan.def"]
+
+[[fault]]
+name = "bench_result_bit"
+patch = "tests/faults/bench_result_bit.patch"
+command = "make sim TEST=registers"
+says = "bench: FAIL"

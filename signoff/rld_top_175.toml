@@ -183,3 +183,9 @@ build = "python3 tests/faults/lef_pin_moved.py build/rld_top_175/abstract/rld_to
 command = "make grade-check-dropin"
 says = "FAIL drop-in"
 needs = ["build/rld_top_175/abstract/rld_top.lef", "build/rld_tile_175/abstract/rld_tile.lef", "build/rld_top_eco/abstract/rld_top.lef", "build/rld_tile/abstract/rld_tile.lef"]
+
+[[fault]]
+name = "grade_bench_result_bit"
+patch = "tests/faults/bench_result_bit.patch"
+command = "make grade-sim TEST=registers"
+says = "bench: FAIL"

@@ -170,3 +170,9 @@ build = "sh tests/faults/scan_enable_cut.sh build/rld_top_eco/results/ihp-sg13g2
 command = "make eco-check-scan-top"
 says = "scan: rld_top: FAIL"
 needs = ["build/rld_top_eco/results/ihp-sg13g2/rld_top/base/6_final.v", "build/rld_tile/results/ihp-sg13g2/rld_tile/base/6_final.v"]
+
+[[fault]]
+name = "eco_bench_result_bit"
+patch = "tests/faults/bench_result_bit.patch"
+command = "make eco-sim TEST=registers"
+says = "bench: FAIL"
