@@ -628,6 +628,230 @@ by 23 mW while the idle power stayed near 5 mW. On the ECO'd top of release
 1.2 (``make eco-checks``) the figures are 213.494 mW in all, 150.809 mW of
 cells at full load and 4.960 mW idle, 3.29%.
 
+175 MHz speed grade
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a 175 MHz speed grade beside the 150 MHz macro. Its
+function is release 1.2's, ID register included, and it is a drop-in for the
+same place on the chip: each level keeps release 1.2's outline and pins (LEF
+``SIZE`` and every ``PIN`` shape), the tile row, the SRAM places and the
+channels. Only the period of ``clk`` moves. ``pclk``, the scan shift clock,
+the uncertainty, the derates and the ports' external delays in nanoseconds
+are those of the 150 MHz macro. The figures that the constraints derive from
+the core period are derived again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 150 MHz
+     - 175 MHz
+     - rule
+   * - ``clk`` period
+     - 6.666 ns
+     - 5.714 ns
+     -
+   * - ``presetn`` spread and the bounds of both crossings
+     - 6.666 ns
+     - 5.714 ns
+     - one core period
+   * - data slew at the top
+     - 1.0 ns
+     - 0.857 ns
+     - 15% of the core period
+   * - ``rst_n`` minimum length
+     - 12 ``clk`` cycles, 80 ns
+     - 14 ``clk`` cycles, 80 ns
+     - 4 ``pclk`` cycles (Minimum reset lengths)
+   * - ``presetn`` minimum length
+     - 30 ``clk`` cycles, 200 ns
+     - 35 ``clk`` cycles, 200 ns
+     - 10 ``pclk`` cycles; the handshake takes 6 ``clk`` and 7 ``pclk``
+       cycles, 174 ns at 5.714 ns
+   * - tile port budgets
+     - Tile port budgets
+     - Tile port budgets at 5.714 ns
+     - register-to-register share of 5.514 ns
+
+The lane latency stays 25 cycles a beat and 26 for lane 0's pixels, and no
+stage is added to the lane. The grade's constraints are
+``constraints/rld_tile_175.*.sdc`` and ``constraints/rld_top_175.*.sdc``, its
+layout settings ``flow/rld_tile_175`` and ``flow/rld_top_175``, which include
+the 150 MHz levels' settings and use their scripts.
+
+Paths at 5.714 ns
+^^^^^^^^^^^^^^^^^
+
+Release 1.2's routed tile and ECO'd top were timed at 5.714 ns with the
+grade's constraints and no new layout (``make grade-study``), at the slow
+corner with scan flops, clock gates, 5% derates and 0.2 ns of setup
+uncertainty. The tile was timed alone with the grade's port budgets, the top
+with the tiles' views, and both flat. Each class gives the worst slack and
+the number of failing endpoints. The flat figures count each of the four
+tiles.
+
+.. list-table:: Release 1.2 at 5.714 ns (grade study)
+   :header-rows: 1
+
+   * - path class
+     - tile alone
+     - top with tile views
+     - flat
+   * - coefficient and mode fan-out
+     - -0.502 ns, 90
+     - met
+     - -0.502 ns, 360
+   * - multipliers and adder trees
+     - -0.431 ns, 65
+     - met
+     - -0.431 ns, 249
+   * - divider steps
+     - -0.366 ns, 86
+     - met
+     - -0.367 ns, 344
+   * - companion pixel, ring to tiles
+     - +0.088 ns
+     - -0.392 ns, 4
+     - -0.388 ns, 4
+   * - core reset release into the tiles
+     - +0.076 ns
+     - -0.160 ns, 2
+     - -0.160 ns, 14
+   * - SRAM read
+     - no SRAM
+     - +0.078 ns
+     - +0.078 ns
+   * - SRAM write, x-tap exchange, crossings
+     - met
+     - met, above +0.3 ns
+     - met, above +0.3 ns
+   * - stream and APB ports
+     - no such port
+     - +0.210 ns
+     - +0.133 ns
+
+Every failing path inside the tile ends in the datapath of the axis filters
+or the divider, and starts at a coefficient register, a filter stage or the
+divider's own registers. The top's own paths all meet, but the two that cross
+into the tiles: the companion pixel, whose lane select drives the ring's
+read mux and then 2 mm of weakly buffered wire (3.3 ns of it in five small
+cells), and the core reset, whose synchronizer reaches the four tiles through
+a chain of twelve small buffers and then the tile's own reset tree (1.85 ns
+of ``buf_1`` and ``buf_2`` cells). The SRAM read meets with 0.08 ns to spare.
+
+SRAM clocks at 5.714 ns
+^^^^^^^^^^^^^^^^^^^^^^^
+
+With the SRAM clock balanced to its read register, the read path of Read
+path and SRAM clocks leaves -0.31 ns at 5.714 ns (5.714 - 5.22 - 0.20 -
+0.26 - 0.35). The read path therefore needs the SRAM clock early by at least
+0.31 ns plus the wire and the skew to its read register. The grade keeps
+release 1.2's aim of 0.8 ns ahead of the mean arrival at each SRAM's read
+registers (``CTS_SRAM_ADVANCE``). The input setup paths, which had about
+4 ns at 6.666 ns, keep about 3 ns at 5.714 ns less the advance, and the
+advance still covers the inputs' hold shortfall of up to 0.74 ns. What each
+SRAM's clock pin gets in the grade's layout is in Grade closure.
+
+Closure plan
+^^^^^^^^^^^^
+
+The plan follows the table above, in this order. Each step is judged at
+placement and global route at the slow corner, and the layout is routed only
+when placed setup is within 5% of the period (no worse than -0.286 ns) and
+global routing has no overflow beyond release 1.2's 7 gcells at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - classes
+     - what it does
+   * - tile synthesis
+     - coefficient fan-out, multipliers and adder trees, divider
+     - synthesis at release 1.2's target with the grade's 0.952 ns taken off
+       every path that ends in the filters or the divider
+       (``flow/rld_tile_175/synth.sdc``), since synthesis at 5.714 ns for
+       all paths grows the tile's cells by 2.1%, beyond the 1.4% that the
+       fixed outline allows within two points of 68% at the floorplan
+   * - placed repair
+     - every class
+     - repair of the placed levels at 5.714 ns, as in release 1.2
+   * - register cloning
+     - coefficient and mode fan-out, companion lane select
+     - a copy of a configuration, feeder select or ring lane select
+       register beside half of its loads where its worst placed path has
+       less than 0.15 ns of setup slack; each copy joins its scan chain
+       behind its original
+   * - tile budgets
+     - companion pixel, core reset
+     - the tile's input budgets give the top 4.614 ns for the companion
+       pixel and 3.2 ns for the core reset (Tile port budgets at 5.714 ns),
+       so that the top's repair sizes the long wires and the tile's the
+       reset tree
+   * - clock tree
+     - SRAM read
+     - the SRAM clocks about 0.8 ns ahead of their read registers, the tiles'
+       clock pins within 0.05 ns and the top's registers within 0.24 ns, as
+       in release 1.2
+   * - RTL change
+     - none
+     - only where no other step reaches; none was needed
+
+Tile port budgets at 5.714 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A register-to-register path across the tile's edge has 5.714 - 0.2 =
+5.514 ns. The split follows the inside delays of release 1.2's routed tile
+(in brackets) and leaves the top the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside (ns)
+     - inside (ns)
+     - argument
+   * - ``in_valid``, ``in_row``, ``in_group``, ``in_taps``, ``cfg_load``,
+       ``cfg_mode``, ``cfg_coef``
+     - 2.5
+     - 3.014
+     - the feeder register is at most 0.4 mm from the pin; the tile's input
+       registers need under 2.0 ns (1.99)
+   * - ``rst_n``
+     - 3.2
+     - 2.314
+     - the top's reset tree spans the tile row; the tile's reset tree must
+       reach every register (2.24 with small buffers)
+   * - ``lane_id``
+     - 0.1
+     - 5.414
+     - tie cells beside the pins
+   * - ``y_out``, ``y_lanes``
+     - output 4.314, input 4.314
+     - 1.2 on each side
+     - 1.2 ns in the sending tile (0.84), 3.114 ns in the top and 1.2 ns in
+       the receiving tile (0.69)
+   * - ``cmp_pixel``
+     - 4.614
+     - 0.9
+     - the ring's read register across the SRAM and feeder bands; the tile
+       register sits at the pin (0.81)
+   * - ``out_pixel``, ``out_valid``
+     - output 4.314
+     - 1.2
+     - the result register (0.95) to the transport register
+   * - ``scan_in``
+     - 4.0
+     - 1.514
+     - static in this mode, as at 150 MHz (0.86)
+   * - ``scan_out``
+     - output 3.466
+     - 2.048
+     - static in this mode, as at 150 MHz (1.27)
+
+In the shift mode the scan ports keep 15 ns and the functional ports these
+functional budgets, as at 150 MHz.
+
 Test
 ----
 
