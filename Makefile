@@ -396,7 +396,8 @@ HANDOFF := $(BUILD)/handoff
 handoff_files = $(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc
 
 # $(1) the target's suffix, $(2) the hand-off folder, $(3) the tile's level, $(4) its views, $(5) the top's
-# level for constraints, $(6) the top's final results, $(7) the stamp of its final layout, $(8) its views
+# level for constraints, $(6) the top's final results, $(7) the stamp of its final layout, $(8) its views,
+# $(9) the targets that write the views
 define handoff_set
 $(2)/rld_tile.%.sdc: $(BUILD)/$(3)/stamps/final.done constraints/$(3).%.sdc scripts/write_constraints.tcl \
     $(4)/rld_tile.spef $(4)/rld_tile_slow.lib
@@ -411,7 +412,7 @@ $(2)/rld_top.%.sdc: $(7) constraints/$(5).%.sdc scripts/write_constraints.tcl $(
 	    SPEF_FILE=$(8)/rld_top.spef CONSTRAINTS=constraints/$(5).$$*.sdc OUT_FILE=$$@ \
 	    $$(call pnr_script,scripts/write_constraints.tcl) > $$@.log
 
-handoff$(1): abstract-tile$(1) abstract-top$(1) $(foreach level,rld_tile rld_top,$(2)/$(level).func.sdc $(2)/$(level).shift.sdc)
+handoff$(1): $(9) $(foreach level,rld_tile rld_top,$(2)/$(level).func.sdc $(2)/$(level).shift.sdc)
 	cp $(call results,$(3))/6_final.gds $(2)/rld_tile.gds
 	cp $(call results,$(3))/6_final.v $(2)/rld_tile.v
 	cp $(4)/rld_tile.lef $(4)/rld_tile.spef $(4)/rld_tile_slow.lib $(4)/rld_tile_typ.lib $(4)/rld_tile_fast.lib $(2)/
@@ -422,10 +423,11 @@ handoff$(1): abstract-tile$(1) abstract-top$(1) $(foreach level,rld_tile rld_top
 	@cat $(2)/SHA256SUMS
 endef
 
-# release 1.2: the tile and the ECO'd top
-$(eval $(call handoff_set,,$(HANDOFF),rld_tile,$(TILE_VIEWS),rld_top,$(ECO_RESULTS),$(ECO)/stamps/layout.done,$(TOP_VIEWS)))
+# release 1.2: the tile and the ECO'd top; make handoff writes every grade's views, each in its own folder
+$(eval $(call handoff_set,-150,$(HANDOFF),rld_tile,$(TILE_VIEWS),rld_top,$(ECO_RESULTS),$(ECO)/stamps/layout.done,$(TOP_VIEWS),abstract-tile abstract-top))
+handoff: handoff-150 $(foreach grade,$(GRADES),handoff-$(grade))
 
-.PHONY: abstract-top handoff layer-capacitance
+.PHONY: abstract-top handoff handoff-150 layer-capacitance
 
 # equivalence of the final netlist with the RTL
 # The scan enable and test mode are held low, and the scan outputs, which the layout rewires to the

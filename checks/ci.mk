@@ -4,7 +4,7 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_SIGNOFF_ONLY := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-bench ci-early
+.PHONY: ci ci-bench ci-early ci-grade
 
 ci:
 	$(MAKE) --no-print-directory model-test
@@ -19,6 +19,16 @@ ci:
 	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-floorplan check-flow
+	$(MAKE) --no-print-directory ci-grade
+
+# the 175 MHz grade: its bench at 5.714 ns, both levels through detailed routing and the drop-in check
+ci-grade:
+	signoff run signoff/rld_top_175.toml --only lock,design,bench --out $(CI_OUT)/rld_top_175-bench
+	$(MAKE) --no-print-directory layout-tile-175
+	$(MAKE) --no-print-directory abstract-tile-175
+	$(MAKE) --no-print-directory layout-top-175
+	$(MAKE) --no-print-directory abstract-top-175
+	$(MAKE) --no-print-directory grade-check-dropin
 
 ci-bench:
 	signoff run signoff/rld_top.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_OUT)/rld_top-bench
@@ -41,9 +51,11 @@ signoff:
 	signoff run signoff/rld_top.toml
 	signoff run signoff/rld_top_eco.toml
 	$(MAKE) --no-print-directory -k eco-checks
+	$(MAKE) --no-print-directory grade-signoff
 
 # the release bars on the tile and the ECO'd top, where nothing may stay open and extra benches do not count
 .PHONY: release
 release:
 	signoff run signoff/rld_tile.toml --release --out $(BUILD)/signoff/release/rld_tile
 	signoff run signoff/rld_top_eco.toml --release --out $(BUILD)/signoff/release/rld_top_eco
+	$(MAKE) --no-print-directory grade-release

@@ -12,6 +12,7 @@ INVERTING = re.compile(r"sg13g2_inv_\d+$")
 
 class Chains:
     def __init__(self, modules, top, segments):
+        self.copies = []
         self.module = modules[top]
         self.segments = segments
         self.alias = {}
@@ -96,6 +97,8 @@ class Chains:
             if stop.name in visited:
                 raise ValueError(f"chain {index} loops at {stop.name}")
             visited.add(stop.name)
+            if stop.name.endswith("_clone"):
+                self.copies.append((index, stop.name))
             length += 1
             if "Q" in stop.pins:
                 net = stop.pins["Q"][0]
@@ -149,6 +152,20 @@ def main():
 
     flops = sum(1 for instance in modules[arguments.top].instances if "SCD" in instance.pins)
     print(f"scan: {arguments.top}: {flops} scan flops of its own in the netlist")
+    # copies of registers that layout made from placed timing, each in the chain that holds it
+    copies = [name for name in (instance.name for instance in modules[arguments.top].instances
+                                if "SCD" in instance.pins) if name.endswith("_clone")]
+    chained = dict((name, index) for index, name in tracer.copies)
+    if copies:
+        listed = ", ".join(f"{name} (chain {chained[name]})" if name in chained else f"{name} (in no chain)"
+                           for name in sorted(copies))
+        print(f"scan: {arguments.top}: {len(copies)} register copies: {listed}")
+    else:
+        print(f"scan: {arguments.top}: no register copies")
+    unchained = [name for name in copies if name not in chained]
+    if unchained:
+        print(f"scan: {arguments.top}: {len(unchained)} register copies in no chain")
+        sys.exit(1)
     with open(arguments.out, "w") as out:
         out.write("\n".join(rows) + "\n")
 

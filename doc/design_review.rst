@@ -265,3 +265,66 @@ built. The faults it showed, and their fixes:
      - The ECO's scripts live in ``eco/``. A rebuild after an ECO edit reruns
        no start stage.
      - ECO run 1 (rebuild after an edit of the ECO script)
+
+Review of the release 1.3 change
+--------------------------------
+
+The plan of the 175 MHz speed grade was reviewed against the requirements and
+the repository at release 1.2 before it was built. The faults it showed, and
+their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Cloning a coefficient or mode register copies its scan input too, so
+       a chain forks and the scan checks fail; a fix inside ``flow/rld_tile/``
+       would rerun release 1.2's stages.
+     - serious
+     - The grade's step before the tree (``flow/rld_tile_175/pre_cts.tcl``,
+       and the top's in ``flow/rld_top_175``) runs the level's cloning and
+       then moves each copy behind its original in the chain. The scan check
+       lists every copy with its chain and fails on a copy in no chain.
+     - scan checks and shift simulation on the grade's layouts
+       (``make grade-checks``), which cloned nothing; the stitching on a
+       scratch copy of grade tile run 3 with two copies, which passed, and
+       without it, which the scan trace failed (run record *Grade runs 1*);
+       a rebuild after a grade edit that reran no 150 MHz stage
+   * - G2
+     - An open item makes the grade's sign-off OPEN and its release bar
+       fail, which a done condition of "PASS everywhere" cannot meet.
+     - moderate
+     - The release record states which bars passed, and an item that three
+       attempts miss stands in ``signoff/pending`` with its reason.
+     - release record of 1.3
+   * - G3
+     - A limit of "at most 26" would let a stage be added while lane 0's
+       pixels already take 26.
+     - serious
+     - The lane latency check runs on the grade's sources, with a fault that
+       adds one stage.
+     - ``make grade-check-latency`` and the fault
+       ``grade_latency_extra_stage``
+   * - G4
+     - The companion pixel and the tiles' reset recovery fail across the tile
+       boundary at 5.714 ns and belong to no class of a tile-only plan.
+     - serious
+     - The classes count flat paths across both levels, and the tile's port
+       budgets at 5.714 ns give the top the time of its long wires.
+     - the grade's flat timing (``make grade-check-flat-timing``), both at 0
+       or better
+   * - G5
+     - Synthesis at the faster target grows the tile beyond its fixed
+       outline's band.
+     - serious
+     - The grade's tile is synthesized at 5.714 ns only on the failing path
+       groups (1.44% more cell area, 69.8% at the floorplan, against 2.1% and
+       70.2% for all paths).
+     - the floorplan check on the grade's tile, with the fault
+       ``grade_tile_cells_grown``

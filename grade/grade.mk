@@ -64,7 +64,7 @@ $(eval $(call top_views,$(GRADE_TOP_VIEWS),$(GRADE_TOP_RESULTS),$(GRADE_TOP)/sta
 abstract-top-175: $(GRADE_TOP_VIEWS)/rld_top_slow.lib $(GRADE_TOP_VIEWS)/rld_top_typ.lib $(GRADE_TOP_VIEWS)/rld_top_fast.lib
 
 # the grade's hand-off, in a folder of its own
-$(eval $(call handoff_set,-175,$(BUILD)/handoff_175,rld_tile_175,$(GRADE_TILE_VIEWS),rld_top_175,$(GRADE_TOP_RESULTS),$(GRADE_TOP)/stamps/final.done,$(GRADE_TOP_VIEWS)))
+$(eval $(call handoff_set,-175,$(BUILD)/handoff_175,rld_tile_175,$(GRADE_TILE_VIEWS),rld_top_175,$(GRADE_TOP_RESULTS),$(GRADE_TOP)/stamps/final.done,$(GRADE_TOP_VIEWS),abstract-tile-175 abstract-top-175))
 
 .PHONY: abstract-top-175 handoff-175 grade-checks grade-signoff grade-release
 
@@ -101,3 +101,40 @@ grade-sim: $(ECO)/sim/files.f
 	$(call simulate,rld_top_tb,$<,$(TEST) +period_ns=$(GRADE_PERIOD),$(SEED)) 2>&1 | tee $(GRADE_TOP)/sim_$(TEST)_$(SEED).log
 	@python3 scripts/bench_verdict.py $(GRADE_TOP)/sim_$(TEST)_$(SEED).log
 .PHONY: grade-sim
+
+# the grade from the checkout to GDS, its whole sign-off at both levels, and the project's own checks on it
+grade-signoff:
+	$(MAKE) --no-print-directory layout-tile-175
+	$(MAKE) --no-print-directory abstract-tile-175
+	$(MAKE) --no-print-directory layout-top-175
+	$(MAKE) --no-print-directory abstract-top-175
+	$(MAKE) --no-print-directory grade-classes clock-branches-175
+	signoff run signoff/rld_tile_175.toml
+	signoff run signoff/rld_top_175.toml
+	$(MAKE) --no-print-directory -k grade-checks
+
+# the release bars of the grade's tile and top
+grade-release:
+	signoff run signoff/rld_tile_175.toml --release --out $(BUILD)/signoff/release/rld_tile_175
+	signoff run signoff/rld_top_175.toml --release --out $(BUILD)/signoff/release/rld_top_175
+
+# pictures of the grade's routed levels
+$(BUILD)/pictures/rld_tile_175.png: $(BUILD)/rld_tile_175/stamps/final.done
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" DEF_FILE=$(GRADE_TILE_RESULTS)/6_final.def \
+	    PNG_FILE=$@ openroad -no_init -exit scripts/picture.tcl > $(BUILD)/pictures/rld_tile_175.log
+
+$(BUILD)/pictures/rld_top_175.png: $(GRADE_TOP)/stamps/final.done $(GRADE_TILE_VIEWS)/rld_tile_slow.lib
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SRAM_LEF) $(GRADE_TILE_VIEWS)/rld_tile.lef" \
+	    DEF_FILE=$(GRADE_TOP_RESULTS)/6_final.def PNG_FILE=$@ openroad -no_init -exit scripts/picture.tcl \
+	    > $(BUILD)/pictures/rld_top_175.log
+
+doc/images/rld_tile_175.png: $(BUILD)/pictures/rld_tile_175.png
+	convert $< -resize 600x -colors 64 -strip $@
+
+doc/images/rld_top_175.png: $(BUILD)/pictures/rld_top_175.png
+	convert $< -resize 800x -colors 64 -strip $@
+
+grade-pictures: doc/images/rld_tile_175.png doc/images/rld_top_175.png
+.PHONY: grade-pictures

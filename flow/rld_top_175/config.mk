@@ -5,6 +5,7 @@ RLD_TILE_DIR = $(RLD_ROOT)/build/rld_tile_175/abstract
 RLD_TILE_GDS = $(RLD_ROOT)/build/rld_tile_175/results/ihp-sg13g2/rld_tile/base/6_final.gds
 include $(GRADE_DIR)/../rld_top/config.mk
 
-# configuration copies and the companion ring's lane select, copied near their loads where placed
-# timing needs it, each copy stitched into its chain behind its original
+# configuration copies and feeder selects copied near their loads where placed timing needs it, as
+# at 150 MHz, each copy stitched into its chain behind its original
 export PRE_CTS_TCL = $(GRADE_DIR)/pre_cts.tcl
+
