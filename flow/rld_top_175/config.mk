@@ -9,3 +9,12 @@ include $(GRADE_DIR)/../rld_top/config.mk
 # at 150 MHz, each copy stitched into its chain behind its original
 export PRE_CTS_TCL = $(GRADE_DIR)/pre_cts.tcl
 
+
+# repair of the routed top
+# The clock trim of grade top run 4 swung between rounds: a trim buffer sized up for a slew over
+# 0.16 ns pulled its registers under the window, was sized down in the next round and up again, and
+# the last round left the clk registers 0.285 ns apart by the trim's reading and 0.316 ns in flat
+# timing (target 0.30). Aiming the trim at 0.20 ns (top run 5) swung the same way. The grade lets a
+# trim buffer give its registers up to 0.20 ns of slew at the slow corner, about 0.125 ns at the
+# typical corner against sign-off's 0.15 ns.
+export ECO_CLOCK_MAX_SLEW = 0.20
