@@ -27,7 +27,7 @@ ci-grade:
 	$(MAKE) --no-print-directory layout-tile-175
 	$(MAKE) --no-print-directory abstract-tile-175
 	$(MAKE) --no-print-directory layout-top-175
-	$(MAKE) --no-print-directory abstract-top-175
+	$(MAKE) --no-print-directory abstract-top-175 abstract-top
 	$(MAKE) --no-print-directory grade-check-dropin
 
 ci-bench:

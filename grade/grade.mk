@@ -69,7 +69,8 @@ $(eval $(call handoff_set,-175,$(BUILD)/handoff_175,rld_tile_175,$(GRADE_TILE_VI
 .PHONY: abstract-top-175 handoff-175 grade-checks grade-signoff grade-release
 
 # the project's own checks on the grade: the patched RTL and bench, the grade's synthesis and layouts, and
-# the drop-in check of both levels' LEFs against release 1.2's
+# the drop-in check of both levels' LEFs against release 1.2's, which needs the views of both grades
+# (make abstract-top abstract-top-175)
 GRADE_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(GRADE_TOP)/checks LAYOUT_CHECKS=$(GRADE_TOP)/checks-layout \
     RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" TILE_VIEWS=$(GRADE_TILE_VIEWS) \
     SYNTH_NETLISTS="$(GRADE_TOP)/synth/synth.v $(BUILD)/rld_tile_175/synth/synth.v" \
@@ -107,7 +108,7 @@ grade-signoff:
 	$(MAKE) --no-print-directory layout-tile-175
 	$(MAKE) --no-print-directory abstract-tile-175
 	$(MAKE) --no-print-directory layout-top-175
-	$(MAKE) --no-print-directory abstract-top-175
+	$(MAKE) --no-print-directory abstract-top-175 abstract-top
 	$(MAKE) --no-print-directory grade-classes clock-branches-175
 	signoff run signoff/rld_tile_175.toml
 	signoff run signoff/rld_top_175.toml
