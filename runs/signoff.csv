@@ -18,6 +18,25 @@ rld_tile,setup_slack_ns,0.556251
 rld_tile,synth_cells,20792
 rld_tile,timed_endpoints,11344
 rld_tile,wire_length_um,889627
+rld_tile_175,bench_busy_end_ns,77724.7
+rld_tile_175,bench_busy_start_ns,1283.9
+rld_tile_175,bench_cycles,13378
+rld_tile_175,bench_idle_end_ns,154544
+rld_tile_175,bench_idle_start_ns,77943.9
+rld_tile_175,bench_lanes,4
+rld_tile_175,bench_plane_cycles,256
+rld_tile_175,cell_area_um2,380367
+rld_tile_175,core_area_um2,528916
+rld_tile_175,die_area_um2,546588
+rld_tile_175,excepted_endpoints,0
+rld_tile_175,exceptions,4
+rld_tile_175,hold_slack_ns,0.053664
+rld_tile_175,period_ns,5.714
+rld_tile_175,power_mw,30.6457
+rld_tile_175,setup_slack_ns,0.151494
+rld_tile_175,synth_cells,21234
+rld_tile_175,timed_endpoints,11362
+rld_tile_175,wire_length_um,866511
 rld_top,bench_busy_end_ns,90454.3
 rld_top,bench_busy_start_ns,1283.9
 rld_top,bench_cycles,13377
@@ -39,6 +58,27 @@ rld_top,setup_slack_ns,0.627456
 rld_top,synth_cells,13203
 rld_top,timed_endpoints,24687
 rld_top,wire_length_um,4.04562e+06
+rld_top_175,bench_busy_end_ns,77724.7
+rld_top_175,bench_busy_start_ns,1283.9
+rld_top_175,bench_cycles,13378
+rld_top_175,bench_idle_end_ns,154544
+rld_top_175,bench_idle_start_ns,77943.9
+rld_top_175,bench_lanes,4
+rld_top_175,bench_plane_cycles,256
+rld_top_175,cell_area_um2,531960
+rld_top_175,core_area_um2,2.4943e+06
+rld_top_175,die_area_um2,5.01386e+06
+rld_top_175,excepted_endpoints,1680
+rld_top_175,exceptions,16
+rld_top_175,hold_slack_ns,0.053744
+rld_top_175,max_delays_ns,25.714
+rld_top_175,period_ns,5.714
+rld_top_175,plane_lane_cycles,1024
+rld_top_175,power_mw,251.886
+rld_top_175,setup_slack_ns,0.053161
+rld_top_175,synth_cells,13198
+rld_top_175,timed_endpoints,24685
+rld_top_175,wire_length_um,4.06193e+06
 rld_top_eco,bench_busy_end_ns,90454.3
 rld_top_eco,bench_busy_start_ns,1283.9
 rld_top_eco,bench_cycles,13377
