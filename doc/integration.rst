@@ -73,6 +73,53 @@ and the figures of this document hold for it unless a section names release
 
 The tile's views are those of release 1.1.
 
+Release 1.3: the 175 MHz grade
+------------------------------
+
+Release 1.3 adds a second speed grade of the same macro, with ``clk`` at
+175 MHz (5.714 ns), for a camera that streams faster. It is a drop-in for the
+150 MHz macro: the LEF's ``SIZE`` and every ``PIN`` shape of both levels are
+release 1.2's (``make grade-check-dropin``), and so are the tile row, the
+SRAM places, the channels and the supply grid. The function is release 1.2's,
+ID register included, so software reads the same ID (0x524C_0102) from both
+grades. Release 1.2 stays the 150 MHz macro. ``make handoff`` writes the
+150 MHz views into ``build/handoff`` and the 175 MHz views into
+``build/handoff_175``, under the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 150 MHz (release 1.2)
+     - 175 MHz grade
+   * - ``clk``
+     - 6.666 ns
+     - 5.714 ns; ``pclk`` and the shift clocks as at 150 MHz
+   * - port budgets of the streams and the APB
+     - 2.7 ns in, 3.0 ns out against ``clk``; 9 ns against ``pclk``
+     - the same, in nanoseconds
+   * - ``presetn`` spread and crossing bounds
+     - one core period, 6.666 ns
+     - one core period, 5.714 ns
+   * - minimum reset lengths
+     - ``rst_n`` 12 ``clk`` cycles, ``presetn`` 30
+     - ``rst_n`` 14 ``clk`` cycles, ``presetn`` 35 (80 ns and 200 ns, as at
+       150 MHz)
+   * - full-load cell power, slow corner
+     - 150.81 mW
+     - 177.05 mW (grade top run 4)
+   * - idle power
+     - 3.29% of full-load cell power
+     - 3.23%
+   * - outline and pins
+     - 2,649.415 x 1,892.44 um
+     - equal, LEF ``SIZE`` and every ``PIN`` shape
+
+The chip takes the grade's GDS, netlist, SPEF, Liberty views and constraints
+in place of the 150 MHz ones; its floorplan, pin connections and supply
+straps need no change. The chip must run ``clk`` at 175 MHz or slower and
+time its own paths to the macro's stream ports against 5.714 ns.
+
 Macro
 -----
 
