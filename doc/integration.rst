@@ -107,10 +107,10 @@ grades. Release 1.2 stays the 150 MHz macro. ``make handoff`` writes the
        150 MHz)
    * - full-load cell power, slow corner
      - 150.81 mW
-     - 177.05 mW (grade top run 4)
+     - 177.04 mW (grade top run 6)
    * - idle power
      - 3.29% of full-load cell power
-     - 3.23%
+     - 3.22%
    * - outline and pins
      - 2,649.415 x 1,892.44 um
      - equal, LEF ``SIZE`` and every ``PIN`` shape

@@ -797,6 +797,58 @@ global routing has no overflow beyond release 1.2's 7 gcells at the top.
      - none
      - only where no other step reaches; none was needed
 
+Grade closure
+^^^^^^^^^^^^^
+
+The grade closed with the plan's first steps and no RTL change (run record
+*Grade runs 1*). The tile was synthesized with the failing groups' margin,
+repaired at placement to -0.094 ns and routed, and neither level cloned a
+register. The top needed two changes of its own: its layout gives ``scan_en``
+the whole period and cuts the enable's ``pclk`` copy from the ``clk`` flops,
+and its clock trim lets a trim buffer give 0.20 ns of slew at the slow corner,
+so that the trim settles.
+
+.. list-table:: Grade tile run 3 and top run 6, slow corner
+   :header-rows: 1
+
+   * - figure
+     - 150 MHz (release 1.2)
+     - 175 MHz grade
+   * - tile cells at synthesis, area
+     - 20,792, 307,004 um2
+     - 21,234, 311,440 um2 (+1.44%)
+   * - tile utilization at the floorplan
+     - 69.0%
+     - 69.8%
+   * - placed setup, tile
+     - not recorded
+     - -0.094 ns
+   * - registers cloned from placed timing
+     - none
+     - none; worst placed slack through a coefficient register 0.172 ns,
+       through a configuration or feeder select register of the top
+       1.506 ns, both above the threshold of 0.150 ns
+   * - sign-off setup, tile and top
+     - +0.556 ns, +0.627 ns
+     - +0.151 ns, +0.053 ns
+   * - sign-off hold
+     - +0.051 ns, +0.051 ns
+     - +0.054 ns, +0.054 ns
+   * - flat timing, setup and hold
+     - +0.450 ns, +0.057 ns
+     - +0.069 ns, +0.061 ns
+   * - spread of the top's ``clk`` registers
+     - 0.232 ns
+     - 0.278 ns (1.971 to 2.249 ns)
+
+The SRAM clock pins came 0.42 to 0.89 ns ahead of their read registers and
+0.36 to 0.86 ns ahead of the registers that drive their inputs at the slow
+corner (flat timing), and 0.17 to 0.37 ns and 0.15 to 0.35 ns at the fast
+corner. The least advances are those of the ring's third SRAM (0.42 ns) and
+the window's eighth (0.42 ns against its read registers on the mean), whose
+read sets the grade's worst flat path (+0.069 ns). The input paths keep over
+0.3 ns of setup slack, and hold at the SRAM inputs is met at the fast corner.
+
 Tile port budgets at 5.714 ns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -1,4 +1,4 @@
-Grade runs 1: tile runs 1 to 3 and top runs 1 to 4 at 175 MHz
+Grade runs 1: tile runs 1 to 3 and top runs 1 to 6 at 175 MHz
 ==============================================================
 
 The 175 MHz speed grade lays out release 1.2's patched sources again with the
@@ -74,6 +74,33 @@ the top (worst placed slack through a configuration or feeder select register
 1.506 ns). The ECO stage added one hold buffer, and its clock trim brought the
 ``clk`` registers within 0.285 ns by its own reading.
 
+Top runs 5 and 6 changed the ECO stage alone. Flat timing of top run 4 put
+the ``clk`` registers 0.316 ns apart at the slow corner (1.933 to 2.249 ns),
+over the target of 0.30 ns. Its trim had swung between rounds::
+
+   clock trim round 2: 43 buffers added or sized, clk registers 1.820 to 2.095 ns, spread 0.275 ns
+   clock trim round 3: 2 buffers added or sized, clk registers 1.810 to 2.095 ns, spread 0.285 ns
+   clock trim round 4: 1 buffers added or sized, clk registers 1.855 to 2.095 ns, spread 0.240 ns
+   clock trim round 5: 1 buffers added or sized, clk registers 1.810 to 2.095 ns, spread 0.285 ns
+
+A trim buffer whose slew passed the leaves' aim of 0.16 ns was sized up, its
+registers then came under the window and it was sized down again, and the
+last round ended on the early side. Top run 5 aimed the trim at 0.20 ns in
+place of 0.24 ns. It swung the same way (0.225 and 0.285 ns in rounds 4 and
+5), added 224 buffers in its second round instead of 80, and left 3 slew
+or capacitance misses after repair, so it was not kept. Top run 6 keeps the
+aim of 0.24 ns and lets a trim buffer give 0.20 ns of slew at the slow corner,
+about 0.125 ns at the typical corner against sign-off's 0.15 ns. The trim
+then settled::
+
+   clock trim round 3: 1 buffers added or sized, clk registers 1.855 to 2.095 ns, spread 0.240 ns
+   after repair: setup WNS 0.069 ns, hold WNS 0.061 ns, 0 limit violations, 870 nets routed again, 0 router markers, 0 over the antenna ratio
+
+Flat timing of top run 6 reads 1.971 to 2.249 ns, a spread of 0.278 ns, with
+setup +0.069 ns at the slow corner and hold +0.061 ns at the fast one. The ECO
+stage added one hold buffer, and sign-off's timing is that of run 4: +0.053 ns
+of setup and +0.054 ns of hold.
+
 Path classes
 ------------
 
@@ -81,7 +108,7 @@ Worst slack in ns at the slow corner, with the number of endpoints under
 0 ns in brackets; "met" is above +0.3 ns.
 
 =====================================  =================  ==================  ===============  ===============
-class                                  release 1.2, tile  grade tile run 3    release 1.2,     grade top run 4,
+class                                  release 1.2, tile  grade tile run 3    release 1.2,     grade top run 6,
                                        alone              alone               flat             flat
 =====================================  =================  ==================  ===============  ===============
 coefficient and mode fan-out           -0.502 (90)        met                 -0.502 (360)     met
@@ -119,7 +146,8 @@ Global route overflow
 
 The top's global route ended with 9, 8, 13 and 11 gcells overfull by one
 track in runs 1 to 4, against release 1.2's 7, at the mouths of the channels
-between SRAM rows where they open into the east column gap. Detailed routing
+between SRAM rows where they open into the east column gap (11 in run 6, whose
+global route is that of run 4). Detailed routing
 cleared every one (0 router markers). Three attempts were made:
 
 * The column gaps held to half of their cell density during placement, so
@@ -137,8 +165,15 @@ its flow's 7, so the count moves by several gcells between runs of equal
 settings. None of the attempts brings it to 7, and the target stands open
 (``signoff/pending``, ``grade_175_global_route_overflow``).
 
-Unchecked here
---------------
+Sign-off and checks of these runs
+---------------------------------
 
-The full sign-off of both levels, the project's checks on the grade and the
-flat timing are in the release record of 1.3.
+The whole sign-off of top run 4 passed 30 checks, among them the nine faults
+of the grade's top, and failed two: ``levels``, since tile run 3 had been
+signed off without its faults (a partial run), and ``record``, since
+``runs/signoff.csv`` had no row for the grade. Both levels were then run again
+with ``--record`` on the checks that give the main figures (tile run 3 and
+top run 6). ``make grade-checks`` on top run 4 passed every check but the IR
+drop split, which reads the whole sign-off reports of both levels and found
+none. The sign-off and the checks on the release commit, with both levels'
+whole runs, are in the release record of 1.3.

@@ -334,3 +334,21 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 368,748 / 529,507 / 529,669
      - :doc:`release_1_2`
+   * - grade tile 1 to 3 (175 MHz)
+     - 1 refused at the floorplan (70.2%); 2 GDS with pins off release 1.2's; 3 GDS, sign-off without faults (PASS of 28 checks)
+     - 3: +0.151
+     - 0
+     - 3: +0.054
+     - 0
+     - 0 / 0
+     - 3: 380,367 (69.8% at the floorplan)
+     - :doc:`grade_01_first_layouts`
+   * - grade top 1 to 6 (175 MHz)
+     - 1 GDS on grade tile 2; 2 and 3 stopped in routing; 4 GDS, whole sign-off (all but levels and record); 5 ECO stage, not kept; 6 ECO stage
+     - 4 and 6: +0.053
+     - 0
+     - 4 and 6: +0.054
+     - 9, 8, 13, 11, 11, 11
+     - 0 / 0
+     - 531,960
+     - :doc:`grade_01_first_layouts`

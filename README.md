@@ -1,7 +1,8 @@
 # Chuncheon-RLD
 
 Chuncheon-RLD is the 3D Richardson-Lucy deconvolution engine of a light-sheet
-microscope acquisition ASIC, built as a hard macro in IHP SG13G2 at 150 MHz.
+microscope acquisition ASIC, built as a hard macro in IHP SG13G2 at 150 MHz,
+with a 175 MHz speed grade of the same macro beside it.
 One sweep takes a brick of 32 x 32 pixels and 1 to 1,024 planes, streamed plane
 by plane over AXI4-Stream, and runs half an iteration over it: the forward
 sweep divides the raw image by the blurred estimate, the back sweep multiplies
@@ -21,6 +22,24 @@ every corner, the simulation on the synthesized and final netlists,
 equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
 checks. Every check of the project's own passes on the ECO'd top, and
 `signoff/pending` is empty.
+
+**Release 1.3** adds the 175 MHz speed grade: release 1.2's function, ID
+register included, laid out again with `clk` at 5.714 ns as a drop-in for the
+same place on the chip. Both levels keep release 1.2's outline and pins (LEF
+`SIZE` and every `PIN` shape, `make grade-check-dropin`), the tile row, the
+SRAM places and the channels. The grade has its own constraints
+(`constraints/*_175.*.sdc`), settings (`flow/rld_tile_175`, `flow/rld_top_175`,
+which include the 150 MHz levels' settings and use their scripts), build
+folders, sign-off configurations (`signoff/rld_tile_175.toml`,
+`signoff/rld_top_175.toml`) and hand-off folder (`build/handoff_175`), so that
+no 150 MHz stage reruns for a grade edit. The tile is synthesized at 5.714 ns
+only on the path groups that failed (the filters and the divider), which keeps
+it within its fixed outline (69.8% at the floorplan). The closure plan and the
+paths of release 1.2 at 5.714 ns are in the specification (*175 MHz speed
+grade*), the runs in *Grade runs 1* (`runs/grade_01_first_layouts.rst`). One
+own target stands open: the grade top's global route leaves 11 gcells
+overfull by one track, against release 1.2's 7 (`signoff/pending`). Release
+1.2 stays the 150 MHz macro and builds unchanged.
 
 **Release 1.2** is commit `616cdc4` (release record
 `runs/release_1_2.rst`). It adds the read-only ID register at 0x00C
@@ -104,6 +123,28 @@ release record of 1.1.
 | netlist simulation | every run on the synthesized and final netlists | 22 of 22 | 22 of 22 | top 41, ECO 1 |
 | antenna | ratio <= 200 | pass | pass (sign-off and `make eco-checks`) | top 41, ECO 1 |
 
+### 175 MHz grade (release 1.3)
+
+Figures of grade tile run 3 and grade top run 6 (sign-off, flat timing and
+`make grade-checks`), against release 1.2.
+
+| target | goal | release 1.2 | 175 MHz grade | run |
+|---|---|---|---|---|
+| core clock, slow corner | 5.714 ns, setup slack >= 0 at sign-off, both levels and modes | 6.666 ns: +0.556 / +0.627 ns | +0.151 ns tile, +0.053 ns top | grade tile 3, top 6 |
+| hold | >= 0 at every corner and mode, both levels | +0.051 / +0.051 ns | +0.054 ns tile, +0.054 ns top | grade tile 3, top 6 |
+| flat timing across both levels | >= 0 at slow and fast, both modes | +0.450 / +0.057 ns | setup +0.069 ns, hold +0.061 ns | `make grade-check-flat-timing` |
+| spread of the top's `clk` registers | at most 0.30 ns | 0.232 ns | 0.278 ns (1.971 to 2.249 ns) | flat timing |
+| hold buffers added by the top's ECO stage | at most 50 | 0 | 1 | grade top 6 |
+| full-load standard-cell power | at most 190 mW | 150.81 mW | 177.04 mW | `make grade-checks` (idle check) |
+| idle power | at most 15% of full-load cell power, at 5.714 ns | 3.29% | 3.22% (5.705 mW) | `make grade-checks` |
+| static IR drop | at most 1.5% for both levels together | 0.419% | in the release record | `make grade-check-ir-split` |
+| lane latency, throughput | 25 a beat, 26 for lane 0's pixels; 1024 plane-lane cycles | as stated | unchanged, no stage added; 256 x 4 | `make grade-check-latency`, bench |
+| tile utilization at the floorplan | at most 70.0% in the same outline | 69.0% | 69.8% (cells +1.44% at synthesis) | grade tile 3 |
+| outline, pins | LEF `SIZE` and `PIN` shapes of both levels equal | | equal | `make grade-check-dropin` |
+| global route overflow at the top | no worse than 7 gcells | 7 | 11, open (three attempts in *Grade runs 1*) | grade top 6 |
+| registers cloned from placed timing | reported, with their slack | none | none (worst placed slack 0.172 ns tile, 1.506 ns top, threshold 0.150 ns) | `clones.txt` |
+| release 1.2 | rebuilt unchanged, every sign-off passing as before | | no 150 MHz stage reran; the 150 MHz hand-off views are byte for byte release 1.2's | release record of 1.3 |
+
 ## Known weaknesses
 
 - The trim of the routed top's tree (ECO stage) adds about 160 buffers and
@@ -114,8 +155,19 @@ release record of 1.1.
   only with the engine idle, and during a core reset at one point of it. The
   ID value stands in the patched RTL and, from the specification, in the
   testbench, so a new release number needs both and a new ECO.
-- `make sim` and `make eco-sim` exit 0 on a failing run; the last line of the
-  log, `BENCH PASS` or `BENCH FAIL`, is the verdict, as sign-off reads it.
+- The grade's margins are small: +0.053 ns of setup at the top's sign-off,
+  set by the SRAM reads of the window's eighth and the ring's third SRAM,
+  whose clocks come only 0.42 ns ahead of their read registers.
+- The grade top's global route leaves 11 gcells overfull by one track, against
+  release 1.2's 7, at the mouths of the channels into the east column gap.
+  Detailed routing clears them. Three attempts missed (*Grade runs 1*), and
+  the item stands in `signoff/pending`.
+- No level of the grade cloned a register, so the stitching of register
+  copies into the scan chains ran only on a scratch copy of the grade's tile
+  (*Grade runs 1*).
+- The grade's layout times `scan_en` with the whole period and cuts its
+  `pclk` copy from the `clk` flops. Sign-off times the enable only in the
+  shift mode, at 40 ns.
 - The top's global route leaves 7 gcells overfull by one track at the mouths
   of the east column gap. Detailed routing clears them, with the tracks that
   the global router holds back for pin access.
@@ -139,6 +191,7 @@ release record of 1.1.
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, clock tree, routing and ECO scripts of each level |
 | `eco/` | the ID register of release 1.2: the RTL and testbench patch, the patch module, the ECO script and its make include |
+| `grade/` | the make include of the 175 MHz grade; its constraints are `constraints/*_175.*.sdc`, its settings and hooks `flow/rld_tile_175` and `flow/rld_top_175` |
 | `scripts/`, `checks/` | layout helpers and the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and `pending` |
 | `designs/` | design descriptions for the sign-off command |
@@ -158,17 +211,22 @@ signed off.
 | command | result |
 |---|---|
 | `.ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, testbench with mutants and coverage, both levels through detailed routing, the ECO's patched testbench and layout, equivalence, early sign-off and the flow and floorplan checks |
+| `make ci` | model tests, testbench with mutants and coverage, both levels through detailed routing, the ECO's patched testbench and layout, equivalence, early sign-off and the flow and floorplan checks, and the 175 MHz grade's bench and both levels through detailed routing |
 | `make layout-tile abstract-tile layout-top` | both levels to GDS, with the tile's views for the top |
-| `make sim TEST=name` | one testbench run in the simulator |
+| `make sim TEST=name` | one testbench run in the simulator, which fails unless the log ends with `BENCH PASS` |
 | `make sim-checks layout-checks` | the project's own checks (*Chuncheon-RLD simulation checks* and *Chuncheon-RLD layout checks*) |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of the tile and the ECO'd top in `build/handoff` |
-| `make signoff` | both levels and the ECO to GDS, the whole sign-off of the tile, the frozen top and the ECO'd top, and the project's own checks on the ECO'd top |
-| `make release` | the release bars of the tile and the ECO'd top (`signoff run --release`), after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of the tile and the ECO'd top in `build/handoff`, and of the 175 MHz grade in `build/handoff_175` |
+| `make signoff` | both levels and the ECO to GDS, the whole sign-off of the tile, the frozen top and the ECO'd top, and the project's own checks on the ECO'd top; then the same for the 175 MHz grade |
+| `make release` | the release bars of the tile and the ECO'd top (`signoff run --release`), then the grade's, after `make signoff` |
 | `make eco-layout eco-report` | the ECO of release 1.2 on the routed top, with its timing, clock branches and the nets routed again |
 | `make eco-sim TEST=name` | one run of the patched testbench on the patched RTL |
 | `make eco-checks` | the project's own checks on the ECO'd top |
 | `make check-tile-bench` | the tile's own configuration testbench |
+| `make layout-tile-175 abstract-tile-175 layout-top-175` | both levels of the 175 MHz grade to GDS |
+| `make grade-sim TEST=name` | one run of the patched testbench at 5.714 ns |
+| `make grade-signoff`, `make grade-release` | the grade's layouts, whole sign-off and project checks; its release bars |
+| `make grade-checks`, `make grade-check-NAME` | the project's own checks on the grade, with the drop-in check of both LEFs |
+| `make grade-study`, `make grade-classes` | failing endpoints at 5.714 ns by path class, on release 1.2's layouts and on the grade's |
 | `make clock-branches` | the `clk` arrival at the top's registers by branch of the tree, at the slow and fast corners |
 
 Make `build/` a link to a folder outside the checkout before the first build.
