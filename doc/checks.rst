@@ -40,6 +40,11 @@ options of each run are set in ``tools/``.
 layout checks, on the ECO'd top of release 1.2, where the patched RTL,
 testbench and synthesis take the place of the frozen ones.
 
+``make grade-checks`` runs them, with the layout checks and the drop-in check,
+on the 175 MHz grade: the patched RTL and testbench, the grade's synthesis and
+final layouts, and the bench and power timing at 5.714 ns
+(``IDLE_PERIOD``). ``make grade-check-NAME`` runs one of them so.
+
 Two more targets cover the lane counts other than 4, and both run in CI.
 ``sim-lanes2`` runs every testbench run with ``LANES`` = 2 and fails unless
 each ends with its pass line. ``check-lanes-refused`` elaborates the
@@ -104,6 +109,12 @@ clocks together at 25 MHz. A random pattern of the longest chain's length plus
 100 bits is shifted into every chain, and each chain must return it after
 exactly its traced length, inverted if the trace found an odd number of
 inversions. Every bit from then on is checked.
+
+A copy of a register that layout made from placed timing (``NAME_clone``)
+must sit in a chain. The check lists every copy with the chain that holds it,
+and fails on a copy in no chain. A copy that kept its original's scan input,
+as the cloning step leaves it, forks the chain, and the trace stops there (run
+record *Grade runs 1*).
 
 ``check-scan-tile`` reads the tile's ``6_final.v``. ``check-scan-top`` reads
 the top's ``6_final.v`` with the tile's, and fails with a line that names the
@@ -281,3 +292,16 @@ Release 1.1's figures, on top run 41, were the same but for the idle power
      - final netlists and parasitics of the ECO'd top and tile run 12: 4.960 mW
        idle (0.016 mW in SRAMs), 150.809 mW busy in cells (213.494 mW with
        the SRAMs), 3.29%, with the breakdown by level and kind of cell
+
+Testbench verdict
+-----------------
+
+``make sim``, ``make eco-sim`` and ``make grade-sim`` run one testbench run
+and keep its log in the build folder. ``scripts/bench_verdict.py`` then fails
+the target unless the log's last line is ``BENCH PASS`` and no line starts
+with ``BENCH FAIL``, which is how sign-off reads a run. Each target is seen to
+fail on the fault ``tests/faults/bench_result_bit.patch``, which inverts the
+lowest bit of every result beat at the output port register (faults
+``bench_result_bit``, ``eco_bench_result_bit`` and
+``grade_bench_result_bit``).
+

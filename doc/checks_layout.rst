@@ -388,3 +388,21 @@ sessions a run) and 44 to 52 s in OpenSTA (release 1.0). On top run 23 OpenSTA g
 same setup and hold WNS in every session, within 1 ps, and the worst paths
 across the tile boundary within 0.06 ns. The flow check took 1 to 2 s a
 level, and the five checks together 20 s.
+
+Drop-in views
+-------------
+
+The 175 MHz grade must take the 150 MHz macro's place on the chip unchanged.
+``check-dropin`` (``checks/lef_dropin.py``, run by ``make grade-check-dropin``)
+reads each level's LEF of the grade and of release 1.2 and fails unless both
+have the same ``SIZE`` and the same pins, each with the same direction, use,
+layer and rectangles; antenna figures may differ. It needs the top views of
+both grades (``make abstract-top abstract-top-175``). The fault
+``grade_pin_moved`` moves one pin of the grade's top LEF by one Metal2 track,
+and the check fails on it. On grade tile run 2, whose pins came from the IO
+placer, it found 367 pins away from release 1.2's places.
+
+The other layout checks run on the grade through ``make grade-checks``, with
+the grade's constraints (``FLAT_LEVEL``), configurations and floorplan DEFs
+given to the same targets.
+
