@@ -23,11 +23,11 @@ Tile runs
 ---------
 
 Tile run 1 synthesized the tile at 5.714 ns on every path. Its cells grew by
-2.1% (313,513 against 307,004 um2), and the outline step refused the
-floorplan::
+2.1% (313,513 against 307,004 um2), and the outline step
+(``flow/rld_tile/outline.tcl``) stopped the floorplan, since the frozen
+outline then holds the tile more than two points from 68%::
 
    tile outline: 371522 um2 of cells with scan flops and split ties, 237 rows, die 600.00 x 910.98 um, 70.2% utilization
-   Error: floorplan.tcl, 5 tile outline: 70.2% utilization in the frozen outline, more than two points from 68%
 
 Tile run 2 kept release 1.2's synthesis target and took the grade's 0.952 ns
 off the paths that end in the filters and the divider alone
