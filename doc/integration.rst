@@ -76,7 +76,8 @@ The tile's views are those of release 1.1.
 Release 1.3: the 175 MHz grade
 ------------------------------
 
-Release 1.3 adds a second speed grade of the same macro, with ``clk`` at
+Release 1.3 (commit ``dae2c64``, run record *Release 1.3*) adds a second
+speed grade of the same macro, with ``clk`` at
 175 MHz (5.714 ns), for a camera that streams faster. It is a drop-in for the
 150 MHz macro: the LEF's ``SIZE`` and every ``PIN`` shape of both levels are
 release 1.2's (``make grade-check-dropin``), and so are the tile row, the

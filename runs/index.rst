@@ -352,3 +352,12 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 531,960
      - :doc:`grade_01_first_layouts`
+   * - tile 12, top 41 and its ECO, grade tile 3 and top 6, release 1.3 (``make signoff``, ``make release``)
+     - GDS, whole sign-off of all five and release bars of the tile, the ECO'd top and both grade levels (PASS)
+     - +0.556 / +0.627 / +0.627 / +0.151 / +0.053
+     - 0
+     - +0.051 / +0.051 / +0.051 / +0.054 / +0.054
+     - 0 / 7 / 7 (start) / 0 / 11
+     - 0 / 0
+     - 368,748 / 529,507 / 529,669 / 380,367 / 531,960
+     - :doc:`release_1_3`

@@ -15,15 +15,21 @@ four, the tap feeders, the sequencer, the output FIFO and the APB registers.
 
 *The ECO'd top of release 1.2 (ECO run 1 on top run 41): four tiles in the north row, twelve SRAMs in three columns below.*
 
-**Status: signed off at both levels; release 1.2.** The tile (tile run 12),
-the frozen top of release 1.1 (top run 41) and the ECO'd top of release 1.2
-(ECO run 1) pass their sign-off: SIGNOFF PASS, with timing in both modes at
-every corner, the simulation on the synthesized and final netlists,
-equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
-checks. Every check of the project's own passes on the ECO'd top, and
-`signoff/pending` is empty.
+<img src="doc/images/rld_top_175.png" width="480" alt="routed rld_top of the 175 MHz grade, with the same floorplan">
 
-**Release 1.3** adds the 175 MHz speed grade: release 1.2's function, ID
+*The 175 MHz grade's top (grade top run 6 on grade tile run 3), in release 1.2's outline and floorplan.*
+
+**Status: signed off at both levels in both speed grades; release 1.3.** The
+tile (tile run 12), the frozen top of release 1.1 (top run 41), the ECO'd top
+of release 1.2 (ECO run 1), and the 175 MHz grade's tile and top (grade tile
+run 3, grade top run 6) pass their sign-off: SIGNOFF PASS, with timing in both
+modes at every corner, the simulation on the synthesized and final netlists,
+equivalence, DRC, LVS, antenna, IR drop, crossings and the project's own fault
+checks. Every check of the project's own passes on the ECO'd top and on the
+grade. One own target of the grade stands open (below).
+
+**Release 1.3** is commit `dae2c64` (release record `runs/release_1_3.rst`).
+It adds the 175 MHz speed grade: release 1.2's function, ID
 register included, laid out again with `clk` at 5.714 ns as a drop-in for the
 same place on the chip. Both levels keep release 1.2's outline and pins (LEF
 `SIZE` and every `PIN` shape, `make grade-check-dropin`), the tile row, the
@@ -126,7 +132,8 @@ release record of 1.1.
 ### 175 MHz grade (release 1.3)
 
 Figures of grade tile run 3 and grade top run 6 (sign-off, flat timing and
-`make grade-checks`), against release 1.2.
+`make grade-checks` in `make signoff` on a clean clone of `dae2c64`), against
+release 1.2.
 
 | target | goal | release 1.2 | 175 MHz grade | run |
 |---|---|---|---|---|
@@ -137,13 +144,13 @@ Figures of grade tile run 3 and grade top run 6 (sign-off, flat timing and
 | hold buffers added by the top's ECO stage | at most 50 | 0 | 1 | grade top 6 |
 | full-load standard-cell power | at most 190 mW | 150.81 mW | 177.04 mW | `make grade-checks` (idle check) |
 | idle power | at most 15% of full-load cell power, at 5.714 ns | 3.29% | 3.22% (5.705 mW) | `make grade-checks` |
-| static IR drop | at most 1.5% for both levels together | 0.419% | in the release record | `make grade-check-ir-split` |
+| static IR drop | at most 1.5% for both levels together | 0.419% | 0.771% (top 0.724%, tile 0.047%) | `make grade-check-ir-split` |
 | lane latency, throughput | 25 a beat, 26 for lane 0's pixels; 1024 plane-lane cycles | as stated | unchanged, no stage added; 256 x 4 | `make grade-check-latency`, bench |
 | tile utilization at the floorplan | at most 70.0% in the same outline | 69.0% | 69.8% (cells +1.44% at synthesis) | grade tile 3 |
 | outline, pins | LEF `SIZE` and `PIN` shapes of both levels equal | | equal | `make grade-check-dropin` |
 | global route overflow at the top | no worse than 7 gcells | 7 | 11, open (three attempts in *Grade runs 1*) | grade top 6 |
 | registers cloned from placed timing | reported, with their slack | none | none (worst placed slack 0.172 ns tile, 1.506 ns top, threshold 0.150 ns) | `clones.txt` |
-| release 1.2 | rebuilt unchanged, every sign-off passing as before | | no 150 MHz stage reran; the 150 MHz hand-off views are byte for byte release 1.2's | release record of 1.3 |
+| release 1.2 | rebuilt unchanged, every sign-off passing as before | | SIGNOFF PASS for the tile, frozen top and ECO'd top; every hand-off view but the GDS byte for byte release 1.2's | release record of 1.3 |
 
 ## Known weaknesses
 
@@ -165,6 +172,10 @@ Figures of grade tile run 3 and grade top run 6 (sign-off, flat timing and
 - No level of the grade cloned a register, so the stitching of register
   copies into the scan chains ran only on a scratch copy of the grade's tile
   (*Grade runs 1*).
+- `make grade-checks` gives the checks the grade's tile views in place of
+  release 1.2's, so its inner make warns that it ignores the first recipe
+  for the grade's tile SPEF. The checks build nothing, and their results
+  stand (release record of 1.3).
 - The grade's layout times `scan_en` with the whole period and cuts its
   `pclk` copy from the `clk` flops. Sign-off times the enable only in the
   shift mode, at 40 ns.
