@@ -166,9 +166,14 @@ release 1.2.
   set by the SRAM reads of the window's eighth and the ring's third SRAM,
   whose clocks come only 0.42 ns ahead of their read registers.
 - The grade top's global route leaves 11 gcells overfull by one track, against
-  release 1.2's 7, at the mouths of the channels into the east column gap.
-  Detailed routing clears them. Three attempts missed (*Grade runs 1*), and
-  the item stands in `signoff/pending`.
+  release 1.2's 7, at the mouths of the channels between SRAM rows into the
+  east column gap; 8 was the best of the grade's runs (top run 2). The SRAM
+  places and the gaps are fixed by the drop-in, holding cells out of the gaps
+  lengthened the wires (58 gcells), and global routing alone moves the count
+  by several gcells between runs of equal settings. Detailed routing clears
+  every one. Three attempts missed (*Grade runs 1*), and the target stands open
+  in `signoff/pending`. It is a target of the release, not a sign-off check,
+  so the grade's sign-off is SIGNOFF PASS with it open.
 - No level of the grade cloned a register, so the stitching of register
   copies into the scan chains ran only on a scratch copy of the grade's tile
   (*Grade runs 1*).
