@@ -360,8 +360,10 @@ At power-up the chip should:
 #. poll STATUS.CORE_RESET until it reads 0,
 #. program DEPTH, the coefficients and CTRL, and write START.
 
-An APB access whose setup phase ends while ``presetn`` is low, or in the first
-two ``pclk`` edges after it rises, completes with ``pslverr`` and no effect.
+An APB access whose setup phase ends while ``presetn`` is low, or
+in the first two ``pclk`` edges after it rises, completes with ``pslverr`` and
+no effect. In test mode the APB logic leaves reset as ``presetn`` rises, so
+only accesses while it is low are refused.
 CORE_RESET falls four ``clk`` edges after ``rst_n`` rises (two in test mode)
 and then passes two ``pclk`` flops, and a START while it reads 1 is refused. A
 core reset alone aborts any brick, drops ``out_tvalid`` at once and leaves the

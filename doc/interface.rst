@@ -267,6 +267,10 @@ After an ABORT the result stream stays legal:
   ``out_tlast`` closes it,
 * a brick aborted before its first result beat sends nothing.
 
+The core samples the abort on the third or fourth ``clk`` edge after the
+``pclk`` edge that ends the ABORT access. A beat loaded into the output port
+register up to that edge is held until taken, and none is loaded after it.
+
 A core reset drops ``out_tvalid`` at once and leaves the packet open. The
 sink and both sources must start the next brick from its first beat after a
 core reset.
@@ -459,7 +463,8 @@ when the APB side sees a core reset. After an APB reset it also reads the
 core's busy level through a synchronizer that resets to 1, until that level
 has been sampled low. It therefore reads 1 after an APB reset, for two
 ``pclk`` edges after the APB logic leaves reset if the core is idle, and
-until the brick ends if one is in flight. CORE_RESET reads the core-in-reset
+until its done handshake has completed, up to four ``clk`` and four ``pclk``
+cycles after DONE is set, if a brick is in flight. CORE_RESET reads the core-in-reset
 flag through its two ``pclk`` flops, which the APB reset does not clear.
 
 At the end of a brick DONE is set together with the error flags and ABORTED
@@ -474,7 +479,8 @@ Error responses
 An access that is refused completes with ``pslverr`` high and has no effect
 at all, so a refused CTRL write changes no field and performs no action.
 Reads of mapped addresses, writes to STATUS and MBIST_STATUS, and MBIST_CTRL
-writes with START low are always accepted.
+writes with START low are accepted, except while the APB logic is in reset
+(last row).
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +514,9 @@ writes with START low are always accepted.
        (``presetn`` low, or the first two ``pclk`` edges after it rises)
      - read data 0
 
+A write that matches several rows is refused once and sets LOCK_ERR if one
+of them does.
+
 START is judged on the ENABLE bit written with it, because both are in
 CTRL. Writes to ENABLE and IRQ_EN are accepted while BUSY. ENABLE only
 qualifies START, so clearing it does not stop a brick in flight.
@@ -539,7 +548,9 @@ two addresses and coupling faults between neighbouring words in the SRAM
 arrays, their decoders and their read and write paths up to the read
 registers. It runs at speed, through the same read registers as a brick. It
 does not test the SRAMs' BIST inputs, the byte mask or the timing margin of
-the read against the period beyond the clock it runs at.
+the read against the period beyond the clock it runs at. A test run with
+``test_mode`` high reports every SRAM failed, because the collars then leave
+the SRAMs to the brick's inputs with their enables low.
 
 Software sequence:
 
@@ -594,7 +605,8 @@ follows.
    * - case
      - outcome
    * - START while a start is pending or a brick is in flight
-     - Refused (BUSY reads 1). LOCK_ERR is not set.
+     - Refused (BUSY reads 1). LOCK_ERR is not set, unless the write also
+       changes MODE.
    * - Configuration write while BUSY
      - Refused with LOCK_ERR. The brick uses the configuration copied when
        it started.
@@ -611,14 +623,17 @@ follows.
      - The ABORT is accepted (BUSY reads 1). The core accepts the start and
        aborts the brick at once. It drains each input through its ``tlast``,
        sends no result beat, and ends with DONE and ABORTED.
-   * - ABORT after the last result beat, before DONE is set
+   * - ABORT after the brick has ended (its last result beat taken and both
+       inputs' ``tlast`` seen), before DONE is set
      - Accepted with no effect on the ended brick, which reports DONE without
        ABORTED. The abort level is cleared when BUSY falls and does not reach
-       the next brick.
+       the next brick. An ABORT that the core samples before the brick ends,
+       also while an input waits for its ``tlast``, aborts the brick.
    * - START in the cycle that DONE is set
      - An access whose setup phase ends at or before the edge that sets DONE
        sees BUSY and is refused. One whose setup phase ends after it is
-       accepted.
+       accepted. After an APB reset during the brick, BUSY reads 1 until the
+       done handshake has completed (APB registers).
    * - Write of 1 to DONE, WIN_ERR, CMP_ERR or ABORTED in the cycle the same
        flag is set again
      - The new event wins and the bit stays set.
@@ -635,7 +650,9 @@ follows.
    * - MBIST_CTRL START accepted just before a core reset is seen on the APB
        side
      - The start completes with OKAY. It is then cancelled, or its test is
-       stopped: RUNNING falls and STOPPED is set.
+       stopped: RUNNING falls and STOPPED is set. A START whose setup edge is
+       the one at which CORE_RESET rises is cancelled at its access edge:
+       RUNNING does not rise and STOPPED is set there.
    * - Test done request crossing while a core reset arrives
      - Either DONE is set, with the test's FAIL bits or with every FAIL bit
        set, or STOPPED is set alone, depending on which level the APB side
@@ -643,7 +660,9 @@ follows.
        the same test, and a test cut short never reads as a pass.
    * - START accepted just before a core reset is seen on the APB side
      - The start completes with OKAY. It is then cancelled, or its brick is
-       aborted, and BUSY falls with ABORTED set.
+       aborted, and BUSY falls with ABORTED set. A START whose setup edge is
+       the one at which CORE_RESET rises is cancelled at its access edge:
+       BUSY does not rise and ABORTED is set there.
    * - Done request crossing while a core reset arrives
      - The brick is reported either as complete (DONE alone) or as aborted
        (ABORTED, with or without DONE), depending on which level the APB side
@@ -700,8 +719,10 @@ aborted brick's done is crossing).
        seen low.
    * - ``presetn``
      - D1
-     - The request is treated as seen after the release, so this DONE is not
-       posted. BUSY falls when the core's busy level is seen low.
+     - A request that reaches the APB side before the APB logic leaves
+       reset, two ``pclk`` edges after ``presetn`` rises, is treated as seen,
+       so this DONE is not posted. BUSY falls when the core's busy level is
+       seen low.
    * - ``presetn``
      - D2 to D4
      - DONE is cleared by the reset and not posted again.

@@ -158,7 +158,9 @@ of cycles from E0 of the slot that completes beat n to the edge that loads
 beat n into the output port register, with the output FIFO empty and
 ``out_tready`` high. The specification's limit is 26 cycles, the same in
 every lane and in both sweeps. The design value is 25 cycles
-(``LANE_LATENCY``).
+(``LANE_LATENCY``). A slot that waits only for its window beat is issued at
+the edge after the one that accepts the beat, and the second slot of a
+two-lane beat at the edge after that.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +372,9 @@ Brick end
    A brick ends when its last result beat has been taken (or its abort has
    finished) and both slaves have seen their ``tlast``. The core then raises
    its done request. The root clock gate closes when the brick has ended and
-   the output port register is empty.
+   the output port register is empty. The core raises its done request at
+   most three ``clk`` edges after the brick ends, and DONE is set on the
+   third or fourth ``pclk`` edge after that.
 
 Abort
    The ABORT bit clears the datapath as a core reset does, but keeps all
@@ -380,7 +384,11 @@ Abort
    ``out_tlast``. A brick aborted before its first result beat sends no
    result beat. Each slave that has not yet seen its ``tlast`` accepts and
    drops beats through it. The brick then ends with DONE and ABORTED, and
-   BUSY falls only after this drain.
+   BUSY falls only after this drain. An aborted brick ends only after the
+   held beat and the closing beat have been taken, so BUSY reads 1 until the
+   sink takes them. An early or late ``tlast`` met before the core sampled
+   the abort may be reported. Beats dropped in the abort's drain set neither
+   flag.
 
 Note that a source that stops without sending ``tlast`` keeps the engine busy
 in both the normal and the aborted case, because the brick cannot end. Only
@@ -511,15 +519,18 @@ Core reset alone
 APB reset alone
    The registers return to their reset values and ``irq`` falls. A brick in
    flight runs to its end with the configuration it was started with. Its
-   DONE is posted only if it arrives after the release. BUSY reads 1 until
-   the core's busy level has been seen low.
+   DONE is posted only if its request reaches the APB side after the APB
+   logic leaves reset, two ``pclk`` edges after ``presetn`` rises. An
+   earlier request is treated as seen. BUSY reads 1 until the core's busy
+   level has been seen low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 Both clocks must run during either reset. Each length is given in cycles of
 both clocks, and the two figures stand for the same time at the nominal
-rates.
+rates. At other rates (Clocks and clock gating) a reset must last both of
+its figures.
 
 .. list-table::
    :header-rows: 1
@@ -575,6 +586,8 @@ Clocks and clock gating
      - 50 MHz, asynchronous to ``clk``
      - 20 ns
      - west edge
+
+Both clocks may run at any rate up to their rated ones, in any ratio.
 
 The core clock passes a root clock gate (``rld_clock_gate``, an
 ``sg13g2_slgcp_1``) placed next to the ``clk`` port. The gate opens when the
