@@ -360,7 +360,7 @@ At power-up the chip should:
 #. poll STATUS.CORE_RESET until it reads 0,
 #. program DEPTH, the coefficients and CTRL, and write START.
 
-An APB access whose setup phase ends while ``presetn`` is low, or
+An APB access whose setup or access phase ends while ``presetn`` is low, or
 in the first two ``pclk`` edges after it rises, completes with ``pslverr`` and
 no effect. In test mode the APB logic leaves reset as ``presetn`` rises, so
 only accesses while it is low are refused.

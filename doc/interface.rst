@@ -281,7 +281,9 @@ APB registers
 The slave is APB3 with ``pready`` tied to 1, so an access takes one setup
 and one access cycle. The accept-or-reject decision of an access is
 registered at the end of its setup phase (``psel`` high, ``penable`` low) and
-drives both ``pslverr`` and the effect in the access phase. Registers are 32
+drives both ``pslverr`` and the effect in the access phase. An APB reset
+that meets the access in either phase refuses it. While the APB logic is in
+reset, ``pslverr`` is held high and ``prdata`` low. Registers are 32
 bits wide and are decoded on the full ``paddr``, so an address with
 ``paddr[1:0]`` not zero is unmapped. Reserved bits read 0 and ignore
 writes.
@@ -510,8 +512,9 @@ writes with START low are accepted, except while the APB logic is in reset
      - sets LOCK_ERR
    * - DEPTH or COEF write while BUSY
      - sets LOCK_ERR
-   * - any access whose setup phase ends while the APB logic is in reset
-       (``presetn`` low, or the first two ``pclk`` edges after it rises)
+   * - any access whose setup or access phase ends while the APB logic is
+       in reset (``presetn`` low, or the first two ``pclk`` edges after it
+       rises)
      - read data 0
 
 A write that matches several rows is refused once and sets LOCK_ERR if one

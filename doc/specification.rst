@@ -495,8 +495,11 @@ disturbing the other:
    still running and take its DONE for the new brick.
 6. The core-in-reset flag is used only after its two ``pclk`` flops, and
    each APB access has one accept-or-reject decision, registered in the
-   setup phase, which drives both PSLVERR and the effect. A START answered
-   with OKAY is therefore never dropped without a report.
+   setup phase, which drives both PSLVERR and the effect. An APB reset that
+   meets either phase of the access clears that decision, so the access ends
+   with PSLVERR and no effect. A START answered with OKAY is therefore never
+   dropped without a report, and no access acts on a configuration that the
+   reset is clearing.
 7. An accepted start that a core reset cancels before the core has
    acknowledged it is reported as ABORTED.
 

@@ -211,17 +211,26 @@ module rld_apb_regs
     end
   end
 
-  // an access that meets the APB reset, including its two release cycles,
-  // completes with an error and no effect
+  // an access that meets the APB reset in either phase, including its two
+  // release cycles, completes with an error and no effect
   assign rejected = refused || !rst_n;
 
-  always_ff @(posedge pclk) begin
-    pslverr <= setup && rejected;
-    write_accepted <= setup && pwrite && !rejected;
-    start_accepted <= setup && pwrite && is_control && pwdata[8] && !rejected;
-    abort_accepted <= setup && pwrite && is_control && pwdata[9] && busy && !rejected;
-    test_start_accepted <= setup && pwrite && is_test_control && pwdata[0] && !rejected;
-    lock_hit <= setup && locked && rst_n;
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pslverr <= 1'b1;
+      write_accepted <= 1'b0;
+      start_accepted <= 1'b0;
+      abort_accepted <= 1'b0;
+      test_start_accepted <= 1'b0;
+      lock_hit <= 1'b0;
+    end else begin
+      pslverr <= setup && rejected;
+      write_accepted <= setup && pwrite && !rejected;
+      start_accepted <= setup && pwrite && is_control && pwdata[8] && !rejected;
+      abort_accepted <= setup && pwrite && is_control && pwdata[9] && busy && !rejected;
+      test_start_accepted <= setup && pwrite && is_test_control && pwdata[0] && !rejected;
+      lock_hit <= setup && locked;
+    end
   end
 
   always_ff @(posedge pclk or negedge rst_n) begin

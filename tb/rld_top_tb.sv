@@ -173,6 +173,12 @@ module rld_top_tb;
   realtime pclk_edge_time = 0.0;
   bit scan_noise = 1'b0;
 
+  // watches of accesses cut by an APB reset
+  bit reset_watch = 1'b0;
+  int edges_out_of_reset = 0;
+  bit brick_held = 1'b0;
+  string reset_case;
+
   // current brick
   bit cfg_mode;
   bit cfg_irq;
@@ -562,8 +568,8 @@ module rld_top_tb;
       companion_words = random_words(depth * 256, (data_style == SPARSE) ? SMOOTH : data_style);
     endtask
 
-    // queue the streams and the expected result, then write START
-    static task automatic start_brick(bit aborted = 1'b0, bit silent = 1'b0, logic [31:0] control = '0);
+    // queue the streams and the expected result
+    static task automatic offer_brick(bit aborted = 1'b0, bit silent = 1'b0);
       expect_t entry;
 
       result_words = sweep(cfg_mode, cfg_depth, cfg_coef, window_words, companion_words);
@@ -583,6 +589,11 @@ module rld_top_tb;
         window_queue.push_back({window_words[w], 1'(w == window_words.size() - 1)});
       foreach (companion_words[w])
         companion_queue.push_back({companion_words[w], 1'(w == companion_words.size() - 1)});
+    endtask
+
+    // the same, then write START
+    static task automatic start_brick(bit aborted = 1'b0, bit silent = 1'b0, logic [31:0] control = '0);
+      offer_brick(aborted, silent);
       write_register(CTRL, (control != 0) ? control : ctrl_value(1'b1, 1'b0));
       busy_follows_core = 1'b0;
     endtask
@@ -1108,6 +1119,126 @@ module rld_top_tb;
       clean_brick("ID reads in a core reset");
     endtask
 
+    // presetn falls fall_ns after a pclk edge and rises 0.3 of a cycle after the eleventh edge that follows.
+    // The access ends on edge access_edge of that count, so that edges 12 and 13, the first two after the
+    // rise, are still in reset, and edge 1 ends an access whose setup phase ended before the fall.
+    static task automatic access_in_apb_reset(bit write, logic [11:0] address, logic [31:0] value,
+                                             int access_edge, real fall_ns, string what);
+      localparam int LOW_EDGES = 11;
+      realtime first_edge;
+      realtime fall;
+      realtime rise;
+      realtime access_end;
+      logic [31:0] data;
+      logic error;
+
+      @(posedge pclk);
+      #(1.0);
+      first_edge = next_pclk_edge($realtime) + 3 * pclk_period;
+      fall = first_edge - pclk_period + fall_ns;
+      rise = first_edge + (LOW_EDGES - 0.7) * pclk_period;
+      access_end = first_edge + (access_edge - 1) * pclk_period;
+      if (rise - fall < apb_reset_ns)
+        fail($sformatf("%s: APB reset of %0.1f ns, below the minimum of %0.1f ns", what, rise - fall,
+                       apb_reset_ns));
+      fork
+        begin
+          #(fall - $realtime);
+          if (psel !== (access_edge <= 2) || penable !== (access_edge == 1))
+            fail($sformatf("%s: psel %b penable %b as presetn falls", what, psel, penable));
+          apb_reset(rise - fall);
+        end
+        begin
+          #(access_end - 3 * pclk_period + 1.0 - $realtime);
+          apb_access(write, address, value, data, error);
+          if ($realtime < access_end - 0.5 || $realtime > access_end + 0.5)
+            fail($sformatf("%s: access ended at %0.3f ns, expected %0.3f ns", what, $realtime, access_end));
+        end
+      join
+      if (error !== 1'b1 || data !== 32'd0)
+        fail($sformatf("%s: pslverr %b data %h, expected 1 and 0", what, error, data));
+    endtask
+
+    // nothing started or flagged, and every register at its reset value
+    static task automatic check_apb_reset_state(string what, bit running);
+      logic [31:0] status;
+
+      repeat (4) @(posedge pclk);
+      read_status(status);
+      if ((status & FLAGS) !== 0 || status[BUSY] !== running || status[CORE_RESET] !== 1'b0)
+        fail($sformatf("%s: status %h after the reset, expected %s", what, status, running ? "BUSY alone" : "0"));
+      check_register(MBIST_STATUS, 0, {what, ", MBIST_STATUS after the reset"});
+      check_register(CTRL, 0, {what, ", CTRL after the reset"});
+      check_register(DEPTH, 1, {what, ", DEPTH after the reset"});
+      for (int k = 0; k < 12; k++)
+        check_register(COEF + 12'(4 * k), 0, {what, ", COEF after the reset"});
+      if (irq !== 1'b0)
+        fail($sformatf("%s: irq high after the reset", what));
+    endtask
+
+    // accesses that an APB reset meets in either phase, each refused without effect. The sources offer
+    // one brick throughout, and software starts it after each reset. An ABORT is written while it runs.
+    static task automatic accesses_in_apb_reset();
+      localparam int CASES = 18;
+      localparam int BRICK_START = 0;
+      localparam int TEST_START_WRITE = 1;
+      localparam int BRICK_ABORT = 2;
+      localparam int ID_READ = 3;
+      localparam int DEPTH_WRITE = 4;
+      string names[5] = '{"brick START", "self-test START", "ABORT", "ID read", "DEPTH write"};
+      int kinds[CASES] = '{0, 1, 2, 3, 4, 0, 1, 2, 0, 0, 3, 0, 1, 0, 2, 0, 4, 1};
+      int edges[CASES] = '{1, 1, 1, 1, 1, 1, 1, 1, 2, 11, 11, 12, 12, 13, 13, 14, 14, 14};
+      real fall_ns;
+      string what;
+
+      set_gaps(0, 0, 0);
+      prepare_brick(1'b1, 2);
+      foreach (cfg_coef[c])
+        if (cfg_coef[c] == 0)
+          cfg_coef[c] = 1 + c;
+      reset_watch = 1'b1;
+      for (int k = 0; k < CASES; k++) begin
+        fall_ns = (k < 5) ? 1.5 : (edges[k] == 1) ? 0.45 * pclk_period : 0.3 * pclk_period;
+        what = $sformatf("%s ending on pclk edge %0d of an APB reset", names[kinds[k]], edges[k]);
+        reset_case = what;
+        cfg_irq = 1'b1;
+        program_config();
+        if (kinds[k] == BRICK_ABORT) begin
+          start_brick();
+          wait (beats_taken > brick_first_beat + 20);
+        end else begin
+          offer_brick();
+          brick_held = 1'b1;
+        end
+
+        case (kinds[k])
+          BRICK_START: access_in_apb_reset(1'b1, CTRL, ctrl_value(1'b1, 1'b0), edges[k], fall_ns, what);
+          TEST_START_WRITE: access_in_apb_reset(1'b1, MBIST_CTRL, 32'd1 << TEST_START, edges[k], fall_ns, what);
+          BRICK_ABORT: access_in_apb_reset(1'b1, CTRL, ctrl_value(1'b0, 1'b1), edges[k], fall_ns, what);
+          ID_READ: access_in_apb_reset(1'b0, ID, 32'd0, edges[k], fall_ns, what);
+          default: access_in_apb_reset(1'b1, DEPTH, 7, edges[k], fall_ns, what);
+        endcase
+        check_apb_reset_state(what, kinds[k] == BRICK_ABORT);
+        $display("%0.3f ns: %s (presetn fell %0.2f ns into the cycle): PSLVERR, no effect", $realtime, what,
+                 fall_ns);
+
+        // the brick in flight ends complete with IRQ_EN reset, and is offered again
+        if (kinds[k] == BRICK_ABORT) begin
+          cfg_irq = 1'b0;
+          finish_brick(0, what);
+          cfg_irq = 1'b1;
+          offer_brick();
+        end
+
+        program_config();
+        brick_held = 1'b0;
+        write_register(CTRL, ctrl_value(1'b1, 1'b0));
+        busy_follows_core = 1'b0;
+        finish_brick(0, {what, ", then started"});
+      end
+      reset_watch = 1'b0;
+    endtask
+
     static task automatic test_apb_reset();
       logic [31:0] status;
       logic [31:0] data;
@@ -1265,6 +1396,8 @@ module rld_top_tb;
         repeat (4) @(posedge pclk);
       end
       clean_brick("reads at the end of the APB reset");
+
+      accesses_in_apb_reset();
     endtask
 
     // a one-plane brick with random gaps, stopped anywhere from its START to past its end, with random
@@ -2073,6 +2206,19 @@ module rld_top_tb;
   // next clock edge, which would move the test-mode release by a cycle, so a module process makes it
   always @(core_release)
     rst_n = 1'b1;
+
+  // pslverr and prdata while the APB logic is in reset, which ends at the second pclk edge after presetn rises
+  always @(posedge pclk) begin
+    if (reset_watch && (!presetn || edges_out_of_reset < 2) && (pslverr !== 1'b1 || prdata !== 32'd0))
+      bench::fail($sformatf("%s: pslverr %b prdata %h in the reset", reset_case, pslverr, prdata));
+    edges_out_of_reset <= !presetn ? 0 : (edges_out_of_reset < 2) ? edges_out_of_reset + 1 : 2;
+  end
+
+  // a brick offered across an APB reset stays untaken until software starts it
+  always @(posedge clk)
+    if (brick_held && (win_tready !== 1'b0 || cmp_tready !== 1'b0))
+      bench::fail($sformatf("%s: the offered brick was taken, win_tready %b cmp_tready %b", reset_case,
+                            win_tready, cmp_tready));
 
   always @(posedge pclk) begin
     if (checks_on && presetn) begin
