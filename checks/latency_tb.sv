@@ -12,6 +12,11 @@ module latency_tb;
   // window word read in the slot that completes output beat 0: four planes, three rows and one beat on
   localparam int COMPLETING_WORD = 4 * 256 + 3 * 8 + 1;
 
+  // slots from the read of a pixel's last tap (x + 3) to the slot that completes its beat
+  function automatic int last_tap_lag(int pixel);
+    return SLOTS_PER_BEAT - 1 + rld_pkg::X_REACH - (pixel + 3) / LANES;
+  endfunction
+
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] DEPTH = 12'h008;
@@ -129,14 +134,14 @@ module latency_tb;
   int beats_fifo_busy = 0;
   int lane_min[LANES];
   int lane_max[LANES];
-  int pixel_min;
-  int pixel_max;
+  int pixel_min[4];
+  int pixel_max[4];
 
   // figures of each sweep, worst over its bricks
   int sweep_lane[2][LANES];
   int sweep_lane_min[2][LANES];
-  int sweep_pixel[2];
-  int sweep_pixel_min[2];
+  int sweep_pixel[2][4];
+  int sweep_pixel_min[2][4];
   int sweep_bricks[2] = '{0, 0};
 
   task automatic error(string message);
@@ -224,10 +229,18 @@ module latency_tb;
         if (out_tlast !== 1'(beats == result_words.size() - 1))
           error($sformatf("beat %0d: out_tlast %b", beats, out_tlast));
         for (int lane = 0; lane < LANES; lane++) begin
-          for (int pixel = lane; pixel < 4; pixel += LANES)
+          for (int pixel = lane; pixel < 4; pixel += LANES) begin
             if (out_tdata[16 * pixel +: 16] !== result_words[beats][16 * pixel +: 16])
               error($sformatf("beat %0d lane %0d pixel %0d: %h, expected %h", beats, lane, pixel,
                               out_tdata[16 * pixel +: 16], result_words[beats][16 * pixel +: 16]));
+            if (completing < read_time.size()) begin
+              latency = int'((previous_edge - read_time[completing - last_tap_lag(pixel)]) / CLK_PERIOD);
+              if (pixel_min[pixel] > latency)
+                pixel_min[pixel] = latency;
+              if (pixel_max[pixel] < latency)
+                pixel_max[pixel] = latency;
+            end
+          end
           if (completing < read_time.size()) begin
             latency = int'((previous_edge - read_time[completing]) / CLK_PERIOD);
             if (lane_min[lane] > latency)
@@ -235,13 +248,6 @@ module latency_tb;
             if (lane_max[lane] < latency)
               lane_max[lane] = latency;
           end
-        end
-        if (completing < read_time.size()) begin
-          latency = int'((previous_edge - read_time[completing - SLOTS_PER_BEAT]) / CLK_PERIOD);
-          if (pixel_min > latency)
-            pixel_min = latency;
-          if (pixel_max < latency)
-            pixel_max = latency;
         end
       end
       beats++;
@@ -312,6 +318,7 @@ module latency_tb;
 
   task automatic run_brick(bit brick_mode, int brick_depth, int gaps);
     int slots;
+    string pixel_figures;
 
     mode = brick_mode;
     depth = brick_depth;
@@ -333,8 +340,10 @@ module latency_tb;
       lane_min[lane] = 1 << 30;
       lane_max[lane] = -1;
     end
-    pixel_min = 1 << 30;
-    pixel_max = -1;
+    foreach (pixel_min[pixel]) begin
+      pixel_min[pixel] = 1 << 30;
+      pixel_max[pixel] = -1;
+    end
     foreach (window_words[w])
       window_queue.push_back({window_words[w], 1'(w == window_words.size() - 1)});
     foreach (companion_words[w])
@@ -352,31 +361,39 @@ module latency_tb;
     if (beats_fifo_busy != 0)
       error($sformatf("%0d beats left a FIFO that was not empty", beats_fifo_busy));
 
-    $display("latency: brick %s depth %0d gaps %0d%%: %0d slots, %0d beats, per beat %0d..%0d cycles, lane 0 per pixel %0d..%0d",
+    pixel_figures = "";
+    for (int pixel = 0; pixel < 4; pixel++)
+      pixel_figures = {pixel_figures, pixel == 0 ? "" : ", ", $sformatf("%0d..%0d", pixel_min[pixel], pixel_max[pixel])};
+    $display("latency: brick %s depth %0d gaps %0d%%: %0d slots, %0d beats, per beat %0d..%0d cycles, pixels 0 to 3 %s",
              mode ? "back" : "forward", depth, gaps, read_time.size(), beats, lane_min[0], lane_max[0],
-             pixel_min, pixel_max);
+             pixel_figures);
     for (int lane = 0; lane < LANES; lane++) begin
       if (sweep_bricks[mode] == 0 || sweep_lane[mode][lane] < lane_max[lane])
         sweep_lane[mode][lane] = lane_max[lane];
       if (sweep_bricks[mode] == 0 || sweep_lane_min[mode][lane] > lane_min[lane])
         sweep_lane_min[mode][lane] = lane_min[lane];
     end
-    if (sweep_bricks[mode] == 0 || sweep_pixel[mode] < pixel_max)
-      sweep_pixel[mode] = pixel_max;
-    if (sweep_bricks[mode] == 0 || sweep_pixel_min[mode] > pixel_min)
-      sweep_pixel_min[mode] = pixel_min;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      if (sweep_bricks[mode] == 0 || sweep_pixel[mode][pixel] < pixel_max[pixel])
+        sweep_pixel[mode][pixel] = pixel_max[pixel];
+      if (sweep_bricks[mode] == 0 || sweep_pixel_min[mode][pixel] > pixel_min[pixel])
+        sweep_pixel_min[mode][pixel] = pixel_min[pixel];
+    end
     sweep_bricks[mode]++;
   endtask
 
   initial begin
     int seed;
     string sweep_name;
+    int worst_pixel;
+    int lane_pixel;
     bit failed;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("latency: rld_top RTL, %0d lanes, seed %0d, out_tready high, limit %0d cycles", LANES, seed, LIMIT);
+    $display("latency: rld_top RTL, %0d lanes, seed %0d, out_tready high, limit %0d cycles from a pixel's last tap",
+             LANES, seed, LIMIT);
 
     #300.0;
     rst_n = 1'b1;
@@ -391,17 +408,22 @@ module latency_tb;
     run_brick(1'b1, 2, 20);
 
     failed = errors != 0;
+    worst_pixel = -1;
     for (int sweep_mode = 0; sweep_mode < 2; sweep_mode++) begin
       sweep_name = sweep_mode ? "back" : "forward";
       for (int lane = 0; lane < LANES; lane++) begin
+        lane_pixel = -1;
+        for (int pixel = lane; pixel < 4; pixel += LANES)
+          if (lane_pixel < sweep_pixel[sweep_mode][pixel])
+            lane_pixel = sweep_pixel[sweep_mode][pixel];
+        if (worst_pixel < lane_pixel)
+          worst_pixel = lane_pixel;
         $display("FIGURE latency_lane%0d_%s %0d", lane, sweep_name, sweep_lane[sweep_mode][lane]);
-        if (sweep_lane[sweep_mode][lane] > LIMIT) begin
-          $display("latency: lane %0d %s: %0d cycles, over the limit of %0d", lane, sweep_name,
-                   sweep_lane[sweep_mode][lane], LIMIT);
-          failed = 1'b1;
-        end
+        $display("FIGURE latency_lane%0d_pixel_%s %0d", lane, sweep_name, lane_pixel);
+
+        // per beat: the same in every lane and every beat
         if (sweep_lane_min[sweep_mode][lane] != sweep_lane[sweep_mode][lane]) begin
-          $display("latency: lane %0d %s varies from %0d to %0d cycles", lane, sweep_name,
+          $display("latency: lane %0d %s varies from %0d to %0d cycles a beat", lane, sweep_name,
                    sweep_lane_min[sweep_mode][lane], sweep_lane[sweep_mode][lane]);
           failed = 1'b1;
         end
@@ -409,15 +431,29 @@ module latency_tb;
           $display("latency: lane %0d %s differs from lane 0 forward", lane, sweep_name);
           failed = 1'b1;
         end
+
+        // per pixel: within the limit from the read of its last tap, the same in every beat
+        for (int pixel = lane; pixel < 4; pixel += LANES) begin
+          if (sweep_pixel[sweep_mode][pixel] > LIMIT) begin
+            $display("latency: lane %0d pixel %0d %s: %0d cycles from its last tap, over the limit of %0d", lane,
+                     pixel, sweep_name, sweep_pixel[sweep_mode][pixel], LIMIT);
+            failed = 1'b1;
+          end
+          if (sweep_pixel_min[sweep_mode][pixel] != sweep_pixel[sweep_mode][pixel]) begin
+            $display("latency: lane %0d pixel %0d %s varies from %0d to %0d cycles from its last tap", lane, pixel,
+                     sweep_name, sweep_pixel_min[sweep_mode][pixel], sweep_pixel[sweep_mode][pixel]);
+            failed = 1'b1;
+          end
+        end
       end
-      $display("FIGURE latency_lane0_pixel_%s %0d", sweep_name, sweep_pixel[sweep_mode]);
     end
 
     if (failed) begin
       $display("latency: FAIL");
       $error("lane latency check failed");
     end else begin
-      $display("latency: PASS, %0d cycles a beat in every lane and both sweeps", sweep_lane[0][0]);
+      $display("latency: PASS, %0d cycles a beat in every lane and both sweeps, at most %0d from a pixel's last tap",
+               sweep_lane[0][0], worst_pixel);
     end
     $finish;
   end

@@ -10,8 +10,8 @@ TILE_FINAL_SPEF := $(TILE_VIEWS)/rld_tile.spef
 TOP_FINAL_SPEF := $(call results,rld_top)/5_route.spef
 SYNTH_NETLISTS := $(BUILD)/rld_top/synth/synth.v $(BUILD)/rld_tile/synth/synth.v
 
-.PHONY: check-latency check-xprop check-xprop-rtl check-xprop-synth check-scan check-scan-tile check-scan-top \
-        check-idle check-mbist-cells sim-checks
+.PHONY: check-latency check-latency-lanes2 check-xprop check-xprop-rtl check-xprop-synth check-scan check-scan-tile \
+        check-scan-top check-idle check-mbist-cells sim-checks
 
 sim-checks: check-latency check-xprop check-scan check-idle check-mbist-cells sim-mbist-faults
 
@@ -29,6 +29,15 @@ $(CHECKS_WORK)/latency.f: FORCE
 check-latency: $(CHECKS_WORK)/latency.f
 	@$(CHECK_RUN) --name check-latency --log $(CHECKS_WORK)/latency.log --reads $< --passes '^latency: PASS' \
 	    -- $(call check_simulate,latency_tb,$<,1,)
+
+# the same at two lanes, kept out of sim-checks because lane 0 of a beat's first group reads its last tap two
+# slots before the completing slot and misses the limit by a cycle
+$(CHECKS_WORK)/latency_lanes2.f: FORCE
+	$(call file_list,+define+FUNCTIONAL +define+RLD_LANES=2 $(RTL) $(KIT_MODELS) tb/rld_ref_pkg.sv checks/latency_tb.sv)
+
+check-latency-lanes2: $(CHECKS_WORK)/latency_lanes2.f
+	@$(CHECK_RUN) --name check-latency-lanes2 --log $(CHECKS_WORK)/latency_lanes2.log --reads $< \
+	    --passes '^latency: PASS' -- $(call check_simulate,latency_tb,$<,1,)
 
 # control outputs after the minimum resets, in four states
 $(CHECKS_WORK)/xprop_rtl.f: FORCE

@@ -20,8 +20,8 @@ options of each run are set in ``tools/``.
      - limit
      - design
    * - ``check-latency``
-     - cycles from the window read of the completing slot to the output
-       port register, per beat, in every lane and both sweeps
+     - cycles from the window read of each pixel's last tap to the output
+       port register, in every lane and both sweeps, at four lanes
      - 26 (specification, section Lane latency)
      - RTL
    * - ``check-xprop``
@@ -69,14 +69,22 @@ the address of its window word. A beat is loaded into the output port register
 at the edge after which ``out_tvalid`` is high while the register was free.
 The latency of beat n is the time from the read of the slot that carries
 window word n + 1049 to that load, in clock cycles, and the FIFO must be empty
-at the load. Each lane's pixels of every beat are compared with the bench's
+at the load. Pixel k of the beat adds one cycle for each slot by which the
+read of its last tap precedes that slot, as the specification's Lane latency
+section counts them. Each lane's pixels of every beat are compared with the bench's
 reference model, so a lane that runs a cycle late fails on its data.
 
 Four bricks are run: depth 3 without gaps and depth 2 with 20% gaps on both
-inputs, in each sweep. Every beat of a sweep must give the same figure, every
-lane the same figure, and none may exceed the limit. Lane 0's own last tap is
-read one slot earlier, so its per-pixel figure is reported beside the per-beat
-one and is not judged.
+inputs, in each sweep. Every beat of a sweep must give the same per-beat
+figure in every lane, each pixel position the same figure in every beat, and
+no pixel may exceed the limit. The depth-2 bricks flush every beat, so no gap
+falls between a pixel's last tap and the slot that completes its beat, and
+the figures hold at full rate only.
+
+``check-latency-lanes2`` runs the same harness with ``LANES`` = 2. It fails,
+because the first pixel of every beat takes 27 cycles from its last tap
+(specification, section Lane count), and it is kept out of ``sim-checks`` and
+CI as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +93,9 @@ one and is not judged.
      - meaning
    * - ``latency_lane<i>_forward``, ``latency_lane<i>_back``
      - per-beat latency of lane i, worst over the sweep's bricks
-   * - ``latency_lane0_pixel_forward``, ``latency_lane0_pixel_back``
-     - lane 0 from the read of its own last tap
+   * - ``latency_lane<i>_pixel_forward``, ``latency_lane<i>_pixel_back``
+     - lane i from the read of its pixels' last taps, worst over the sweep's
+       bricks and the lane's pixels
 
 Unknown control outputs
 -----------------------
@@ -243,9 +252,9 @@ and takes the file as its argument.
      - fault
      - failure
    * - ``check-latency``
-     - ``latency_extra_stages.patch``: two more register stages ahead of the
+     - ``latency_extra_stage.patch``: one more register stage ahead of the
        output FIFO
-     - 27 cycles a beat in every lane, over the limit
+     - 27 cycles from the last tap for lane 0's pixels, over the limit
    * - ``check-xprop``
      - ``xprop_unreset_flag.patch``: the ABORTED flag loses its APB reset
      - ``irq`` and STATUS reads unknown on the RTL
@@ -367,7 +376,8 @@ Release 1.1's figures, on top run 41, were the same but for the idle power
      - figures
    * - ``check-latency``
      - pass
-     - 25 cycles a beat in every lane and both sweeps, lane 0 per pixel 26
+     - 25 cycles a beat in every lane and both sweeps, 26 from the last tap
+       for lane 0's pixels
    * - ``check-xprop``
      - pass
      - RTL and synthesized netlists, 2,130 samples each

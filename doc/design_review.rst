@@ -37,13 +37,15 @@ table.
        back-pressure added a cycle, with the FIFO missing from the stage
        table.
      - serious
-     - Latency is defined per beat, from the read in slot n + 1049 to the
-       output port register, with the FIFO empty and ``out_tready`` high.
-       The FIFO falls through when empty, and lane 0's per-pixel figure is
-       reported too.
-     - lane latency check (``check-latency``: 25 cycles a beat in every lane,
-       lane 0's pixels 26), testbench run gaps for loss and recovery after
-       back-pressure
+     - Latency is counted per pixel, as the requirements state it, from the
+       read of its last tap to the output port register, with the FIFO empty
+       and ``out_tready`` high. The FIFO falls through when empty. The design
+       takes 25 cycles a beat from the read in slot n + 1049, so lane 0's
+       pixels take 26 at four lanes.
+     - lane latency check (``check-latency``: 26 cycles for lane 0's pixels,
+       25 for the other lanes), testbench run gaps for loss and recovery after
+       back-pressure. At two lanes the first pixel of a beat takes 27
+       (``check-latency-lanes2`` fails, listed as a miss).
    * - R3
      - The lane rule picks two lanes for a tile above about 36,000 cells, and
        the goal of 256 cycles a plane then fails although the requirements

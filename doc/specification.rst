@@ -152,13 +152,14 @@ follows from this lead is derived under Companion ring.
 Lane latency
 ------------
 
-Latency is defined per beat. Edge E0 is the clock edge at which the window
-SRAMs sample the read of a slot. The latency of output beat n is the number
-of cycles from E0 of the slot that completes beat n to the edge that loads
-beat n into the output port register, with the output FIFO empty and
-``out_tready`` high. The specification's limit is 26 cycles, the same in
-every lane and in both sweeps. The design value is 25 cycles
-(``LANE_LATENCY``). A slot that waits only for its window beat is issued at
+Edge E0 is the clock edge at which the window SRAMs sample the read of a
+slot. The lane latency of a pixel is the number of cycles from E0 of the slot
+whose read holds its last tap (x + 3) to the edge that loads its beat into
+the output port register, with the output FIFO empty, ``out_tready`` high and
+the window stream at full rate. The specification's limit is 26 cycles for
+every pixel, the same in every lane and in both sweeps. From E0 of the slot
+that completes a beat to the output port register the design takes 25 cycles
+(``LANE_LATENCY``), the per-beat latency. A slot that waits only for its window beat is issued at
 the edge after the one that accepts the beat, and the second slot of a
 two-lane beat at the edge after that.
 
@@ -210,10 +211,14 @@ E14, the data are registered at the macro pins at E15, and the tile registers
 the pixel at E16 together with the x result. At two lanes a lane select sits
 between E15 and E16.
 
-At four lanes the read at E0 of the completing slot holds the last tap of
-lanes 1 to 3. The last tap of lane 0 (x + 3) lies in the same beat and is
-read one slot earlier, so lane 0 waits 26 cycles from its last tap. The
-lane latency check reports this per-pixel figure beside the per-beat figure.
+Pixel k of a beat (x = 4b + k) reads its last tap S - 1 + X_REACH -
+floor((k + 3) / LANES) slots before the slot that completes the beat, where S
+is the number of slots a beat, and takes the per-beat latency plus one cycle
+for each of these slots. At four lanes lane 0 reads it one slot early and
+takes 26 cycles, and lanes 1 to 3 take 25, so the per-beat latency may be at
+most 25. At two lanes the four pixels of a beat take 27, 26, 26 and 25
+cycles, and the pixel at x = 4b misses the limit by one cycle (section Lane
+count). The lane latency check judges every pixel.
 Every beat queued in the FIFO after back-pressure adds one cycle, which is
 why the limit is stated with the FIFO empty.
 
@@ -652,8 +657,9 @@ running.
    * - idle ratio
      - 3.29% (limit 15%)
    * - lane latency
-     - 25 cycles a beat in every lane and both sweeps, 26 for lane 0's
-       pixels (``make check-latency``, limit 26)
+     - 26 cycles from the last tap for lane 0's pixels, 25 for the other
+       lanes, 25 a beat in every lane and both sweeps (``make
+       check-latency``, limit 26 for every pixel)
    * - registers cloned from placed timing
      - none: the worst path through a configuration or feeder select
        register had 2.283 ns of placed setup slack at the top and 0.579 ns
@@ -1117,7 +1123,10 @@ Deviation
 
 The requirements accept 2 to 4 lanes. ``LANES`` = 3 is rejected at
 elaboration, because a 32-pixel row does not divide into groups of three
-pixels. Values 2 and 4 are supported and tested.
+pixels. Values 2 and 4 are supported and tested. At two lanes the first pixel
+of every beat takes 27 cycles from its last tap, one over the lane latency
+limit (``make check-latency-lanes2`` fails on it), because its last tap is
+read two slots before the slot that completes the beat.
 
 Floorplan
 ---------

@@ -37,8 +37,8 @@ reason = "no register of the APB map is wider than 12 bits (COEF k and DEPTH), s
 # crossings between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.core_busy", "u_control.done_request", "u_control.start_acknowledge", "u_regs.abort_request", "u_regs.done_acknowledge", "u_regs.start_request", "u_mbist.test_acknowledge", "u_mbist.test_done_request", "u_mbist.test_busy", "u_regs.test_request", "u_regs.test_done_acknowledge"]
-reason = "the four-phase start and done handshakes of a brick and of a self-test, the abort level, and the core's busy and self-test levels each cross through a two-flop rld_sync in the receiving clock"
+from = ["u_control.core_busy", "u_control.done_request", "u_control.start_acknowledge", "u_regs.abort_request", "u_regs.done_acknowledge", "u_regs.start_request", "u_mbist.test_acknowledge", "u_mbist.test_done_request", "u_mbist.test_busy", "u_regs.test_request", "u_regs.test_done_acknowledge", "u_control.core_in_reset"]
+reason = "the four-phase start and done handshakes of a brick and of a self-test, the abort level, and the core's busy, self-test and in-reset levels each cross through a two-flop rld_sync in the receiving clock; the in-reset level, which the core reset sets asynchronously, enters the first flop of u_regs.u_core_reset_sync and is used only after its second"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,12 +57,6 @@ scheme = "qualified"
 from = ["u_mbist.fail_vector"]
 to = ["u_regs.test_fail"]
 reason = "the core holds the self-test's fail vector steady while its done request is high, and the pclk side copies it when its done synchronizer shows the request"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_control.core_in_reset"]
-modes = ["func"]
-reason = "the core-in-reset flag sets the pclk flag asynchronously, which is released through its own two-flop synchronizer in pclk"
 
 [[crossing]]
 scheme = "reset"
@@ -130,8 +124,8 @@ output_ns = [0.0, 9.0]
 
 # the project's own checks, each seen to fail on a deliberate fault
 [[fault]]
-name = "latency_extra_stages"
-patch = "tests/faults/latency_extra_stages.patch"
+name = "latency_extra_stage"
+patch = "tests/faults/latency_extra_stage.patch"
 command = "make check-latency"
 says = "over the limit of 26"
 
