@@ -325,7 +325,15 @@ more than 0.24 ns before the latest at the slow corner and in front of a
 tile's clock pin that comes more than 0.05 ns before the latest tile's, and
 sizes those buffers again over up to six rounds of rerouting and extraction.
 Trim buffers keep the leaves' slew of 0.16 ns. SRAM clock pins and clock
-gates keep their place.
+gates keep their place. The trim ends with the first round that leaves the
+registers within 0.24 ns, since a further round sizes the buffers again and
+can undo it.
+
+Before the tree is built, a register-level clock gate whose registers lie
+more than 400 um apart (x + y) gets a copy for each group of registers
+within that reach, placed at the group's centre (``CLONE_GATE_REACH``,
+``flow/rld_top/gate_split.tcl``). Without it the tree builder hung the
+registers of such a gate on one subtree, and they came last.
 
 The tree stage's own report of top run 41, estimated from placement at the
 slow corner, gives a mean insertion delay of 1.958 ns at the top's ``clk``
@@ -381,7 +389,7 @@ early and late arrival, top run 41):
 
 Synthesis gives each enable one gate of up to eight registers, and placement
 spreads the bits of an output FIFO entry along the result bus, so 50 gates
-serve registers more than 400 um apart. Before the trim their registers came
+served registers more than 400 um apart in top run 41. Before the trim their registers came
 last, 0.40 ns after the free-running branch's earliest (late arrivals at the
 slow corner). The latest registers are now the output stage's beat data, and
 the earliest FIFO entries in the south-east. Record *Top runs 24 to 41, tile
@@ -421,7 +429,10 @@ step. They hold one or two tracks a gcell, so a reserve of 5% took a whole
 track and left TopMetal1 overflowed (top run 17).
 
 Global placement is timing and routability driven at a target density of
-0.55. The macro placer runs with a halo of zero, because with a halo it adds
+0.60. The south band holds the output FIFO's entry registers beside its other
+cells at about 59% of its rows, and at 0.55 a fifth of the entries went into
+the east column gap and the feeder band (run record *Top runs 51 to 60, grade
+top runs 13 to 21*). The macro placer runs with a halo of zero, because with a halo it adds
 soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 

@@ -71,7 +71,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
 # placement
-export PLACE_DENSITY = 0.55
+# The south band holds the output FIFO's 2,080 entry registers (134,000 um2 in top run 51) beside
+# 111,000 um2 of other cells on 418,000 um2 of rows, 59% in all. At a target density of 0.55 a fifth
+# of the entries went into the column gaps and the feeder band, and their reads and writes crowded the
+# east gap (global route overflow of 55 and 252 gcells, top run 51 and grade top run 13; 25 and 13
+# at 0.60, top run 53 and grade top run 15).
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export RLD_READ_ROWS = 3
@@ -81,6 +86,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/registers.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CLONE_REGISTERS = u_control.cfg_coef u_control.cfg_mode u_feeder.select
 export CLONE_SLACK = 0.15
+# register-level clock gates get a copy for each group of registers within this reach (x + y, um)
+export CLONE_GATE_REACH = 400
 
 # clock tree and repair
 # Leaf clusters hold at most eight sinks for the library's fanout limit. Timing is repaired after

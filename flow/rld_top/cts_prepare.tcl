@@ -20,3 +20,4 @@ foreach inst [$block getInsts] {
   incr parked
 }
 puts "cts: $parked SRAM clock pins taken off the tree"
+source [file join [file dirname [info script]] gate_split.tcl]

@@ -160,6 +160,11 @@ for { set round 0 } { $round < $::env(ECO_CLOCK_TRIM_ROUNDS) } { incr round } {
   lassign [rld_trim_spread $block clk $slow_scene] first last
   puts $report [format "clock trim round %d: %d buffers added or sized, clk registers %.3f to %.3f ns, spread %.3f ns" \
     $round $changed $first $last [expr { $last - $first }]]
+  # A round that brings the registers within the window ends the trim, since the next one sizes the
+  # buffers again and can undo it (top run 57: 0.240 ns after round 4, 0.310 ns after round 5).
+  if { $round > 0 && $last - $first <= $::env(ECO_CLOCK_WINDOW) } {
+    break
+  }
 }
 
 if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(ECO_HOLD_MARGIN) && [rld_limit_violations] == 0 && $marker_nets == {}
