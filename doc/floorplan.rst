@@ -323,11 +323,13 @@ registers about twice as far. The ECO stage therefore trims the routed tree
 a larger buffer, then puts a buffer in front of every register that comes
 more than 0.24 ns before the latest at the slow corner and in front of a
 tile's clock pin that comes more than 0.05 ns before the latest tile's, and
-sizes those buffers again over up to six rounds of rerouting and extraction.
+sizes those buffers again over up to eight rounds of rerouting and extraction.
 Trim buffers keep the leaves' slew of 0.16 ns. SRAM clock pins and clock
-gates keep their place. The trim ends with the first round that leaves the
-registers within 0.24 ns, since a further round sizes the buffers again and
-can undo it.
+gates keep their place. A trim buffer once made larger for its slew is
+delayed by a buffer in front of it from then on, never by a smaller cell. The
+trim ends with the first round that leaves the registers within 0.24 ns and
+every trim buffer within the leaves' slew, since a further round sizes the
+buffers again and can undo it.
 
 Before the tree is built, a register-level clock gate whose registers lie
 more than 400 um apart (x + y) gets a copy for each group of registers

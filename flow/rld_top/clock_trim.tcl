@@ -32,6 +32,11 @@ proc rld_trim_leaves { block clock scene } {
 # buffer sizes from the slowest to the fastest
 set ::rld_trim_cells { sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 }
 
+# Trim buffers once given a larger cell for their slew are delayed by a buffer in front from then on.
+# Made smaller again, they swung between two sizes in the last rounds: inside the window with a slow
+# edge, then sharpened and early again (top run 60: 0.240 ns in the trim, 0.307 ns once the repair passes sharpened them).
+set ::rld_trim_sharpened [dict create]
+
 # A trim buffer of an earlier round gets a larger cell where its edge is slower than the tree's leaves
 # aim at or its sinks passed the latest, a smaller one where they are still early, and a second
 # buffer in front where it is the smallest already. Returns whether it changed.
@@ -39,10 +44,12 @@ proc rld_trim_adjust { block driver early late earliest_allowed latest } {
   set cells $::rld_trim_cells
   set index [lsearch $cells [[$driver getMaster] getName]]
   set slew [get_property [get_pins [$driver getName]/X] slew_max]
+  set sharpened [dict exists $::rld_trim_sharpened [$driver getName]]
   if { $slew > $::env(ECO_CLOCK_MAX_SLEW) && $index < [llength $cells] - 1 } {
     # a slow edge at the registers comes first, since sign-off bounds the clock slew
+    dict set ::rld_trim_sharpened [$driver getName] 1
     incr index
-  } elseif { $early < $earliest_allowed - 0.01 && $index > 0 } {
+  } elseif { $early < $earliest_allowed - 0.01 && $index > 0 && !$sharpened } {
     incr index -1
   } elseif { $early < $earliest_allowed - 0.01 } {
     lassign [$driver getLocation] x y
@@ -230,6 +237,7 @@ proc rld_trim_sharpen { block } {
   foreach inst [rld_trim_slow_edges $block] {
     set index [lsearch $::rld_trim_cells [[$inst getMaster] getName]]
     $inst swapMaster [[ord::get_db] findMaster [lindex $::rld_trim_cells [expr { $index + 1 }]]]
+    dict set ::rld_trim_sharpened [$inst getName] 1
     incr count
   }
   return $count

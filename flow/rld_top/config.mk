@@ -168,7 +168,7 @@ export ECO_CLOCK_TILE_WINDOW = 0.05
 export ECO_CLOCK_MAX_SLEW = $(CTS_MAX_SLEW)
 # leaves whose latest register is this near the latest of all get a larger buffer first
 export ECO_CLOCK_PULL_IN = 0.04
-export ECO_CLOCK_TRIM_ROUNDS = 6
+export ECO_CLOCK_TRIM_ROUNDS = 8
 export ECO_ROUTE_ITERATIONS = 64
 # Passes of repair and reroute; with the kit's via resistance in the extraction, two passes left
 # 17 slew misses and 0.064 ns of setup (top run 9).

@@ -160,9 +160,9 @@ for { set round 0 } { $round < $::env(ECO_CLOCK_TRIM_ROUNDS) } { incr round } {
   lassign [rld_trim_spread $block clk $slow_scene] first last
   puts $report [format "clock trim round %d: %d buffers added or sized, clk registers %.3f to %.3f ns, spread %.3f ns" \
     $round $changed $first $last [expr { $last - $first }]]
-  # A round that brings the registers within the window ends the trim, since the next one sizes the
-  # buffers again and can undo it (top run 57: 0.240 ns after round 4, 0.310 ns after round 5).
-  if { $round > 0 && $last - $first <= $::env(ECO_CLOCK_WINDOW) } {
+  # A round that brings the registers within the window, with every trim buffer's edge within the
+  # leaves' aim, ends the trim (top run 57: 0.240 ns after round 4, 0.310 ns after round 5).
+  if { $round > 0 && $last - $first <= $::env(ECO_CLOCK_WINDOW) && [rld_trim_slow_edges $block] == {} } {
     break
   }
 }
