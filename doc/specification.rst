@@ -159,9 +159,9 @@ the output port register, with the output FIFO empty, ``out_tready`` high and
 the window stream at full rate. The specification's limit is 26 cycles for
 every pixel, the same in every lane and in both sweeps. From E0 of the slot
 that completes a beat to the output port register the design takes 25 cycles
-(``LANE_LATENCY``), the per-beat latency. A slot that waits only for its window beat is issued at
-the edge after the one that accepts the beat, and the second slot of a
-two-lane beat at the edge after that.
+(``LANE_LATENCY``), the per-beat latency. A slot that waits only for its
+window beat is issued at the edge after the one that accepts the beat, and
+the second slot of a two-lane beat at the edge after that.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,7 @@ takes 26 cycles, and lanes 1 to 3 take 25, so the per-beat latency may be at
 most 25. At two lanes the four pixels of a beat take 27, 26, 26 and 25
 cycles, and the pixel at x = 4b misses the limit by one cycle (section Lane
 count). The lane latency check judges every pixel.
+
 Every beat queued in the FIFO after back-pressure adds one cycle, which is
 why the limit is stated with the FIFO empty.
 
