@@ -431,10 +431,9 @@ step. They hold one or two tracks a gcell, so a reserve of 5% took a whole
 track and left TopMetal1 overflowed (top run 17).
 
 Global placement is timing and routability driven at a target density of
-0.60. The south band holds the output FIFO's entry registers beside its other
-cells at about 59% of its rows, and at 0.55 a fifth of the entries went into
-the east column gap and the feeder band (run record *Top runs 51 to 60, grade
-top runs 13 to 21*). The macro placer runs with a halo of zero, because with a halo it adds
+0.60. At 0.55 twice as many of the output FIFO's entries went to the feeder
+band, and their wires crowded the east column gap (run record *Top runs 51
+to 62, grade top runs 13 to 23*). The macro placer runs with a halo of zero, because with a halo it adds
 soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 

@@ -163,6 +163,14 @@ registers as they are. A brick after a test, and a test after a brick, give
 the same results as without the other. The chip's tester can run it through
 the APB port with both clocks running and ``test_mode`` low.
 
+Releases 1.0 to 1.3 decide an APB access at the end of its setup phase and
+act on that decision even if ``presetn`` falls before the access phase ends.
+Such an access completes with OKAY, and a START then runs a brick on the
+configuration that the reset has just cleared (DEPTH 1, zero coefficients).
+Release 1.4 refuses it with ``pslverr`` and no effect (Resets). A chip that
+keeps release 1.2 or 1.3 must not assert ``presetn`` alone while an access is
+in progress.
+
 Macro
 -----
 

@@ -71,11 +71,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
 # placement
-# The south band holds the output FIFO's 2,080 entry registers (134,000 um2 in top run 51) beside
-# 111,000 um2 of other cells on 418,000 um2 of rows, 59% in all. At a target density of 0.55 a fifth
-# of the entries went into the column gaps and the feeder band, and their reads and writes crowded the
-# east gap (global route overflow of 55 and 252 gcells, top run 51 and grade top run 13; 25 and 13
-# at 0.60, top run 53 and grade top run 15).
+# At a target density of 0.55, 294 of the output FIFO's 2,080 entry registers went to the feeder band,
+# and their reads and writes crowded the east column gap (global route overflow of 55 and 252 gcells,
+# top run 51 and grade top run 13). At 0.60, 152 did, and the overflow was 25 and 13 gcells (top run
+# 53 and grade top run 15).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
