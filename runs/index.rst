@@ -442,3 +442,84 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 593,497
      - :doc:`top_42_self_test`
+   * - top 51, grade top 13 (APB reset repair, first layouts)
+     - GDS
+     - +0.929, +0.172 (router)
+     - 0
+     - +0.056, +0.050 (router)
+     - 55, 252
+     - 0 / not run
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 52 to 56, grade top 14 to 18 (FIFO write registers, density 0.60, gaps blocked, density 0.65)
+     - global route
+     -
+     -
+     -
+     - 83, 256; 25, 13; 26, 260; 792, 34; 32, 23
+     - not reached
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 57, grade top 19 (density 0.60, far-spread clock gates split)
+     - GDS
+     - +0.465, +0.207 (router)
+     - 0
+     - +0.052, +0.067 (router)
+     - 52, 12
+     - 0 / not run
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 58 (trim ended inside its window)
+     - GDS
+     - +0.465 (router)
+     - 0
+     - +0.051 (router)
+     - 52
+     - 0 / not run
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 59, grade top 20 (north ends of the column gaps blocked)
+     - global route
+     -
+     -
+     -
+     - 36, 13
+     - not reached
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 60, grade top 21 (top 58 and grade top 19 from the commit)
+     - GDS
+     - +0.465, +0.207 (router)
+     - 0
+     - +0.051, +0.067 (router)
+     - 52, 12
+     - 0 / not run
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 61, grade top 22 (sharpened trim buffers delayed in front)
+     - GDS
+     - +0.461, +0.207 (router)
+     - 0
+     - +0.072, +0.067 (router)
+     - 52, 12
+     - 0 / not run
+     -
+     - :doc:`top_51_apb_reset`
+   * - top 62 (head)
+     - GDS, whole sign-off (PASS)
+     - +0.649
+     - 0
+     - +0.069
+     - 52
+     - 0 / 0
+     - 582,036
+     - :doc:`top_51_apb_reset`
+   * - grade top 23 (head)
+     - GDS, whole sign-off (PASS)
+     - +0.190
+     - 0
+     - +0.058
+     - 12
+     - 0 / 0
+     - 589,636
+     - :doc:`top_51_apb_reset`
