@@ -359,9 +359,10 @@ show, for the reasons given. None was removed by a change to the design.
 Results
 -------
 
-Release 1.4's figures, from ``make checks-150`` and ``make grade-checks`` on
-top run 49 and grade top run 12, are in the run record *Top runs 42 to 50,
-grade top runs 7 to 12*. The figures below are release 1.2's, run by ``make
+Head's figures, from ``make checks-150`` and ``make grade-checks`` on top
+run 62 and grade top run 23, are in the run record *Top runs 51 to 62, grade
+top runs 13 to 23* (those of top run 49 and grade top run 12 in *Top runs 42
+to 50, grade top runs 7 to 12*). The figures below are release 1.2's, run by ``make
 eco-checks`` at its commit on the patched RTL and testbench of release 1.2
 and on the final netlists of the ECO'd top (ECO run 1 on top run 41) and of
 tile run 12, in ``make signoff`` on a clean clone (run record *Release 1.2*).

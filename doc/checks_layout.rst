@@ -283,9 +283,10 @@ run that judges the faults empties its own report folder.
 Results
 -------
 
-Release 1.4's figures, from ``make checks-150`` and ``make grade-checks`` on
-top run 49 and grade top run 12, are in the run record *Top runs 42 to 50,
-grade top runs 7 to 12*. The figures below are release 1.2's. Its checks
+Head's figures, from ``make checks-150`` and ``make grade-checks`` on top
+run 62 and grade top run 23, are in the run record *Top runs 51 to 62, grade
+top runs 13 to 23* (those of top run 49 and grade top run 12 in *Top runs 42
+to 50, grade top runs 7 to 12*). The figures below are release 1.2's. Its checks
 were run together (``make eco-checks`` at release 1.2's commit, which runs
 ``make layout-checks`` on the ECO'd files) on the final layouts of tile run 12 and
 of the ECO'd top of release 1.2 (ECO run 1 on top run 41), and on the whole

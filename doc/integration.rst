@@ -415,7 +415,7 @@ Test
 Full scan covers both levels and both clocks, and every chain holds flops of
 one clock.
 
-.. table:: Scan chains, ``make check-scan`` on top run 49 and tile run 12 (release 1.4)
+.. table:: Scan chains, ``make check-scan`` on top run 62 and tile run 12 (head)
 
    ========  ========  ============================  ============================
    chains    clock     flops                         contents
@@ -585,12 +585,13 @@ Known weaknesses
 The project overview (Chuncheon-RLD, section Open) lists these for release
 1.4:
 
-* The global route of both tops leaves gcells overfull (199 at 150 MHz, 26 at
-  175 MHz, against at most 11), since the self-test moves part of the output
-  FIFO into the feeder band. Detailed routing clears every one.
-* The 150 MHz top's ``clk`` registers spread 0.384 ns at the slow corner,
-  against at most 0.30 ns, for the same cause (run record *Top runs 42 to 50,
-  grade top runs 7 to 12*).
+* The global route of both tops leaves gcells overfull (52 at 150 MHz, 12 at
+  175 MHz, against at most 11) at the north end of the east column gap.
+  Detailed routing clears every one (run record *Top runs 51 to 62, grade top
+  runs 13 to 23*).
+* The two-lane build takes 27 cycles from the read of the last tap for the
+  first pixel of every beat, one over the lane latency limit. The four-lane
+  build, the one delivered, meets it.
 * The top's clock tree carries trim buffers that the ECO stage adds after
   routing, since the tree is balanced on placement estimates.
 * Two mutants of the top survive the testbench. One holds the root clock gate
