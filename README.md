@@ -50,7 +50,7 @@ this build. The last column gives release 1.2's (150 MHz) and release 1.3's
 | idle power | at most 15% of full-load cell power | 3.57% | 3.29% | 3.29%; 3.22% |
 | power during a self-test | reported, cells and SRAMs | 214.8 mW: top cells 31.0, SRAMs 78.9, tiles 104.9 at their workload power (an upper bound) | 250.2 mW: top cells 35.4, SRAMs 92.2, tiles 122.6 (the same bound) | none |
 | static IR drop, both levels together | at most 1.5%, at the workload and during a test | 0.453% (top 0.413%); 0.407% during a test | 0.473% (top 0.426%); 0.452% during a test | 0.419; 0.771 |
-| lane latency, throughput | 26 cycles from a pixel's last tap, every lane; 1024 | 26 for lane 0's pixels, 25 for the others (25 a beat); 256 x 4 = 1024 | the same | the same |
+| lane latency, throughput | 26 cycles from a pixel's last tap, every lane; 1024 | 26 for lane 0's pixels, 25 for the others (25 a beat); 256 x 4 = 1024. The two-lane build: 27 for the first pixel of a beat (open) | the same | 25 a beat, 26 for lane 0's pixels |
 | outline, pins, tiles | equal to release 1.2; tile views byte for byte, the GDS with its dates masked | equal (`make check-dropin`); LEF, Liberty, netlist, SPEF and constraints of the tile byte for byte those of release 1.3's hand-off record; the GDS, which carries its date, not compared in this build | the same | |
 | global route overflow, top | at most 11 gcells, detailed routing with no marker | 52 (open), 0 markers | 12 (open), 0 markers | 7; 11 |
 | testbench | bit-exact, mutants, coverage | 12 runs pass on RTL and both netlists; mutants 28 of 30, control 20 of 20; lines and branches 100% | the same | 11 runs |
