@@ -232,9 +232,19 @@ installs pytest with that ``python3``'s own pip first. With that, ``.ci/run``
 with an empty ``HOME`` passed on a clean clone of ``7aca9ff`` in 27 minutes
 21 seconds.
 
+Rebuild from a clean clone
+--------------------------
+
+``make layout-tile``, ``make abstract-tile``, then ``make layout-top`` and
+the grade's ``make layout-tile-175``, ``make abstract-tile-175`` and ``make
+layout-top-175``, on a clean clone of ``f9155e1`` with an empty build folder,
+gave final netlists and DEFs of all four levels byte for byte those of this
+build (global route overflow 52 and 12 gcells, the ECO stage at +0.461 and
++0.207 ns of setup, as above). Sign-off was not run on that clone.
+
 What was not run
 ----------------
 
-``make release`` and ``make handoff`` on a clean clone, and the release record
-of 1.4. ``make check-latency-lanes2`` fails as listed in ``signoff/pending``.
+``make signoff``, ``make release`` and ``make handoff`` on a clean clone, and
+the release record of 1.4. ``make check-latency-lanes2`` fails as listed in ``signoff/pending``.
 The testbench's APB reset cases keep ``test_mode`` low.
