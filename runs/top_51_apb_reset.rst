@@ -229,8 +229,8 @@ CI
 ``.ci/run`` stopped on a host whose ``python3`` on the path is not the
 distribution's: the distribution's pytest was installed but not seen. It now
 installs pytest with that ``python3``'s own pip first. With that, ``.ci/run``
-with an empty ``HOME`` passed on a clean clone of ``7aca9ff`` in 27 minutes
-21 seconds.
+with an empty ``HOME`` passed on clean clones of ``7aca9ff`` and ``5f9d490``,
+in 27 minutes 21 seconds and 25 minutes 28 seconds.
 
 Rebuild from a clean clone
 --------------------------
