@@ -135,6 +135,11 @@ export RLD_PORT_BUFFER_REACH = 50
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# the antenna diodes that the stage's repairs took off a macro pin or a tile-driven gate, again, and
+# antenna repair with a margin after global and detailed routing and in the ECO stage (edge_diodes.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_diodes.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+export RLD_ANTENNA_MARGIN = 30
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 
 # filler cells only, since decap cells break M1.b

@@ -7,6 +7,7 @@ set spef_file [file join $::env(RESULTS_DIR) 5_route.spef]
 # (set_rc.tcl, which the flow loaded with the design).
 rld_read_extracted $spef_file
 source [file join [file dirname [info script]] edge_buffers.tcl]
+source [file join [file dirname [info script]] edge_diodes.tcl]
 
 proc rld_worst { side } {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -167,9 +168,18 @@ for { set round 0 } { $round < $::env(ECO_CLOCK_TRIM_ROUNDS) } { incr round } {
   }
 }
 
+# antenna repair with a margin on the trimmed layout; the nets that get a diode are routed again below
+global_route -start_incremental
+set margin_nets [rld_margin_diodes $block]
+global_connect
+detailed_placement
+global_route -end_incremental
+puts $report "routed: [llength $margin_nets] nets given a diode by antenna repair with a margin of $::env(RLD_ANTENNA_MARGIN)%"
+set antenna_nets [lsort -unique [concat $antenna_nets $margin_nets]]
+
 if { [rld_worst max] >= $::env(ECO_SETUP_MARGIN) && [rld_worst min] >= $::env(ECO_HOLD_MARGIN) && [rld_limit_violations] == 0 && $marker_nets == {}
      && $antenna_nets == {} && [rld_unbuffered_inputs $block] == {} && [rld_far_tile_inputs $block] == {}
-     && [rld_trim_slow_edges $block] == {}
+     && [rld_trim_slow_edges $block] == {} && [rld_missing_diodes $block] == {}
      && [rld_far_outputs $block $::env(ECO_MAX_WIRE_LENGTH)] == {} } {
   puts $report "nothing to repair"
   close $report
@@ -208,9 +218,11 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
   if { [rld_worst min] < $::env(ECO_HOLD_MARGIN) } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_TOOL_ARGS)
   }
-  if { $antenna_nets != {} } {
-    repair_antennas -diode_only
-  }
+  puts $report "pass $pass: [llength [rld_margin_diodes $block]] nets given a diode by antenna repair with a margin"
+  # a repair that put a buffer in front of a macro pin or behind a tile output leaves a pin or a
+  # gate without its diode
+  puts $report "pass $pass: [rld_edge_diodes $block eco_antenna] antenna diodes added at the macros' edges"
+  global_connect
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -238,16 +250,14 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
   # diode finds a row (top run 8), loses its wires and is routed anew with the markers' nets.
   set last_marker_nets {}
   for { set round 0 } { $round < 5 } { incr round } {
+    set margin_nets [rld_margin_diodes $block]
     set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
     set marker_nets [rld_marker_nets $drc_file]
-    if { $antenna_nets == {} && $marker_nets == {} } {
+    puts $report "pass $pass round $round: [llength $margin_nets] nets given a diode by antenna repair with a margin, [llength $antenna_nets] over the antenna ratio, [llength $marker_nets] with router markers"
+    if { $margin_nets == {} && $antenna_nets == {} && $marker_nets == {} } {
       break
     }
-    if { $antenna_nets != {} } {
-      repair_antennas
-      set antenna_nets [rld_antenna_nets [file join $::env(REPORTS_DIR) 6_eco_antennas.log]]
-    }
-    set reroute [concat $marker_nets $antenna_nets]
+    set reroute [concat $marker_nets $antenna_nets $margin_nets]
     # A marker that stays on the same net through a reroute lies where its wire has to pass, as
     # where a TopMetal1 wire over an SRAM drops to a cell in the logic channel (top run 8). The
     # net's loads then move 10 um east, and every net on them is routed anew.

@@ -227,47 +227,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# antenna diodes at the tile edges
-# The tile's abstract carries no antenna figures, so the router cannot see the
-# gates behind its inputs nor the driver behind its outputs. A diode stands
-# beside every tile input and beside every gate that a tile output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-proc rld_diode { block master net x y } {
-  set diode [odb::dbInst_create $block $master "tile_antenna_$::rld_diode_count"]
-  incr ::rld_diode_count
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-}
-set ::rld_diode_count 0
-foreach tile [$block getInsts] {
-  if { [[$tile getMaster] getName] != $::env(RLD_TILE_MASTER) } {
-    continue
-  }
-  set tile_y [[$tile getBBox] yMin]
-  foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in { POWER GROUND } } {
-      continue
-    }
-    if { [$iterm isInputSignal] } {
-      lassign [rld_centre $iterm] x y
-      rld_diode $block $diode_master $net $x [expr { $tile_y - 12 * $dbu }]
-    } elseif { [$iterm isOutputSignal] } {
-      foreach sink [$net getITerms] {
-        if { [$sink isInputSignal] && [[[$sink getInst] getMaster] getType] == "CORE" } {
-          lassign [[$sink getInst] getLocation] x y
-          rld_diode $block $diode_master $net $x $y
-        }
-      }
-    }
-  }
-}
+# antenna diodes beside the macros' inputs and the gates that the tiles drive (edge_diodes.tcl)
+source [file join [file dirname [info script]] edge_diodes.tcl]
+set diodes [rld_edge_diodes $block edge_antenna]
 global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts "cts: $::rld_diode_count antenna diodes at the tile edges"
+puts "cts: $diodes antenna diodes at the macros' edges"
 
 # insertion delay and skew: the top's registers, the SRAM clock pins and the tiles' registers
 set report [open [file join $::env(WORK_HOME) reports clock_tree.txt] w]
