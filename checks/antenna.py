@@ -63,6 +63,65 @@ def read_report(path):
     return categories, markers
 
 
+def read_sizes(lef_paths):
+    """Width and height of every macro in the LEF files, in um."""
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+                    name = None
+    return sizes
+
+
+def read_placement(def_path, sizes):
+    """Each placed component of the DEF as (name, master, x0, y0, x1, y1) in um, and each
+    component's pins as {name: [(pin, net)]}."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place or master not in sizes:
+            continue
+        x, y = int(place.group(1)) / units, int(place.group(2)) / units
+        width, height = sizes[master]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        components.append((name.replace("\\", ""), master, x, y, x + width, y + height))
+    pins = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.S | re.M):
+        net, rest = match.groups()
+        head = rest.split("+", 1)[0]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+            pins.setdefault(inst.replace("\\", ""), []).append((pin, net.replace("\\", "")))
+    return components, pins
+
+
+def locate(components, pins, where):
+    """The component under the middle of a marker's shape, with its pins' nets."""
+    numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", where)]
+    if len(numbers) < 2:
+        return "at an unread place"
+    xs, ys = numbers[0::2], numbers[1::2]
+    x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+    found = [entry for entry in components if entry[2] <= x <= entry[4] and entry[3] <= y <= entry[5]]
+    if not found:
+        return f"at ({x:.2f}, {y:.2f}), in no component"
+    name, master = min(found, key=lambda entry: (entry[4] - entry[2]) * (entry[5] - entry[3]))[:2]
+    joined = " ".join(f"{pin}={net}" for pin, net in pins.get(name, []))
+    return f"at ({x:.2f}, {y:.2f}) in {name} ({master}): {joined}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds", required=True)
@@ -70,12 +129,14 @@ def main():
     parser.add_argument("--kit-deck", required=True, help="the kit's antenna deck")
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, to name the cell under each marker")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF with the sizes of the DEF's cells")
     args = parser.parse_args()
 
     print("antenna check, protection counted at each metal from diffusion joined at or below it")
     print(f"  layout     {args.gds} ({args.top})")
     print(f"  kit deck   {args.kit_deck}")
-    for path in (args.gds, args.kit_deck):
+    for path in [args.gds, args.kit_deck] + ([args.def_file] if args.def_file else []) + args.lef:
         if not os.path.isfile(path):
             print(f"missing: {path}")
             print("FAIL antenna: an input is missing")
@@ -125,8 +186,16 @@ def main():
         if category in by_rule:
             count, worst = by_rule[category]
             print(f"  {category:<18} {count:6d} markers, highest ratio {worst:.1f}")
+    components, pins = [], {}
+    if markers and args.def_file:
+        try:
+            components, pins = read_placement(args.def_file, read_sizes(args.lef))
+        except (OSError, AttributeError, ValueError) as error:
+            print(f"FAIL antenna: {args.def_file} not understood: {error}")
+            return 1
     for category, ratio, where in sorted(markers, key=lambda marker: -marker[1])[:SHOWN]:
-        print(f"  marker {category} ratio {ratio:.1f} at {where}")
+        place = locate(components, pins, where) if components else f"at {where}"
+        print(f"  marker {category} ratio {ratio:.1f} {place}")
     if markers:
         print(f"FAIL antenna: {len(markers)} markers on {args.top}")
         return 1

@@ -44,10 +44,13 @@ check-tm2:
 ANTENNA_GDS ?= $(call results,rld_top)/6_final.gds
 ANTENNA_TOP ?= rld_top
 ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+# the layout's DEF and the LEFs of its cells, to name the cell under each marker
+ANTENNA_DEF ?= $(basename $(ANTENNA_GDS)).def
+ANTENNA_LEFS ?= $(STDCELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/rld_tile.lef
 
 check-antenna:
 	python3 checks/antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --kit-deck $(ANTENNA_DECK) \
-	    --out $(LAYOUT_CHECKS)/antenna
+	    --def $(ANTENNA_DEF) $(foreach lef,$(ANTENNA_LEFS),--lef $(lef)) --out $(LAYOUT_CHECKS)/antenna
 
 # static IR drop shared between the levels
 IR_TOP_REPORT ?= $(BUILD)/signoff/rld_top/report.json

@@ -76,6 +76,7 @@ GRADE_CHECKS = $(MAKE) --no-print-directory CHECKS_WORK=$(GRADE_TOP)/checks LAYO
     FLAT_TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF='$(GRADE_TILE_VIEWS)/rld_tile_{corner}.spef' \
     FLAT_LEVEL=rld_top_175 FLAT_OUT=$(GRADE_TOP)/checks-layout/flat_timing \
     TM2_GDS=$(GRADE_TOP_RESULTS)/6_final.gds ANTENNA_GDS=$(GRADE_TOP_RESULTS)/6_final.gds \
+    ANTENNA_LEFS="$(STDCELL_LEF) $(SRAM_LEF) $(GRADE_TILE_VIEWS)/rld_tile.lef" \
     IR_TOP_REPORT=$(BUILD)/signoff/rld_top_175/report.json IR_TILE_REPORT=$(BUILD)/signoff/rld_tile_175/report.json \
     IR_TOP_DESIGN=rld_top_175 IR_TILE_DESIGN=rld_tile_175 \
     IR_TOP_GDS=$(GRADE_TOP_RESULTS)/6_final.gds IR_TILE_GDS=$(GRADE_TILE_RESULTS)/6_final.gds \
