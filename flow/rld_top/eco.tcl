@@ -299,6 +299,115 @@ for { set pass 0 } { $pass < $::env(ECO_PASSES) } { incr pass } {
     break
   }
 }
+# loads still over the slew limit behind a detour
+# A wire across the SRAM band finds TopMetal1, its only vertical layer there, full and runs round
+# through a column gap: in top run 66 the 336 um from load_slew24077 to load_slew24076 were routed
+# over 1,419 um, and the load saw 1.137 ns at sign-off against 1.0. Repair buffers such a net along
+# its straight course, where the router detours again. A load over the limit on a net routed more
+# than twice its ends' distance apart (and 100 um more) gets a buffer at the point of the route's
+# box farthest from both ends, where the detour turns, so that each half has a driver of its own.
+proc rld_slew_pins { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc rld_split_detours { block } {
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach name [rld_slew_pins] {
+    set iterm [$block findITerm $name]
+    if { $iterm == "NULL" || ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $wire == "NULL" || $driver == "" } {
+      continue
+    }
+    lassign [rld_centre $driver] dx dy
+    lassign [rld_centre $iterm] lx ly
+    if { [$wire getLength] <= 2 * (abs($dx - $lx) + abs($dy - $ly)) + 100 * $dbu } {
+      continue
+    }
+    set box [$wire getBBox]
+    set best_reach -1
+    foreach x [list [$box xMin] [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box xMax]] {
+      foreach y [list [$box yMin] [expr { ([$box yMin] + [$box yMax]) / 2 }] [$box yMax]] {
+        set reach [expr { min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly)) }]
+        if { $reach > $best_reach } {
+          set best_reach $reach
+          set best [list $x $y]
+        }
+      }
+    }
+    lassign $best x y
+    set pin [get_pins "[[$iterm getInst] getName]/[string map {\[ \\\[ \] \\\]} [[$iterm getMTerm] getName]]"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr { $x / double($dbu) }] \
+      [expr { $y / double($dbu) }]] -buffer_name detour_buffer -net_name detour
+    incr count
+  }
+  return $count
+}
+
+for { set round 0 } { $round < 2 && [rld_slew_pins] != {} } { incr round } {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set before [$net getName] [rld_net_pins $net]
+    }
+  }
+  global_route -start_incremental
+  set split [rld_split_detours $block]
+  set diodes [rld_edge_diodes $block eco_antenna]
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  puts $report "detour round $round: $split loads over the slew limit given a buffer where their route turns, $diodes antenna diodes added at the macros' edges"
+  if { $split == 0 } {
+    break
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $before $name] && [dict get $before $name] == [rld_net_pins $net] } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  set margin_nets [rld_margin_diodes $block]
+  if { $margin_nets != {} } {
+    foreach name $margin_nets {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc_file -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
+  rld_read_extracted $spef_file
+  puts $report [format "detour round %d: %d nets given a diode by antenna repair with a margin, setup WNS %.3f ns, hold WNS %.3f ns, %d limit violations" \
+    $round [llength $margin_nets] [rld_worst max] [rld_worst min] [rld_limit_violations]]
+}
+
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
