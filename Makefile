@@ -138,8 +138,9 @@ place_dp_HOOKS := PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 # stages after placement, each with the settings of config.mk that it reads
 BACKEND_STAGES := cts grt route fill eco final
 # the tile's views, which every stage of the top reads for timing and placement
-rld_top_VIEWS = $(wildcard $(TILE_VIEWS)/rld_tile.lef $(TILE_VIEWS)/rld_tile_*.lib)
-rld_top_175_VIEWS = $(wildcard $(GRADE_TILE_VIEWS)/rld_tile.lef $(GRADE_TILE_VIEWS)/rld_tile_*.lib)
+rld_top_VIEWS = $(wildcard $(TILE_VIEWS)/rld_tile.lef $(TILE_VIEWS)/rld_tile_antenna.lef $(TILE_VIEWS)/rld_tile_*.lib)
+rld_top_175_VIEWS = $(wildcard $(GRADE_TILE_VIEWS)/rld_tile.lef $(GRADE_TILE_VIEWS)/rld_tile_antenna.lef \
+    $(GRADE_TILE_VIEWS)/rld_tile_*.lib)
 cts_STEPS := do-4_1_cts do-4_cts
 cts_ODB := 4_cts
 cts_HOOKS := PRE_CTS_TCL POST_CTS_TCL
@@ -336,12 +337,17 @@ $(2)/rld_tile_%.lib: $(BUILD)/$(1)/stamps/$$($(1)_VIEW_STAGE).done $(2)/abstract
 	    ABSTRACT_SDC=$(2)/abstract.sdc PLATFORM_DIR=$(PLATFORM_DIR) $$(call rc_settings,$(1)) LIB_FILE=$$@ \
 	    $$(if $$(filter slow,$$*),LEF_FILE=$(2)/rld_tile.lef) \
 	    $$(call pnr_script,scripts/abstract.tcl) > $(2)/$$*.log
+
+# the copy of the LEF that the top's layout reads, with each gate area on its pin's layer
+$(2)/rld_tile_antenna.lef: $(2)/rld_tile_slow.lib scripts/antenna_lef.py
+	python3 scripts/antenna_lef.py $(2)/rld_tile.lef $$@
 endef
 $(eval $(call tile_views,rld_tile,$(TILE_VIEWS)))
 TILE_FINAL := $(rld_tile_FINAL)
 TILE_VIEW_STAGE := $(rld_tile_VIEW_STAGE)
 
-abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib
+abstract-tile: $(TILE_VIEWS)/rld_tile_slow.lib $(TILE_VIEWS)/rld_tile_typ.lib $(TILE_VIEWS)/rld_tile_fast.lib \
+    $(TILE_VIEWS)/rld_tile_antenna.lef
 
 # the top's views for the chip, one corner a session like the tile's
 slow_SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib

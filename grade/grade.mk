@@ -8,7 +8,8 @@
 
 # the grade's tile views for the grade's top
 $(eval $(call tile_views,rld_tile_175,$(GRADE_TILE_VIEWS)))
-abstract-tile-175: $(GRADE_TILE_VIEWS)/rld_tile_slow.lib $(GRADE_TILE_VIEWS)/rld_tile_typ.lib $(GRADE_TILE_VIEWS)/rld_tile_fast.lib
+abstract-tile-175: $(GRADE_TILE_VIEWS)/rld_tile_slow.lib $(GRADE_TILE_VIEWS)/rld_tile_typ.lib $(GRADE_TILE_VIEWS)/rld_tile_fast.lib \
+    $(GRADE_TILE_VIEWS)/rld_tile_antenna.lef
 
 # The grade's tile is synthesized at release 1.2's target with the grade's period on the failing path
 # groups alone (flow/rld_tile_175/synth.sdc).

@@ -15,11 +15,17 @@ export RLD_TILE_MASTER = rld_tile
 RLD_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RLD_TILE_DIR ?= $(RLD_ROOT)/build/rld_tile/abstract
 export RLD_TILE_LEF ?= $(RLD_TILE_DIR)/rld_tile.lef
+# The layout reads a copy of the tile's LEF whose gate areas stand on their pins' layer
+# (scripts/antenna_lef.py), so that antenna repair counts a tile input's gates from the pin on, as
+# sign-off's antenna check does. With the abstract's own layers (Metal3 to Metal5), the router read
+# no violation on two tile inputs of top run 67 where sign-off read ratios of 315.27 and 214.22 on
+# Metal3.
+export RLD_TILE_ANTENNA_LEF ?= $(RLD_TILE_DIR)/rld_tile_antenna.lef
 export RLD_TILE_SLOW_LIB ?= $(RLD_TILE_DIR)/rld_tile_slow.lib
 export RLD_TILE_FAST_LIB ?= $(RLD_TILE_DIR)/rld_tile_fast.lib
 export RLD_TILE_TYP_LIB ?= $(RLD_TILE_DIR)/rld_tile_typ.lib
 
-export ADDITIONAL_LEFS = $(RLD_SRAM_VIEWS)/lef/$(RLD_SRAM_MASTER).lef $(RLD_TILE_LEF)
+export ADDITIONAL_LEFS = $(RLD_SRAM_VIEWS)/lef/$(RLD_SRAM_MASTER).lef $(RLD_TILE_ANTENNA_LEF)
 export ADDITIONAL_SLOW_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_slow_1p08V_125C.lib $(RLD_TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_fast_1p32V_m55C.lib $(RLD_TILE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(RLD_SRAM_VIEWS)/lib/$(RLD_SRAM_MASTER)_typ_1p20V_25C.lib $(RLD_TILE_TYP_LIB)
