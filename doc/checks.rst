@@ -360,8 +360,9 @@ Results
 -------
 
 Head's figures, from ``make checks-150`` and ``make grade-checks`` on top
-run 62 and grade top run 23, are in the run record *Top runs 51 to 62, grade
-top runs 13 to 23* (those of top run 49 and grade top run 12 in *Top runs 42
+run 68 and grade top run 26, are in the run record *Top runs 63 to 68, grade
+top runs 24 to 26: antenna diodes* (those of top run 62 and grade top run 23
+in *Top runs 51 to 62, grade top runs 13 to 23*, of top run 49 and grade top run 12 in *Top runs 42
 to 50, grade top runs 7 to 12*). The figures below are release 1.2's, run by ``make
 eco-checks`` at its commit on the patched RTL and testbench of release 1.2
 and on the final netlists of the ECO'd top (ECO run 1 on top run 41) and of

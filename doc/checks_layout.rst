@@ -4,9 +4,11 @@ Chuncheon-RLD layout checks
 The sign-off command times the top with each tile as its Liberty view, judges
 each level's IR drop against one limit, leaves the spacing between supply
 wires to the kit's DRC deck, whose rule for wide TopMetal2 lines is only a
-recommendation, and judges antennas with the kit's deck, which takes any
-diffusion on a net as protection at every metal. The checks below cover what
-it leaves out. Each is a make
+recommendation, and judges antennas with the router's check on the routed
+database, which sees the tiles and SRAMs only through their abstracts. The
+kit's antenna deck takes any diffusion on a net as protection at every metal.
+The checks below cover what these leave out (the antenna item is open in
+``signoff/pending`` with a reason that starts with ``tool:``). Each is a make
 target in ``checks/layout.mk``, prints the files it reads and the commands it
 runs, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on failure. A
 missing input, a tool that stops, or a report line that a check cannot read is
@@ -138,10 +140,12 @@ and judges it against the limit with a protection diode (a ratio of 20,000)
 as soon as any diffusion touches it. A net whose driver is reached only
 through a higher metal is therefore passed although its lower metals were
 etched with nothing to drain their charge. At the top this is the case for a
-net into a tile input, whose gate lies inside the tile, and for a top gate
-driven from a tile output. The top places a diode beside each of these
-(Chuncheon-RLD top floorplan, section Routing and placement settings), and
-this check shows that they suffice.
+net into a tile or SRAM input, whose gate lies inside the macro, for a top
+gate driven from a tile output, and for a long net between standard cells
+whose driver joins it only on a high metal. The top places a diode beside
+each macro input and each gate that a tile drives, and repairs the rest with
+a margin (Chuncheon-RLD top floorplan, section Routing and placement
+settings); this check shows whether that suffices.
 
 The check writes a copy of the kit's deck into ``build/checks-layout/antenna``
 with two changes: at each metal, a net's ratio counts only where no diffusion
@@ -150,8 +154,14 @@ judged against the limit with a diode. Every other rule and limit of the deck
 stays as the kit gives it. The check fails when the kit's deck lacks the text
 that a change replaces, when KLayout stops or writes no report, when the
 report lacks a rule ``Ant.b`` of any metal, and on any marker. It runs on the
-merged GDS of the top, tiles and SRAMs included, and takes 10 to 12 minutes.
-``ANTENNA_GDS`` and ``ANTENNA_TOP`` name another layout.
+merged GDS of the top, tiles and SRAMs included, and took 17 minutes on top
+run 63. ``ANTENNA_GDS`` and ``ANTENNA_TOP`` name another layout. With the
+layout's DEF (``ANTENNA_DEF``, by default the GDS's name with ``.def``) and
+the LEFs of its cells (``ANTENNA_LEFS``), each marker is printed with the cell
+whose outline holds its gate and the nets on that cell's pins; a gate inside
+a tile or an SRAM is named by the macro. A DEF or LEF that is named but
+missing fails the check, and so does a DEF that cannot be read when there
+are markers to name.
 
 IR drop split
 -------------
@@ -284,8 +294,9 @@ Results
 -------
 
 Head's figures, from ``make checks-150`` and ``make grade-checks`` on top
-run 62 and grade top run 23, are in the run record *Top runs 51 to 62, grade
-top runs 13 to 23* (those of top run 49 and grade top run 12 in *Top runs 42
+run 68 and grade top run 26, are in the run record *Top runs 63 to 68, grade
+top runs 24 to 26: antenna diodes* (those of top run 62 and grade top run 23
+in *Top runs 51 to 62, grade top runs 13 to 23*, of top run 49 and grade top run 12 in *Top runs 42
 to 50, grade top runs 7 to 12*). The figures below are release 1.2's. Its checks
 were run together (``make eco-checks`` at release 1.2's commit, which runs
 ``make layout-checks`` on the ECO'd files) on the final layouts of tile run 12 and

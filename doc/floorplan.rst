@@ -437,9 +437,38 @@ to 62, grade top runs 13 to 23*). The macro placer runs with a halo of zero, bec
 soft blockages that fill the channels between the SRAMs. The keep-outs come
 from the cut rows instead.
 
-Before global routing an ``sg13g2_antennanp`` diode is placed beside every
-tile input and beside every gate that a tile output drives (1,573 diodes in
-top run 41), because the tile's abstract carries no antenna figures.
+The kit's antenna rule, as ``make check-antenna`` reads it, counts a gate's
+wire layer by layer until a diffusion joins it, and in the GDS the wire and
+gates inside the tiles and the SRAMs count with the top's. The router's
+antenna check reads only the macros' abstracts. So before global routing an
+``sg13g2_antennanp`` diode is placed beside every input of a tile or an SRAM
+and beside every gate that a tile output drives
+(``flow/rld_top/edge_diodes.tcl``). A diode in front of a macro pin stands
+just outside the macro's keep-out. An SRAM input held by a tie cell beside
+it, as the byte masks and the self-test inputs are, takes that cell's output
+drain as its diffusion and gets no diode. Repairs that put a buffer in front
+of a macro pin or behind a tile output leave a pin or a gate without its
+diode, so the missing ones are added again after the repairs of the global
+route stage (``flow/rld_top/grt_diodes.tcl``) and in each pass of the ECO
+stage.
+
+The tile's abstract gives each input's gate area on the layer where the
+tile's own wiring reaches the gate (Metal3 to Metal5), while sign-off's
+antenna check counts the gate from the Metal2 pin. The top's layout therefore
+reads a copy of the tile's LEF with every gate area on its pin's layer
+(``rld_tile_antenna.lef``, written by ``scripts/antenna_lef.py`` with the
+tile's views), so that its antenna repair counts the tile's gates as sign-off
+does. The tile's views themselves are unchanged.
+
+Antenna repair runs with diodes alone and a margin of 30%
+(``RLD_ANTENNA_MARGIN``) after global routing, after detailed routing
+(``flow/rld_top/route_antennas.tcl``) and in the ECO stage. On nets of
+standard cells alone the router's ratio and the deck's agree (187.1 on
+TopMetal1 for one net of top run 63 in both). The repair does not hold the
+margin, though: on the final database of grade top run 25 it added no diode
+while 231 gates stood above 70% of the limit, the highest at 199.7 of 200 in
+the deck. Run record *Top runs 63 to 68, grade top runs 24 to 26: antenna
+diodes* gives the counts and the checks' results.
 
 Results
 -------

@@ -214,10 +214,14 @@ on the west edge. Each stream runs ``tdata``, ``tvalid``, ``tlast`` and
 its ``scan_in`` and ``scan_out`` side by side. Bus bits stand in index order
 from west to east and from south to north. The north and east edges carry no
 signal pin. Every signal pin except the unread ``pwdata[31:12]`` carries
-antenna figures in the LEF. Inside the macro, the antenna check of sign-off
-and the stricter one of ``make check-antenna``, which counts a driver as
-protection only at the metals that join it, found no marker on the merged
-GDS of top run 41 (Chuncheon-RLD layout checks, section Antenna ratios).
+antenna figures in the LEF. Inside the macro, every input of a tile or an
+SRAM and every gate that a tile drives has an antenna diode beside it, or, for
+an SRAM input held constant, a tie cell. The antenna check of sign-off and
+the stricter one of ``make check-antenna``, which counts a driver or a diode
+as protection only at the metals that join it, found no marker on top run 68
+and grade top run 26 (Chuncheon-RLD layout checks, section Antenna ratios).
+That reading leaves little room: gates reach 198.8 and 199.7 of the limit of
+200 (top run 68, grade top run 26).
 
 Supplies
 --------
@@ -415,7 +419,7 @@ Test
 Full scan covers both levels and both clocks, and every chain holds flops of
 one clock.
 
-.. table:: Scan chains, ``make check-scan`` on top run 62 and tile run 12 (head)
+.. table:: Scan chains, ``make check-scan`` on top run 68 and tile run 12 (head)
 
    ========  ========  ============================  ============================
    chains    clock     flops                         contents
