@@ -505,7 +505,7 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / not run
      -
      - :doc:`top_51_apb_reset`
-   * - top 62 (head)
+   * - top 62
      - GDS, whole sign-off (PASS)
      - +0.649
      - 0
@@ -514,7 +514,7 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 582,036
      - :doc:`top_51_apb_reset`
-   * - grade top 23 (head)
+   * - grade top 23
      - GDS, whole sign-off (PASS)
      - +0.190
      - 0
@@ -523,3 +523,66 @@ with the utilization of the tile's core or of the top's fullest band.
      - 0 / 0
      - 589,636
      - :doc:`top_51_apb_reset`
+   * - top 63 (``af675b2`` rebuilt in this build)
+     - GDS
+     - +0.461 (router)
+     - 0
+     - +0.072 (router)
+     -
+     - 0 / not run
+     -
+     - :doc:`top_63_antenna`
+   * - top 64 (top 63's ECO stage with the missing diodes)
+     - GDS
+     -
+     -
+     -
+     -
+     - 0 / not run
+     -
+     - :doc:`top_63_antenna`
+   * - grade top 24, top 65 (diodes on every SRAM input)
+     - stopped
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - :doc:`top_63_antenna`
+   * - top 66, grade top 25 (diodes kept through repair, margin repair)
+     - GDS
+     - +0.380, +0.227 (router)
+     - 0
+     - +0.066, +0.080 (router)
+     -
+     - 0 / not run
+     -
+     - :doc:`top_63_antenna`
+   * - top 67 (detour split in the ECO stage)
+     - GDS, sign-off's antenna check failed
+     - +0.380 (router)
+     - 0
+     - +0.066 (router)
+     -
+     - 0 / not run
+     -
+     - :doc:`top_63_antenna`
+   * - top 68 (head; the tile's gate areas on their pins' layer)
+     - GDS, whole sign-off (PASS)
+     - +0.396
+     - 0
+     - +0.066
+     - 15
+     - 0 / 0
+     - 597,556
+     - :doc:`top_63_antenna`
+   * - grade top 26 (head)
+     - GDS, whole sign-off (PASS)
+     - +0.215
+     - 0
+     - +0.052
+     - 19
+     - 0 / 0
+     - 598,808
+     - :doc:`top_63_antenna`

@@ -53,20 +53,20 @@ rld_top,bench_mbist_done_ns,34320
 rld_top,bench_mbist_end_ns,35343.9
 rld_top,bench_mbist_start_ns,1103.9
 rld_top,bench_plane_cycles,256
-rld_top,cell_area_um2,582036
+rld_top,cell_area_um2,597556
 rld_top,core_area_um2,2.4943e+06
 rld_top,die_area_um2,5.01386e+06
 rld_top,excepted_endpoints,2036
 rld_top,exceptions,16
-rld_top,hold_slack_ns,0.068615
+rld_top,hold_slack_ns,0.066439
 rld_top,max_delays_ns,26.666
 rld_top,period_ns,6.666
 rld_top,plane_lane_cycles,1024
-rld_top,power_mw,217.844
-rld_top,setup_slack_ns,0.64918
+rld_top,power_mw,218.912
+rld_top,setup_slack_ns,0.396209
 rld_top,synth_cells,16686
 rld_top,timed_endpoints,26641
-rld_top,wire_length_um,4.37202e+06
+rld_top,wire_length_um,4.4054e+06
 rld_top_175,bench_busy_end_ns,77724.7
 rld_top_175,bench_busy_start_ns,1283.9
 rld_top_175,bench_cycles,13378
@@ -77,20 +77,20 @@ rld_top_175,bench_mbist_done_ns,29400
 rld_top_175,bench_mbist_end_ns,30423.9
 rld_top_175,bench_mbist_start_ns,1103.9
 rld_top_175,bench_plane_cycles,256
-rld_top_175,cell_area_um2,589636
+rld_top_175,cell_area_um2,598808
 rld_top_175,core_area_um2,2.4943e+06
 rld_top_175,die_area_um2,5.01386e+06
-rld_top_175,excepted_endpoints,2036
+rld_top_175,excepted_endpoints,2040
 rld_top_175,exceptions,16
-rld_top_175,hold_slack_ns,0.058336
+rld_top_175,hold_slack_ns,0.052139
 rld_top_175,max_delays_ns,25.714
 rld_top_175,period_ns,5.714
 rld_top_175,plane_lane_cycles,1024
-rld_top_175,power_mw,254.753
-rld_top_175,setup_slack_ns,0.190072
+rld_top_175,power_mw,254.47
+rld_top_175,setup_slack_ns,0.214753
 rld_top_175,synth_cells,16690
-rld_top_175,timed_endpoints,26673
-rld_top_175,wire_length_um,4.33174e+06
+rld_top_175,timed_endpoints,26675
+rld_top_175,wire_length_um,4.29807e+06
 rld_top_eco,bench_busy_end_ns,90454.3
 rld_top_eco,bench_busy_start_ns,1283.9
 rld_top_eco,bench_cycles,13377
