@@ -216,11 +216,16 @@ Whole sign-off of each level in this build, with ``--record``
     SIGNOFF PASS rld_top: 31 passed; not applicable: frozen, rebuilt, record
     SIGNOFF PASS rld_top_175: 31 passed; not applicable: frozen, rebuilt, record
 
-Every check of the project's own on both grades (``make checks-150``,
+The tile's sign-off ran the check's planted fault (an inverter beside the
+tile's GDS whose input runs on a 400 um Metal2 line), and the check failed on
+it as it should, now naming the place of each marker (the inverter stands
+outside the tile's DEF, so no cell is named). Every check of the project's own on both grades (``make checks-150``,
 ``make grade-checks``, ``make selftest-power``) passed, the IR drop split of
 ``make checks-150`` once the top's sign-off report existed (its first run
 came before it). Not run on these layouts: ``make release``, ``make
-handoff``, and a clean clone's ``make signoff``.
+handoff``, and a clean clone's ``make signoff``. ``.ci/run`` with an empty
+``HOME`` passed on clean clones of ``5e4e149`` (18 min 53 s) and ``5723525``
+(17 min 27 s).
 
 .. image:: ../doc/images/rld_top.png
    :width: 600
